@@ -1,0 +1,455 @@
+VDEC specification
+==================
+
+VDEC decodes intra-coded 4:4:4 video with 12-bit samples at one 8x8 block per
+16 core cycles, which is 4 samples per cycle or 3.4 Gsamples/s at 850 MHz.
+Slices arrive on a 128-bit AXI4-Stream port and are dealt to four entropy
+decoding lanes. Decoded blocks collect in a shared coefficient pool, from which
+one back end dequantizes them, runs the inverse DCT at four samples per cycle
+and writes the samples into one of two tile buffers. The pixel port reads the
+tile buffers as four-sample beats tagged with their macroblock position. An
+AHB-Lite slave on its own clock reaches the control registers, the frame
+geometry and two weight matrices, all of which live in the core clock domain.
+
+The ports and registers are listed in the interface description
+(*VDEC interface*). This document defines the function bit-exactly, the
+microarchitecture, the rates and the physical plan.
+
+Stream and slice format
+-----------------------
+
+A slice is a run of beats on the stream port that ends with a beat carrying
+``s_axis_tlast``. Its first beat carries the slice header on ``s_axis_tuser``.
+On every other beat ``s_axis_tuser`` is ignored.
+
+.. table:: Slice header on ``s_axis_tuser`` (first beat)
+
+   ======== ============ ==========================================================
+   bits     field        meaning
+   ======== ============ ==========================================================
+   0        sos          start of slice, must be 1 on a first beat
+   3:1      mb_count_m1  macroblocks in the slice minus one (1 to 8 macroblocks)
+   11:4     mb_x         column of the first macroblock
+   19:12    mb_y         row of the macroblocks
+   25:20    qscale       slice quantizer, 1 to 63 (0 is a bad header)
+   26       msel         weight matrix select
+   30:27    frame        frame number, carried to the pixel port
+   31       reserved     must be 0 (1 is a bad header)
+   ======== ============ ==========================================================
+
+A slice covers macroblocks ``(mb_x + i, mb_y)`` for ``i`` from 0 to
+``mb_count_m1``. A slice is at most 256 beats long (4,096 bytes).
+
+The payload of a slice is one bit string. Beat ``j`` of the slice carries bits
+``128*j`` to ``128*j + 127`` of the string, the first of them in
+``s_axis_tdata[127]`` and the last in ``s_axis_tdata[0]``. The string holds the
+macroblocks in order, with no header or alignment between them. Bits after the
+last block of the slice are padding and are ignored.
+
+Macroblock and block syntax
+---------------------------
+
+A macroblock holds 12 blocks of 8x8 samples: the four luma blocks Y0 to Y3, then
+Cb0 to Cb3, then Cr0 to Cr3. Within a component, block 0 is the top left, 1 the
+top right, 2 the bottom left and 3 the bottom right 8x8 quarter of the 16x16
+macroblock. The block index ``b`` runs from 0 to 11 in this order.
+
+Every code starts at the current bit position and is read MSB first. The first
+code of a block begins with a one-bit flag: 0 for a transform block, 1 for a
+DPCM block.
+
+Transform block
+~~~~~~~~~~~~~~~
+
+A transform block is a DC code followed by zero or more AC codes. Each code
+carries one coded coefficient and a ``last`` bit. The block ends after the code
+whose ``last`` bit is 1, so a block with ``c`` coded coefficients has exactly
+``c`` codes.
+
+.. table:: DC code
+
+   ============ ============================================================
+   field        content
+   ============ ============================================================
+   flag         1 bit, 0
+   prefix       ``q`` zero bits and a one bit, ``q`` at most 14
+   info         ``q`` bits, the value ``t``
+   last         1 bit
+   ============ ============================================================
+
+The code value is ``v = 2^q - 1 + t``. It maps to the DC difference
+``d = (v + 1) / 2`` for odd ``v`` and ``d = -v / 2`` for even ``v``
+(0, 1, -1, 2, -2 and so on). The longest DC code is 31 bits. A prefix of 15 or
+more zero bits is a code error.
+
+.. table:: AC code
+
+   ============ ============================================================
+   field        content
+   ============ ============================================================
+   run          ``0`` for a run of 0, or ``1`` and six bits of the run (0 to 63)
+   level        a Rice code with parameter ``k`` or an escape, below
+   sign         1 bit, 1 for a negative level
+   last         1 bit
+   ============ ============================================================
+
+The level field starts with ``q`` zero bits, counted by a leading-zero count.
+
+- For ``q`` from 0 to 9 the zeros are followed by a one bit and ``k`` suffix
+  bits ``s``. The magnitude is ``m = q * 2^k + s``.
+- For ``q`` of 10 or more, the code is an escape: exactly ten zero bits, then
+  13 bits that give ``m`` directly. The bit after the tenth zero is the first of
+  the 13.
+
+The level is ``m + 1`` with the sign applied, so a coded coefficient is never
+zero. AC levels therefore lie between -8192 and 8192. The longest AC code is
+``7 + 10 + 13 + 1 + 1 = 32`` bits; the longest code without escape is 24 bits.
+
+The parameter ``k`` is 0 at the first AC code of every block and is updated
+after every AC code:
+
+- an escape, or ``q`` of 2 or more, sets ``k`` to ``min(k + 1, 5)``;
+- ``q`` of 0 with ``k`` above 0 and the first suffix bit 0 (``s < 2^(k-1)``)
+  sets ``k`` to ``k - 1``;
+- anything else leaves ``k`` unchanged.
+
+Coefficient positions count along the zigzag scan. The DC code sets position 0.
+Each AC code moves the position to ``p + run + 1``. A position above 63 is a
+code error, and so is a code at position 63 whose ``last`` bit is 0. The
+zigzag scan maps a scan position to the raster index ``row * 8 + column``:
+
+::
+
+   0  1  8 16  9  2  3 10 17 24 32 25 18 11  4  5
+  12 19 26 33 40 48 41 34 27 20 13  6  7 14 21 28
+  35 42 49 56 57 50 43 36 29 22 15 23 30 37 44 51
+  58 59 52 45 38 31 39 46 53 60 61 54 47 55 62 63
+
+Every coefficient not coded in a block is zero.
+
+DC prediction
+~~~~~~~~~~~~~
+
+The DC level of a transform block is ``pred + d`` in 16-bit two's complement
+arithmetic (the sum wraps). ``pred`` is the DC level of the previous transform
+block of the same slice, whatever its component, and 0 for the first transform
+block of a slice. DPCM blocks leave ``pred`` unchanged.
+
+DPCM block
+~~~~~~~~~~
+
+A DPCM block carries 64 residual codes in raster order. The first of them
+follows the flag bit in the block's first code. A residual code is a signed
+Exp-Golomb code of order 0 with the same mapping as the DC code and no
+``last`` bit: ``q`` zero bits and a one bit (``q`` at most 12), then ``q``
+info bits. A prefix of 13 or more zero bits is a code error. Residuals lie
+between -4095 and 4095, and the longest residual code is 25 bits (26 with the
+flag).
+
+Code errors
+~~~~~~~~~~~
+
+A code error is one of:
+
+- a prefix longer than its code allows (DC 14, residual 12 zero bits);
+- an AC position above 63, or position 63 reached with ``last`` 0;
+- a code that does not lie wholly within the slice's beats.
+
+After a code error the lane stops reading the slice. The block in error and
+every later block of the slice are delivered as transform blocks with all 64
+coefficients zero, so each of their samples is 2048. The error is counted in
+the status registers, and the lane continues at the first beat of its next
+slice.
+
+Sample reconstruction
+---------------------
+
+Dequantization
+~~~~~~~~~~~~~~
+
+Each level ``L`` at raster index ``i`` (DC included) is scaled by the weight
+``W = matrix[msel][i]`` (8 bits, 0 to 255) and the slice quantizer ``Q``:
+
+::
+
+   P = L * W * Q                                 (signed, exact)
+   F = clamp((P + 8) >> 4, -32768, 32767)        (arithmetic shift)
+
+Inverse DCT
+~~~~~~~~~~~
+
+The transform is separable and exact in integers. The constant matrix is
+``C[k][n] = round(4096 * c(k) * cos((2n + 1) * k * pi / 16))`` with
+``c(0) = sqrt(1/8)`` and ``c(k) = 1/2`` otherwise:
+
+::
+
+   k=0   1448  1448  1448  1448  1448  1448  1448  1448
+   k=1   2009  1703  1138   400  -400 -1138 -1703 -2009
+   k=2   1892   784  -784 -1892 -1892  -784   784  1892
+   k=3   1703  -400 -2009 -1138  1138  2009   400 -1703
+   k=4   1448 -1448 -1448  1448  1448 -1448 -1448  1448
+   k=5   1138 -2009   400  1703 -1703  -400  2009 -1138
+   k=6    784 -1892  1892  -784  -784  1892 -1892   784
+   k=7    400 -1138  1703 -2009  2009 -1703  1138  -400
+
+The row pass and then the column pass are, for row ``r`` and column ``n``:
+
+::
+
+   A[r][n] = sum over k of F[r][k] * C[k][n]
+   R[r][n] = clamp((A[r][n] + 256) >> 9, -131072, 131071)
+   B[m][n] = sum over k of R[k][n] * C[k][m]
+   S[m][n] = clamp(((B[m][n] + 16384) >> 15) + 2048, 0, 4095)
+
+``A`` fits 30 signed bits and ``B`` 32. Any factoring (even and odd
+butterflies, shared partial products) is allowed as long as every sum is
+exact. On blocks that come from a forward DCT of 12-bit content, S differs
+from the double-precision inverse DCT, rounded, by at most one in any sample.
+
+DPCM rebuild
+~~~~~~~~~~~~
+
+A DPCM sample is ``S[r][c] = clamp(U[r][c] + res[r][c], 0, 4095)``. The sample
+above, ``U``, is ``S[r-1][c]`` of the same block for rows 1 to 7. For row 0 it
+is 2048 in blocks 0 and 1 of a component. In blocks 2 and 3 it is row 7 of
+block 0 and of block 1 of the same component and macroblock, whether that
+block was a transform block, a DPCM block or a zero-filled block.
+
+Output order and tags
+---------------------
+
+A macroblock leaves the pixel port as 192 beats of four samples. Beat ``j``
+carries component ``j / 64``, block ``(j / 16) % 4``, row ``(j / 2) % 8`` and
+half row ``j % 2``. Sample ``i`` of the beat (column ``4 * half + i``) is in
+``pix_data[12*i + 11 : 12*i]``. ``pix_first`` marks beat 0 and ``pix_last``
+beat 191. ``pix_mb_x``, ``pix_mb_y`` and ``pix_frame`` hold the macroblock's
+position and frame on every beat.
+
+The macroblocks of one slice leave in order. The order between slices is free:
+a receiver places each macroblock by its tags. Two macroblocks in flight never
+carry the same tags as long as a frame number is not reused while a slice of it
+is in the block, which holds when frames are numbered in sequence modulo 16
+and at most 15 slices are in flight (four lanes hold at most eight).
+
+Errors at the stream port
+-------------------------
+
+.. table:: Stream errors
+
+   ====================== ======================================================= ==================
+   case                   outcome                                                 flag in ERR
+   ====================== ======================================================= ==================
+   beat without sos at a  dropped, and every beat after it up to a beat with sos  ``resync``
+   slice start
+   bad header             the slice is dropped up to and including its TLAST beat ``header``
+   outside the geometry   ``mb_x + mb_count > WIDTH`` or ``mb_y >= HEIGHT``:       ``geometry``
+                          dropped like a bad header
+   over 256 beats         beat 256 ends the slice, later beats up to TLAST are     ``length``
+                          dropped; the slice is decoded from its 256 beats
+   code error             see Code errors                                          ``code``
+   ====================== ======================================================= ==================
+
+Dropped slices produce no output and are counted in ``DROP_COUNT``. A
+slice header is accepted only while ``CTRL.enable`` is 1. While it is 0, the
+stream input holds ``s_axis_tready`` low at a slice start and finishes a slice
+that it has already accepted.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``ahb_rst_n`` the AHB domain. Both are
+asserted and released through two-stage synchronizers of plain flip-flops in
+their own domain, so assertion and release both fall on a clock edge, and each
+is also synchronized into the other domain. Every control flip-flop has a
+synchronous reset. In shift mode (``test_mode`` 1) both synchronized resets are
+held released.
+
+.. table:: What each reset does alone
+
+   =============== ================================================================================
+   reset           effect
+   =============== ================================================================================
+   ``rst_n``       Clears the stream input, lanes, pool, scheduler, back end, pixel output and every
+                   register (matrices, geometry and counters to their reset values). While it is
+                   in effect ``s_axis_tready`` and ``pix_valid`` are 0, and an AHB access ends with
+                   an ERROR response. An access waiting for the core when the reset reaches it
+                   ends with ERROR, and its write may or may not have taken effect. After release
+                   the stream input drops beats up to a beat with sos.
+   ``ahb_rst_n``   Returns the AHB slave to idle with ``hreadyout`` 1. Core registers keep their
+                   values and decoding goes on. An access in flight is carried out whole in the
+                   core or not at all, and the core answers no request until the AHB side is out
+                   of reset.
+   =============== ================================================================================
+
+Each reset must be held asserted for at least 40 ns, which is 16 cycles of
+``ahb_clk`` and 34 of ``clk``, with both clocks running. The figure covers the
+two synchronizer stages in the reset's own domain (3 cycles of its clock with
+the sampling cycle), the synchronizer into the other domain (3 cycles of
+``ahb_clk``, 7.5 ns), the request and acknowledge handshake returning to idle
+(each side sees the other's level drop within 3 cycles of its own clock, 15 ns
+in all) and one cycle of synchronous clear, and leaves about half of it as
+margin. An access may start in the first cycle after either reset ends.
+
+Microarchitecture
+-----------------
+
+.. table:: Units
+
+   ================== ======== ====================================================================
+   module             clock    function
+   ================== ======== ====================================================================
+   vdec               both     top level, reset synchronizers, scan ports
+   vdec_stream_in     clk      AXI4-Stream slave, header and geometry checks, deals slices to lanes
+   vdec_lane          clk      slice buffer ring, bit reader, code loop, inverse scan, DC
+                               predictor, double block staging
+   vdec_code_loop     clk      single-cycle code loop: window shift, leading-zero count, code
+                               length, parameter update, next bit position
+   vdec_coef_pool     clk      two 256x64 coefficient buffers, shared slots, writer arbiter, bank
+                               phases
+   vdec_mb_sched      clk      picks the next macroblock and issues its blocks in order
+   vdec_regs          clk      register file and the core side of the AHB handshake
+   vdec_matrix        clk      two weight matrices of 64 x 8 bits
+   vdec_dequant       clk      level x weight x quantizer, four per cycle
+   vdec_idct          clk      row pass, transpose store, column pass, four samples per cycle
+   vdec_dpcm          clk      DPCM rebuild in step with the inverse DCT's output
+   vdec_tile          clk      two 256x64 tile buffers, one macroblock each, ping-pong
+   vdec_pixel_out     clk      reads tile buffers into tagged beats
+   vdec_ahb           ahb_clk  AHB-Lite protocol and the requesting side of the handshake
+   vdec_sram_256x128  clk      wrapper of one slice buffer macro
+   vdec_sram_256x64   clk      wrapper of one coefficient or tile buffer macro
+   vdec_clock_gate    any      wrapper of the kit's integrated clock gate, test enable on scan_en
+   vdec_sync          any      two-stage synchronizer of plain flip-flops
+   ================== ======== ====================================================================
+
+Shared words
+~~~~~~~~~~~~
+
+A coefficient word holds four 16-bit two's complement values of one half row of
+a block: word ``w`` (0 to 15) holds raster indices ``8 * (w / 2) + 4 * (w % 2)
++ i`` in bits ``16*i + 15 : 16*i``. Staging buffers, the coefficient pool and
+the back end's input use this word for levels and for DPCM residuals. A tile
+word holds four 12-bit samples of the same half row in bits 47:0, and word
+``j`` of a tile buffer is beat ``j`` of the macroblock.
+
+Stream input
+~~~~~~~~~~~~
+
+The stream input registers the port and checks each header. An accepted slice
+goes to lane ``n % 4`` for the ``n``-th accepted slice since reset. Its beats
+are handed to that lane over a valid/ready landing port; ``s_axis_tready``
+falls while the lane cannot take a beat. The lane stores the beats in its
+256-word slice buffer, used as a ring.
+
+Lanes
+~~~~~
+
+A lane decodes one slice at a time at one code per cycle, with no idle cycle
+between blocks, macroblocks or slices as long as its data has landed. The bit
+reader keeps a 256-bit window over the ring and has priority on the slice
+buffer port; it needs a word at most every 4 cycles, because no code exceeds
+32 bits. The next slice lands behind the read position in the other cycles,
+so a lane starts its next slice without waiting for it to land. Beats of a
+slice still landing are read as they arrive, and the code loop waits for a
+word that has not landed.
+
+A lane decodes each block into one of two staging buffers of 64 x 16 bits with
+a 64-bit nonzero mask, so clearing a block takes one cycle. The oldest finished
+block is offered to the pool and scheduler with its tags; the other buffer is
+decoded meanwhile. A lane with both buffers finished waits.
+
+Coefficient pool and scheduler
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pool holds 32 block slots of 16 words in two single-port 256x64 buffers:
+words 0 to 7 of slot ``s`` at address ``8 * s + w`` of buffer 0, words 8 to 15
+at ``8 * s + w - 8`` of buffer 1. Time is cut into phases of 8 cycles. In even
+phases buffer 0 is read and buffer 1 written, in odd phases the reverse, so a
+block is written in an odd and then an even phase and read in an even and then
+an odd phase, and both the writer and the reader move one block per 16 cycles.
+
+The scheduler serves one macroblock at a time. It takes the lanes in round
+robin, skips a lane that holds no accepted slice, and issues the 12 blocks of
+the macroblock in order, each from the pool or, if not yet copied, straight
+from the lane's staging. It starts a macroblock as soon as its first block is
+ready. Slots for the rest of the macroblock being served are always kept free,
+so the lane being served can never be blocked by the others. Pool slots are
+shared between lanes.
+
+A DPCM block stays in staging. It takes its 16-cycle slot in the back end like
+any block, and its rows leave staging only when that slot reaches the stage
+where the inverse DCT writes the tile buffer, so the tile buffer has one writer
+stream, in block order.
+
+Back end and tile buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The back end takes a block over 16 consecutive cycles, one coefficient word a
+cycle, and writes 16 tile words a block, in word order. The dequantizer scales
+four levels a cycle, the inverse DCT keeps four samples a cycle through a row
+pass, a transpose store and a column pass, and the DPCM rebuild replaces the
+inverse DCT's output in a DPCM block's slot. The bottom rows of the upper two
+blocks of the current component are kept in a 16-sample register for DPCM row
+0 of blocks 2 and 3, so the back end never reads a tile buffer.
+
+The two tile buffers alternate per macroblock. The pixel output reads a full
+buffer while the back end writes the other, and the buffers change hands with
+no idle cycle at full rate. A single-port tile macro sees at most one access a
+cycle.
+
+Rates
+-----
+
+One block per 16 cycles is 4 samples per cycle, 3,400 Msamples/s at 850 MHz.
+4096x2160 4:4:4 at 120 frames/s needs 3,185 Msamples/s, 3.75 samples per
+cycle, so the margin is 6.7%.
+
+A lane decodes one code per cycle, so a block of ``c`` coded coefficients takes
+``c`` cycles and four lanes deliver 4 coefficients a cycle. On the densest
+legal content, 64 coded coefficients in every block, the lanes are exactly as
+fast as the back end, and full rate needs every lane busy in every cycle.
+
+.. table:: Pool lookahead at 64 codes a block
+
+   ========================================= ============================
+   item                                      figure
+   ========================================= ============================
+   macroblock turn in the back end           12 blocks x 16 = 192 cycles
+   blocks a lane decodes in its own turn     192 / 64 = 3
+   blocks a lane decodes between its turns   576 / 64 = 9
+   finished blocks needed at a turn start    9 plus the one in staging
+   lane holdings, out of phase, in total     about 25 blocks
+   pool slots                                32
+   ========================================= ============================
+
+The throughput workload (``+test=workload``) is 32 or more back-to-back slices
+of eight macroblocks, every block with 64 coded coefficients, no DPCM, with
+``pix_ready`` high. It prints ``FIGURE samples_per_kcycle N``, the samples
+delivered per 1,000 cycles from the first to the last output beat. The goal is
+at least 3,980, which allows 0.5% for the run's drain.
+
+DPCM content runs slower, because a DPCM block waits in its lane's staging
+until the back end reaches it. A lane with a DPCM block waiting decodes at most
+one more block and then stops, so the back end runs at that lane's rate for the
+rest of the macroblock. With every block a DPCM block of 64 residual codes the
+rate falls to about one block per 64 cycles, 1 sample per cycle. The DPCM run
+of the bench prints ``FIGURE dpcm_samples_per_kcycle N``; the specification's
+floor for that run is 900 samples per 1,000 cycles.
+
+Clocks and modes
+----------------
+
+.. table:: Clocks
+
+   ======= ========= ================= ========
+   clock   port      func              shift
+   ======= ========= ================= ========
+   core    clk       1.176 ns (850 MHz) 10 ns
+   AHB     ahb_clk   2.5 ns (400 MHz)   10 ns
+   ======= ========= ================= ========
+
+``ahb_clk`` is asynchronous to ``clk``. The modes are ``func`` (``scan_en`` 0,
+``test_mode`` 0) and ``shift`` (both 1). Uncertainty is 35 ps for setup and
+10 ps for hold. Every crossing between the clocks is a synchronizer or data
+held stable under a synchronized handshake; the handshake data paths are
+bounded to one ``clk`` period.
