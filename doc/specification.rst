@@ -397,10 +397,16 @@ inverse DCT's output in a DPCM block's slot. The bottom rows of the upper two
 blocks of the current component are kept in a 16-sample register for DPCM row
 0 of blocks 2 and 3, so the back end never reads a tile buffer.
 
-The two tile buffers alternate per macroblock. The pixel output reads a full
-buffer while the back end writes the other, and the buffers change hands with
-no idle cycle at full rate. A single-port tile macro sees at most one access a
-cycle.
+The two tile buffers alternate per macroblock. At full rate the pixel output
+reads a full buffer while the back end writes the other, and the buffers
+change hands with no idle cycle. Under back-pressure on ``pix_ready`` the back
+end admits a block into the buffer still being read once the reader has
+issued the reads of that block's words, so its writes trail the reader. A
+write wins the macro's single port and the read waits a cycle, so a tile
+macro sees at most one access a cycle and no word is overwritten before it
+is read. The inverse DCT takes 43 cycles from a coefficient word on its
+input to the tile write of the same word, and DPCM residual words arrive 41
+cycles after the block's coefficient words (``DPCM_OFFSET``).
 
 Rates
 -----

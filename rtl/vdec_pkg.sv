@@ -18,6 +18,6 @@ package vdec_pkg;
 
   // cycles from a block's coefficient word w on the back-end input to its
   // DPCM residual word w on the DPCM input
-  localparam int DPCM_OFFSET = 40;
+  localparam int DPCM_OFFSET = 41;
 
 endpackage

@@ -1,0 +1,41 @@
+#!/bin/sh
+# Back end unit tests
+set -eu
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build=${BUILD_DIR:-$root/build/unit/back}
+tests=${TESTS:-"transform dpcm stall reset"}
+seed=${SEED:-1}
+mkdir -p "$build"
+cd "$root"
+
+echo "unit back: building in $build"
+# Keep loops rolled: the reference model unrolled inline takes the compiler
+# past 30 minutes.
+verilator --binary --timing --assert --unroll-count 1 -Wno-fatal -Wno-lint -Wno-style \
+  -j 4 --top-module vdec_back_tb -Mdir "$build/obj" -o vdec_back_tb \
+  rtl/vdec_pkg.sv tb/models/fakeram_256x64.sv rtl/vdec_sram_256x64.sv \
+  rtl/vdec_dequant.sv rtl/vdec_idct.sv rtl/vdec_dpcm.sv rtl/vdec_tile.sv rtl/vdec_pixel_out.sv \
+  tb/unit/back/vdec_back_tb.sv > "$build/build.log" 2>&1 || {
+  tail -n 30 "$build/build.log"
+  echo "unit back: build failed"
+  exit 1
+}
+
+status=0
+for test in $tests; do
+  echo "unit back: running $test"
+  result=0
+  "$build/obj/vdec_back_tb" +test="$test" +seed="$seed" > "$build/$test.log" 2>&1 || result=$?
+  grep -v '^- ' "$build/$test.log"
+  if [ "$result" -ne 0 ] || [ "$(grep -c '^UNIT PASS$' "$build/$test.log")" -ne 1 ]; then
+    echo "unit back: $test failed"
+    status=1
+  fi
+done
+
+if [ "$status" -ne 0 ]; then
+  echo "unit back: failed"
+  exit 1
+fi
+echo "unit back: passed"
