@@ -44,6 +44,7 @@ module vdec_ahb (
   logic held_legal;
   logic [1:0] reset_age;
   logic defer;
+  logic [1:0] late;
   logic deferred;
 
   vdec_sync u_ack_sync (
@@ -66,15 +67,20 @@ module vdec_ahb (
     reset_age <= rst ? {reset_age[0], 1'b1} : 2'b00;
   end
 
-  assign defer = rst && (reset_age == 2'b11) && !deferred && request;
+  assign defer = rst && (reset_age == 2'b11) && (late == 2'b00) && request;
 
+  // A held transfer lives two cycles, which covers the synchronizer's
+  // release. It is shifted out rather than cleared, so that a value from
+  // power-up is gone after two reset cycles and never starts an access.
   always_ff @(posedge clk) begin
     if (!rst) begin
-      deferred <= 1'b0;
-    end else if (defer) begin
-      deferred <= 1'b1;
+      late <= 2'b00;
+    end else begin
+      late <= {late[0], defer};
     end
   end
+
+  assign deferred = |late;
 
   assign hreadyout = ready && !deferred;
 
