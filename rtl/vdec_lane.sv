@@ -1,0 +1,629 @@
+// Entropy decoding lane
+
+module vdec_lane
+  import vdec_pkg::*;
+#(
+  parameter int LANE = 0
+) (
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              scan_en,
+
+  input  logic              land_valid,
+  input  logic [127:0]      land_data,
+  input  logic              land_first,
+  input  logic              land_last,
+  input  logic [DESC_W-1:0] land_desc,
+  output logic              land_ready,
+
+  output logic              lane_active,
+
+  output logic              blk_valid,
+  output logic              blk_dpcm,
+  output logic [3:0]        blk_index,
+  output logic [7:0]        blk_mb_x,
+  output logic [7:0]        blk_mb_y,
+  output logic [3:0]        blk_frame,
+  output logic [5:0]        blk_qscale,
+  output logic              blk_msel,
+  output logic              blk_last_mb,
+  input  logic              blk_rd_en,
+  input  logic [3:0]        blk_rd_addr,
+  output logic [63:0]       blk_rd_data,
+  input  logic              blk_done,
+
+  output logic              evt_code_error
+);
+
+  localparam int DEPTH = 4;
+
+  typedef enum logic [1:0] {
+    READ_NONE,
+    READ_FEED,
+    READ_NEXT_HI,
+    READ_NEXT_LO
+  } read_t;
+
+  // map scan position to raster index, entry 0 last
+  localparam logic [63:0][5:0] RASTER = {
+    6'd63, 6'd62, 6'd55, 6'd47, 6'd54, 6'd61, 6'd60, 6'd53,
+    6'd46, 6'd39, 6'd31, 6'd38, 6'd45, 6'd52, 6'd59, 6'd58,
+    6'd51, 6'd44, 6'd37, 6'd30, 6'd23, 6'd15, 6'd22, 6'd29,
+    6'd36, 6'd43, 6'd50, 6'd57, 6'd56, 6'd49, 6'd42, 6'd35,
+    6'd28, 6'd21, 6'd14, 6'd7,  6'd6,  6'd13, 6'd20, 6'd27,
+    6'd34, 6'd41, 6'd48, 6'd40, 6'd33, 6'd26, 6'd19, 6'd12,
+    6'd5,  6'd4,  6'd11, 6'd18, 6'd25, 6'd32, 6'd24, 6'd17,
+    6'd10, 6'd3,  6'd2,  6'd9,  6'd16, 6'd8,  6'd1,  6'd0
+  };
+
+  // hold slices not yet started, oldest first
+  logic [8:0]        rec_start [DEPTH];
+  logic [8:0]        rec_end [DEPTH];
+  logic [DEPTH-1:0]  rec_complete;
+  logic [DESC_W-1:0] rec_desc [DEPTH];
+  logic [1:0]        rec_head;
+  logic [1:0]        rec_tail;
+  logic [2:0]        rec_count;
+
+  // track the slice being decoded
+  logic       cur_active;
+  logic [8:0] cur_rd_pos;
+  logic [8:0] cur_end;
+  logic       cur_complete;
+
+  // track landing
+  logic [8:0] wr_pos;
+  logic       landing;
+  logic       land_in_cur;
+
+  // hold words for the code loop
+  read_t        read_q;
+  logic         feed_valid;
+  logic         feed_end;
+  logic [127:0] feed_data;
+  logic         next_hi_valid;
+  logic         next_lo_valid;
+  logic         next_lo_end;
+  logic [127:0] next_hi;
+  logic [127:0] next_lo;
+
+  // take code loop events a cycle late
+  logic start_q;
+  logic done_q;
+
+  // pick the ring read
+  logic [8:0] cur_limit;
+  logic       cur_past;
+  logic       feed_need;
+  logic       feed_read;
+  logic       feed_push_end;
+  logic [8:0] head_start;
+  logic [8:0] head_second;
+  logic [8:0] head_limit;
+  logic       next_ok;
+  logic       next_hi_read;
+  logic       next_lo_need;
+  logic       next_lo_past;
+  logic       next_lo_read;
+  logic       next_lo_push_end;
+  logic       read_now;
+  logic [7:0] read_addr;
+  read_t      read_kind;
+
+  assign cur_limit = cur_complete ? cur_end : wr_pos;
+  assign cur_past = cur_complete & (cur_rd_pos == cur_end);
+  assign feed_need = cur_active & ~start_q & ~feed_valid & (read_q != READ_FEED);
+  assign feed_read = feed_need & ~cur_past & (cur_rd_pos != cur_limit);
+  assign feed_push_end = feed_need & cur_past;
+
+  assign head_start = rec_start[rec_head];
+  assign head_second = head_start + 9'd1;
+  assign head_limit = rec_complete[rec_head] ? rec_end[rec_head] : wr_pos;
+  assign next_ok = (rec_count != 3'd0) & ~start_q;
+  assign next_hi_read = next_ok & ~next_hi_valid & (read_q != READ_NEXT_HI) & ~feed_read;
+  assign next_lo_need = next_ok & ~next_lo_valid & (read_q != READ_NEXT_LO);
+  assign next_lo_past = rec_complete[rec_head] & (head_second == rec_end[rec_head]);
+  assign next_lo_read = next_lo_need & ~next_lo_past & (head_second != head_limit) & ~feed_read & ~next_hi_read;
+  assign next_lo_push_end = next_lo_need & next_lo_past;
+
+  assign read_now = feed_read | next_hi_read | next_lo_read;
+
+  always_comb begin
+    if (feed_read) begin
+      read_addr = cur_rd_pos[7:0];
+      read_kind = READ_FEED;
+    end else if (next_hi_read) begin
+      read_addr = head_start[7:0];
+      read_kind = READ_NEXT_HI;
+    end else begin
+      read_addr = head_second[7:0];
+      read_kind = next_lo_read ? READ_NEXT_LO : READ_NONE;
+    end
+  end
+
+  // land beats in cycles without a read
+  logic [8:0] space_pos;
+  logic [8:0] used;
+  logic       land_write;
+
+  assign space_pos = cur_active ? cur_rd_pos : ((rec_count != 3'd0) ? head_start : wr_pos);
+  assign used = wr_pos - space_pos;
+  assign land_ready = ~read_now & ~used[8] & (rec_count != 3'(DEPTH));
+  assign land_write = land_valid & land_ready;
+
+  // store slices in the ring
+  logic [127:0] ring_rdata;
+
+  vdec_sram_256x128 u_ring (
+    .clk(clk),
+    .ce(read_now | land_write),
+    .we(land_write),
+    .addr(land_write ? wr_pos[7:0] : read_addr),
+    .wdata(land_data),
+    .rdata(ring_rdata)
+  );
+
+  // decode one code a cycle
+  logic              feed_take;
+  logic              next_ready;
+  logic              slice_start;
+  logic              slice_done;
+  logic              loop_busy;
+  logic              stage_free;
+  logic              claim;
+  logic              cmd_valid;
+  logic              cmd_zero;
+  logic              cmd_first;
+  logic              cmd_dpcm;
+  logic              cmd_end;
+  logic              cmd_error;
+  logic              cmd_fresh;
+  logic [31:0]       cmd_code;
+  logic [3:0]        cmd_q;
+  logic [2:0]        cmd_k;
+  logic              cmd_run0;
+  logic [5:0]        cmd_index;
+  logic [3:0]        cmd_block;
+  logic [2:0]        cmd_mb;
+  logic [DESC_W-1:0] cmd_desc;
+
+  assign next_ready = next_hi_valid & next_lo_valid & next_ok;
+
+  vdec_code_loop u_loop (
+    .clk(clk),
+    .rst(rst),
+    .feed_valid(feed_valid),
+    .feed_end(feed_end),
+    .feed_data(feed_data),
+    .feed_take(feed_take),
+    .next_ready(next_ready),
+    .next_lo_end(next_lo_end),
+    .next_hi(next_hi),
+    .next_lo(next_lo),
+    .next_desc(rec_desc[rec_head]),
+    .slice_start(slice_start),
+    .slice_done(slice_done),
+    .busy(loop_busy),
+    .stage_free(stage_free),
+    .claim(claim),
+    .cmd_valid(cmd_valid),
+    .cmd_zero(cmd_zero),
+    .cmd_first(cmd_first),
+    .cmd_dpcm(cmd_dpcm),
+    .cmd_end(cmd_end),
+    .cmd_error(cmd_error),
+    .cmd_fresh(cmd_fresh),
+    .cmd_code(cmd_code),
+    .cmd_q(cmd_q),
+    .cmd_k(cmd_k),
+    .cmd_run0(cmd_run0),
+    .cmd_index(cmd_index),
+    .cmd_block(cmd_block),
+    .cmd_mb(cmd_mb),
+    .cmd_desc(cmd_desc)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_q <= 1'b0;
+      done_q <= 1'b0;
+    end else begin
+      start_q <= slice_start;
+      done_q <= slice_done;
+    end
+  end
+
+  // capture read data
+  always_ff @(posedge clk) begin
+    if (rst)
+      read_q <= READ_NONE;
+    else
+      read_q <= read_kind;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_q == READ_FEED)
+      feed_data <= ring_rdata;
+    if (read_q == READ_NEXT_HI)
+      next_hi <= ring_rdata;
+    if (read_q == READ_NEXT_LO)
+      next_lo <= ring_rdata;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      feed_valid <= 1'b0;
+      feed_end <= 1'b0;
+    end else if (start_q) begin
+      feed_valid <= 1'b0;
+    end else if (read_q == READ_FEED) begin
+      feed_valid <= 1'b1;
+      feed_end <= 1'b0;
+    end else if (feed_push_end) begin
+      feed_valid <= 1'b1;
+      feed_end <= 1'b1;
+    end else if (feed_take) begin
+      feed_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || start_q) begin
+      next_hi_valid <= 1'b0;
+      next_lo_valid <= 1'b0;
+      next_lo_end <= 1'b0;
+    end else begin
+      if (read_q == READ_NEXT_HI)
+        next_hi_valid <= 1'b1;
+      if (read_q == READ_NEXT_LO) begin
+        next_lo_valid <= 1'b1;
+        next_lo_end <= 1'b0;
+      end else if (next_lo_push_end) begin
+        next_lo_valid <= 1'b1;
+        next_lo_end <= 1'b1;
+      end
+    end
+  end
+
+  // record slices as they land
+  logic       pop;
+  logic       push;
+  logic       land_end;
+  logic       land_to_cur;
+  logic [1:0] rec_newest;
+
+  assign pop = start_q;
+  assign push = land_write & land_first;
+  assign land_end = land_write & land_last & ~land_first;
+  assign land_to_cur = land_in_cur | (start_q & landing & (rec_count == 3'd1));
+  assign rec_newest = rec_tail - 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      rec_start[rec_tail] <= wr_pos;
+      rec_end[rec_tail] <= wr_pos + 9'd1;
+      rec_desc[rec_tail] <= land_desc;
+    end
+    if (land_end & ~land_to_cur)
+      rec_end[rec_newest] <= wr_pos + 9'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rec_head <= 2'd0;
+      rec_tail <= 2'd0;
+      rec_count <= 3'd0;
+      rec_complete <= '0;
+    end else begin
+      if (push) begin
+        rec_tail <= rec_tail + 2'd1;
+        rec_complete[rec_tail] <= land_last;
+      end
+      if (land_end & ~land_to_cur)
+        rec_complete[rec_newest] <= 1'b1;
+      if (pop)
+        rec_head <= rec_head + 2'd1;
+      rec_count <= rec_count + 3'(push) - 3'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wr_pos <= 9'd0;
+      landing <= 1'b0;
+    end else begin
+      if (land_write)
+        wr_pos <= wr_pos + 9'd1;
+      if (land_write & land_last)
+        landing <= 1'b0;
+      else if (push)
+        landing <= 1'b1;
+    end
+  end
+
+  // advance the reader in the current slice
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cur_active <= 1'b0;
+      land_in_cur <= 1'b0;
+    end else if (start_q) begin
+      cur_active <= 1'b1;
+      land_in_cur <= landing & (rec_count == 3'd1) & ~(land_write & land_last);
+    end else if (done_q) begin
+      cur_active <= 1'b0;
+      land_in_cur <= 1'b0;
+    end else if (push) begin
+      land_in_cur <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_q) begin
+      cur_rd_pos <= head_start + (next_lo_end ? 9'd1 : 9'd2);
+      cur_end <= rec_end[rec_head];
+    end else if (feed_read) begin
+      cur_rd_pos <= cur_rd_pos + 9'd1;
+    end
+    if (land_end & land_to_cur)
+      cur_end <= wr_pos + 9'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      cur_complete <= 1'b0;
+    else if (land_end & land_to_cur)
+      cur_complete <= 1'b1;
+    else if (start_q)
+      cur_complete <= rec_complete[rec_head];
+  end
+
+  // claim and release staging buffers
+  logic [1:0] busy;
+  logic [1:0] full;
+  logic       cur_buf;
+  logic       head_buf;
+
+  assign stage_free = ~busy[~cur_buf];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy <= 2'b00;
+      cur_buf <= 1'b1;
+      head_buf <= 1'b0;
+    end else begin
+      if (claim) begin
+        busy[~cur_buf] <= 1'b1;
+        cur_buf <= ~cur_buf;
+      end
+      if (blk_done) begin
+        busy[head_buf] <= 1'b0;
+        head_buf <= ~head_buf;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      lane_active <= 1'b0;
+    else
+      lane_active <= loop_busy | cur_active | (rec_count != 3'd0) | (|busy);
+  end
+
+  // extract the level fields
+  logic [4:0]  eg_shift;
+  logic [31:0] eg_field;
+  logic [14:0] eg_value;
+  logic [31:0] ac_level;
+  logic [31:0] rice_tail;
+  logic [13:0] rice_mag;
+  logic        rice_sign;
+  logic [13:0] ac_mag;
+  logic        ac_sign;
+  logic        use_eg;
+
+  assign use_eg = cmd_first | cmd_dpcm;
+  assign eg_shift = (cmd_first ? 5'd30 : 5'd31) - {cmd_q, 1'b0};
+  assign eg_field = cmd_code >> eg_shift;
+  assign eg_value = eg_field[14:0] & ((15'd1 << (cmd_q + 4'd1)) - 15'd1);
+
+  assign ac_level = cmd_run0 ? (cmd_code << 1) : (cmd_code << 7);
+  assign rice_tail = ac_level << (cmd_q + 4'd1);
+  assign rice_mag = (14'(cmd_q) << cmd_k) | 14'(rice_tail[31:27] >> (3'd5 - cmd_k));
+  assign rice_sign = rice_tail[5'd31 - 5'(cmd_k)];
+  assign ac_mag = (cmd_q == 4'd10) ? {1'b0, ac_level[21:9]} : rice_mag;
+  assign ac_sign = (cmd_q == 4'd10) ? ac_level[8] : rice_sign;
+
+  logic        p2_valid;
+  logic        p2_write;
+  logic        p2_clear;
+  logic        p2_first;
+  logic        p2_full;
+  logic        p2_dpcm;
+  logic        p2_dc;
+  logic        p2_eg;
+  logic        p2_fresh;
+  logic        p2_buf;
+  logic [13:0] p2_mag;
+  logic        p2_neg;
+  logic [5:0]  p2_raster;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      p2_valid <= 1'b0;
+    else
+      p2_valid <= cmd_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    p2_write <= ~cmd_zero & ~cmd_error;
+    p2_clear <= cmd_zero | cmd_error;
+    p2_first <= cmd_first;
+    p2_full <= cmd_zero | cmd_error | cmd_end;
+    p2_dpcm <= cmd_dpcm & ~cmd_zero & ~cmd_error;
+    p2_dc <= cmd_first & ~cmd_dpcm;
+    p2_eg <= use_eg;
+    p2_fresh <= cmd_fresh;
+    p2_buf <= cur_buf;
+    p2_mag <= use_eg ? eg_value[14:1] : ac_mag;
+    p2_neg <= use_eg ? eg_value[0] : ac_sign;
+    if (cmd_first)
+      p2_raster <= 6'd0;
+    else if (cmd_dpcm)
+      p2_raster <= cmd_index;
+    else
+      p2_raster <= RASTER[cmd_index];
+  end
+
+  // write block tags when the block starts
+  logic [3:0] tag_index [2];
+  logic [7:0] tag_mb_x [2];
+  logic [7:0] tag_mb_y [2];
+  logic [3:0] tag_frame [2];
+  logic [5:0] tag_qscale [2];
+  logic       tag_msel [2];
+  logic       tag_last_mb [2];
+  logic       tag_dpcm [2];
+
+  always_ff @(posedge clk) begin
+    if (cmd_valid & (cmd_first | cmd_zero)) begin
+      tag_index[cur_buf] <= cmd_block;
+      tag_mb_x[cur_buf] <= cmd_desc[D_MBX_LSB +: 8] + 8'(cmd_mb);
+      tag_mb_y[cur_buf] <= cmd_desc[D_MBY_LSB +: 8];
+      tag_frame[cur_buf] <= cmd_desc[D_FRAME_LSB +: 4];
+      tag_qscale[cur_buf] <= cmd_desc[D_QSCALE_LSB +: 6];
+      tag_msel[cur_buf] <= cmd_desc[D_MSEL_BIT];
+      tag_last_mb[cur_buf] <= (cmd_mb == cmd_desc[D_MBCNT_LSB +: 3]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      evt_code_error <= 1'b0;
+    else
+      evt_code_error <= cmd_valid & cmd_error;
+  end
+
+  // form the level and predict the DC
+  logic [15:0] pred;
+  logic [15:0] pred_base;
+  logic [15:0] value;
+
+  logic        carry_in;
+
+  assign pred_base = (p2_dc & ~p2_fresh) ? pred : 16'd0;
+  assign carry_in = p2_eg ? p2_neg : ~p2_neg;
+  assign value = pred_base + ({2'b00, p2_mag} ^ {16{p2_neg}}) + {15'd0, carry_in};
+
+  always_ff @(posedge clk) begin
+    if (p2_valid & p2_write & p2_dc)
+      pred <= value;
+    else if (p2_valid & p2_first & p2_fresh)
+      pred <= 16'd0;
+  end
+
+  logic        p3_valid;
+  logic        p3_write;
+  logic        p3_clear;
+  logic        p3_first;
+  logic        p3_full;
+  logic        p3_dpcm;
+  logic        p3_buf;
+  logic [5:0]  p3_raster;
+  logic [15:0] p3_value;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      p3_valid <= 1'b0;
+    else
+      p3_valid <= p2_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    p3_write <= p2_write;
+    p3_clear <= p2_clear;
+    p3_first <= p2_first;
+    p3_full <= p2_full;
+    p3_dpcm <= p2_dpcm;
+    p3_buf <= p2_buf;
+    p3_raster <= p2_raster;
+    p3_value <= value;
+  end
+
+  // write staging entries, one clock gate each
+  logic [63:0] entry_sel;
+  logic [15:0] entry [2][64];
+  logic [63:0] mask [2];
+
+  always_comb begin
+    entry_sel = '0;
+    entry_sel[p3_raster] = 1'b1;
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_buffer
+    for (genvar i = 0; i < 64; i++) begin : g_entry
+      logic gclk;
+      logic [15:0] data;
+
+      vdec_clock_gate u_gate (
+        .clk(clk),
+        .en(p3_valid & p3_write & (p3_buf == 1'(b)) & entry_sel[i]),
+        .test_en(scan_en),
+        .gclk(gclk)
+      );
+
+      always_ff @(posedge gclk)
+        data <= p3_value;
+
+      assign entry[b][i] = data;
+    end
+
+    always_ff @(posedge clk) begin
+      if (p3_valid & (p3_buf == 1'(b))) begin
+        if (p3_clear)
+          mask[b] <= '0;
+        else if (p3_first)
+          mask[b] <= entry_sel;
+        else
+          mask[b] <= mask[b] | entry_sel;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      full <= 2'b00;
+    end else begin
+      if (p3_valid & p3_full)
+        full[p3_buf] <= 1'b1;
+      if (blk_done)
+        full[head_buf] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (p3_valid & p3_full)
+      tag_dpcm[p3_buf] <= p3_dpcm;
+  end
+
+  // offer the head block
+  assign blk_valid = full[head_buf];
+  assign blk_dpcm = tag_dpcm[head_buf];
+  assign blk_index = tag_index[head_buf];
+  assign blk_mb_x = tag_mb_x[head_buf];
+  assign blk_mb_y = tag_mb_y[head_buf];
+  assign blk_frame = tag_frame[head_buf];
+  assign blk_qscale = tag_qscale[head_buf];
+  assign blk_msel = tag_msel[head_buf];
+  assign blk_last_mb = tag_last_mb[head_buf];
+
+  // check that the reader releases only an offered block
+  assert property (@(posedge clk) disable iff (rst) blk_done |-> blk_valid);
+
+  always_ff @(posedge clk) begin
+    if (blk_rd_en) begin
+      for (int i = 0; i < 4; i++)
+        blk_rd_data[16 * i +: 16] <= mask[head_buf][4 * blk_rd_addr + i] ? entry[head_buf][4 * blk_rd_addr + i] : 16'd0;
+    end
+  end
+
+endmodule
