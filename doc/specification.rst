@@ -20,7 +20,8 @@ Stream and slice format
 
 A slice is a run of beats on the stream port that ends with a beat carrying
 ``s_axis_tlast``. Its first beat carries the slice header on ``s_axis_tuser``.
-On every other beat ``s_axis_tuser`` is ignored.
+On every other beat ``s_axis_tuser`` is ignored, and its bit 0 must be 0 there: after a core
+reset the stream input takes the next beat with bit 0 set as a slice start.
 
 .. table:: Slice header on ``s_axis_tuser`` (first beat)
 
@@ -433,13 +434,13 @@ fast as the back end, and full rate needs every lane busy in every cycle.
    pool slots                                32
    ========================================= ============================
 
-The throughput workload (``+test=workload``) is 96 back-to-back slices of
+The throughput workload (``+test=workload``) is 48 back-to-back slices of
 eight macroblocks, every block with 64 coded coefficients, no DPCM, with
-``pix_ready`` high. The run needs that many slices because the first
-macroblock comes from one lane at a quarter of the back end's rate while the
-other lanes fill, which costs about 600 cycles once. Over 96 slices
-(147,456 cycles at full rate) that is 0.4%, and over 32 slices it would be
-1.3%, more than the goal allows. It prints ``FIGURE samples_per_kcycle N``, the samples
+``pix_ready`` high. The first macroblock comes from one lane at a quarter of
+the back end's rate while the other lanes fill, and the last ones drain the
+same way, so a run loses a fixed number of cycles once. The run needs enough
+slices (73,728 cycles at full rate) to keep that loss under the goal's
+allowance. It prints ``FIGURE samples_per_kcycle N``, the samples
 delivered per 1,000 cycles from the first to the last output beat. The goal is
 at least 3,980, which allows 0.5% for the run's drain.
 

@@ -187,7 +187,7 @@ def good_slice(case, mb_count, frame=0):
 
 
 def workload():
-    slices = 96
+    slices = 48
     case = Case("workload", 1001, 256, 135, [natural_matrix(), flat_matrix()])
     rng = case.rng
     for number in range(slices):

@@ -1,0 +1,282 @@
+VDEC verification
+=================
+
+The top-level testbench ``vdec_tb`` (``tb/vdec_tb.sv``) holds one instance of
+``vdec`` and drives it only through its ports. It is written from the *VDEC
+specification* and the *VDEC interface*, not from the RTL. The expected pixels
+and register values come from the test cases that the reference model writes
+into ``tests/cases`` (see *VDEC reference model*). The SRAM macros and the
+clock gate cell are simulated from the behavioural models in ``tb/models``.
+
+Every run starts from the state that the simulator gives the flip-flops and
+memories, applies both resets together for their minimum length of 40 ns
+(two runs hold one of them longer, see `Reset runs`_), programs the
+weight matrices, ``GEOMETRY`` and ``CTRL`` over AHB, streams a case and checks
+every output beat. A run passes when its last line is ``BENCH PASS``. Each
+failure prints a line that starts with ``BENCH FAIL`` and names the beat or
+register that differs. The run stops after 20 failures.
+
+Running the bench
+-----------------
+
+The sign-off command builds the bench in Verilator and runs the list of runs
+kept in ``design.json``:
+
+::
+
+   signoff run signoff/vdec.toml --only design,bench
+
+To run one case by hand, build once and start the binary from the repository
+root, because the case files are read by relative path:
+
+::
+
+   verilator --binary --timing -Wno-fatal -Irtl <files of design.json> \
+       tb/models/*.sv tb/vdec_tb.sv --top-module vdec_tb -Mdir build/bench -o vdec_tb
+   build/bench/vdec_tb +test=random +case=random_a +seed=11
+
+The build takes about 70 s on four cores. ``+period_ns`` sets the ``clk``
+period (1.176 ns by default), ``+seed`` reseeds the bench's own random
+generators and ``+timeout_us`` moves the watchdog from its default of 1,500 us
+of simulated time.
+
+Bench structure
+---------------
+
+``clk`` runs at ``+period_ns``. ``ahb_clk`` runs at 2.5 ns and starts 0.371 ns
+late, so that its edges never line up with those of ``clk``. The bench drives
+every input 10 ps after a falling edge and samples every output 20 ps after it.
+Inputs are therefore stable at the rising edge, and the result does not depend
+on the order in which the simulator runs the processes of one time step.
+``scan_en``, ``test_mode`` and ``scan_in`` are held at 0.
+
+.. table:: Bench components
+
+   ================== ==========================================================================
+   component          function
+   ================== ==========================================================================
+   stream master      offers the beats of ``stream.hex`` in order under AXI4-Stream rules, with
+                      optional gaps (1 to 4 cycles on 15% of beats, 100 to 1,000 cycles on 0.2%)
+   pixel sink         drives ``pix_ready`` high, random (70% high), or random with stalls of
+                      200 to 2,000 cycles starting on one cycle in 6,000
+   AHB-Lite master    single and pipelined NONSEQ transfers of 32 bits, with ``hready`` taken
+                      from ``hreadyout``; IDLE, BUSY and unselected transfers for the protocol
+                      checks
+   pixel checker      matches each macroblock by its tags and checks all of its beats
+   protocol checkers  AXI4-Stream rules on the pixel port, AHB-Lite response rules, quiet ports
+                      while the core is in reset
+   watchdogs          no stream beat, pixel beat or AHB response for 40,000 cycles, an AHB
+                      transfer waiting over 200 cycles, or the run's time limit
+   ================== ==========================================================================
+
+Checks in every run
+-------------------
+
+The pixel checker takes a macroblock at its ``pix_first`` beat and finds the
+oldest expected macroblock of ``expect.hex`` with the same frame, ``mb_y`` and
+``mb_x``. It then compares each of the 192 beats with the expected beat of the
+same index. Because the order between slices is free, no other order is
+assumed. Where every slice of a case is decoded whole, the checker also knows
+which slice each macroblock belongs to and requires the macroblocks of one
+slice to leave in order.
+
+.. table:: Checks
+
+   ========================= ===================================================================
+   check                     fails when
+   ========================= ===================================================================
+   pixel data                a beat differs from the expected beat of the same tags and index
+   beat marks                ``pix_first`` is not exactly on beat 0, or ``pix_last`` not exactly
+                             on beat 191
+   tags                      the tags change inside a macroblock
+   accounting                a macroblock arrives that is not expected or arrives twice, or an
+                             expected one is missing at the end
+   order in a slice          a macroblock leaves before an earlier one of its slice
+   pixel handshake           ``pix_valid`` falls, or the beat, tags or marks change, before the
+                             beat is taken
+   quiet in core reset       ``s_axis_tready`` or ``pix_valid`` is 1 four or more cycles into a
+                             core reset
+   AHB responses             an ERROR is not exactly two cycles (``hresp`` 1 with ``hreadyout``
+                             0, then both 1), or ``hreadyout`` is 0 or ``hresp`` 1 with no
+                             transfer in its data phase
+   unknown values            a control output is X after reset (four-state simulators only)
+   registers at the end      ``ERR``, ``DROP_COUNT``, ``CODE_ERRORS``, ``SLICE_COUNT`` and
+                             ``MB_COUNT`` differ from ``meta.hex``, or ``STATUS`` is not 0
+   ========================= ===================================================================
+
+The registers are read once ``STATUS.busy`` has fallen, and a further 500
+cycles are allowed for extra beats to show.
+
+Runs
+----
+
+The sign-off command runs each line below once, with ``+period_ns=1.176``
+added. Verilator simulates 15 to 23 us of this design per second, so the
+runs must stay within about 600 us of simulated time in all to keep under
+the limit of 40 s on a shared machine. The workload run is the longest, with
+48 slices.
+``+pressure=random`` replaces the long stalls on ``pix_ready`` and the long
+gaps on ``s_axis_tvalid`` with random back-pressure and short gaps alone.
+
+.. table:: Runs
+
+   ========================================================= ================================ ====================================== =========
+   plusargs                                                  cases                            traffic                                simulated
+   ========================================================= ================================ ====================================== =========
+   ``+test=workload``                                        workload                         no gaps, ``pix_ready`` 1               89 us 
+   ``+test=random +case=random_a +seed=11``                  random_a                         all gaps, stalls                       76 us
+   ``+test=random +case=random_b +seed=12 +pressure=random`` random_b                         short gaps, random ready               74 us
+   ``+test=dpcm``                                            dpcm_patterns, dpcm_heavy        short gaps and random ready, then none 89 us
+   ``+test=errors``                                          errors                           short gaps                             26 us
+   ``+test=slices``                                          short_slices, frames             none, then short gaps                  48 us
+   ``+test=ahb``                                             built in the bench, short_slices see `Register run`_                    24 us
+   ``+test=reset_core +seed=3``                              frames                           short gaps, stalls                     23 us
+   ``+test=reset_ahb +seed=4``                               frames                           short gaps, random ready               40 us
+   ``+test=reset_handshake``                                 none                             AHB only                               5 us
+   ``+test=reset_random +seed=5``                            random_b                         short gaps, stalls                     35 us
+   ========================================================= ================================ ====================================== =========
+
+Throughput
+~~~~~~~~~~
+
+The workload run prints ``FIGURE samples_per_kcycle N``: four samples for each
+beat taken, per 1,000 ``clk`` cycles from the first beat to the last, both
+included. The goal of 3,980 is judged by the sign-off command from this line,
+and the run does not fail on it. The same run gives the switching activity for
+the power analysis.
+
+The DPCM run decodes ``dpcm_heavy`` with no gaps and ``pix_ready`` high after
+``dpcm_patterns`` and prints ``FIGURE dpcm_samples_per_kcycle N`` in the same
+way. It fails when the figure is under the specification's floor of 900.
+
+.. table:: Figures measured on the RTL by the runs ``+test=workload`` and ``+test=dpcm``
+
+   ============================== ======= =========
+   figure                         value   bar
+   ============================== ======= =========
+   samples_per_kcycle             3,990   3,980
+   dpcm_samples_per_kcycle        971     900
+   ============================== ======= =========
+
+Register run
+~~~~~~~~~~~~
+
+The ``ahb`` run checks the interface's register map as you see it from the
+bus:
+
+- the reset value of every register and of all 32 matrix words;
+- IDLE and BUSY transfers with a zero-wait OKAY, and a NONSEQ write with
+  ``hsel`` 0 that changes nothing;
+- writes and reads of ``CTRL``, ``GEOMETRY`` and every matrix word, with unused
+  bits reading 0, and four pipelined transfers whose address phases overlap the
+  previous data phase;
+- writes to every read-only register, answered OKAY with no change;
+- ERROR for unmapped and unaligned addresses and for every ``hsize`` but 2,
+  with no change;
+- ERROR with no change for geometry and matrix writes while ``CTRL.enable`` is
+  1, and while ``STATUS.busy`` is 1 with enable cleared;
+- all five ``ERR`` flags, raised by slices that the bench builds (a beat
+  without sos, a qscale of 0, the reserved bit, a slice outside the geometry
+  at each edge, and a 300-beat slice whose zero payload is a code error), with
+  ``DROP_COUNT`` 4, ``CODE_ERRORS`` 1 and one macroblock of samples 2048, then
+  cleared one group at a time by write-1-to-clear;
+- ``CTRL.enable`` cleared in mid-slice: the slice is taken to its end and the
+  stream then holds at the next slice start for 2,000 cycles;
+- ``short_slices`` decoded with random back-pressure while about 200 refused
+  geometry and matrix writes hit the bus, followed by a read-back of the
+  matrices and the geometry.
+
+Reset runs
+~~~~~~~~~~
+
+Every reset in these runs is held for exactly 40 ns, the specification's
+minimum. The bench takes the bus while a reset is asserted and starts an
+access in the first ``ahb_clk`` cycle after it ends. After an AHB reset alone
+that access must be an OKAY read of ``ID``. After a core reset it may end with
+ERROR, because the AHB side can still see the core in reset, and the bench
+then reprograms the matrices, ``GEOMETRY`` and ``CTRL``, repeating each write
+until it gets OKAY.
+
+When the core is reset in the middle of traffic, the bench drops every
+macroblock of a slice whose first beat was taken before the reset ended, so a
+macroblock cut on the pixel port is not counted. Every slice that starts after
+the reset must then decode exactly. ``ERR.resync`` must be set when the reset
+ended inside a slice and clear when it ended at a slice start, and the final
+counters must count only what followed the last core reset.
+
+.. table:: Reset runs
+
+   ================= =========================================================================
+   run               what it does
+   ================= =========================================================================
+   reset_core        a core reset with the stream held in mid-slice and a macroblock half out
+                     of the pixel port, then a second one with the stream held at a slice start
+   reset_ahb         six AHB resets at random times into traffic, with a background loop of
+                     register reads and refused writes; decoding goes on and the final
+                     registers match ``meta.hex``
+   reset_handshake   an AHB reset of 40 ns from the random start state while the core is held
+                     in reset for 80 ns, then a write cut by an AHB reset, a core reset and both together, at every
+                     ``ahb_clk`` cycle of its handshake and two beyond; the write must end with
+                     OKAY or ERROR (or be cut off by the AHB reset), never hang, and leave the
+                     old or the new value whole (the reset value or the new value after a core
+                     reset) with no late change; four accesses during a 100 ns core reset must
+                     each end with ERROR within 4 cycles of their address phase
+   reset_random      a core reset of 40 ns from the random start state while the AHB side is
+                     held in reset for 80 ns, then six resets (core, AHB and both together,
+                     twice each) at random times into traffic with the background register
+                     loop
+   ================= =========================================================================
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command measures the runs above on the RTL. The one line and
+branch left uncovered is the default arm of the AHB slave's state machine,
+which no input reaches.
+
+.. table:: Sign-off results on the RTL
+
+   ============================== ============== ==========
+   check                          result         bar
+   ============================== ============== ==========
+   line coverage                  99.6%          90%
+   branch coverage                99.8%          90%
+   mutants caught, all modules    27 of 30       26 of 30
+   mutants caught, control logic  17 of 20       14 of 20
+   ============================== ============== ==========
+
+Of the six survivors, one widens the AHB slave's write data capture into its
+wait state, where a legal master still holds ``hwdata``, so no bus sequence
+can show it. The other five sit in the scheduler's lane choice, a lane's ring
+limit and a lane's zero-fill state, and need a longer or more targeted run to
+show.
+
+Where the stimulus is held back
+-------------------------------
+
+Payload beats of the cases carry random ``s_axis_tuser`` values, which the
+specification says are ignored. After a core reset, however, the stream input
+takes the next beat with ``tuser`` bit 0 set as a slice header, and a payload
+beat of the slice cut by the reset can be such a beat. Its outcome is a stray
+slice that no expected result can describe. In the reset runs the bench
+therefore clears ``tuser`` bit 0 on every beat that does not start a slice.
+Every other run sends the files unchanged.
+
+What is not checked
+-------------------
+
+- Scan shift and the ``test_mode`` reset override. They belong to the scan
+  shift simulation.
+- The set-wins rule when an ``ERR`` write and a new flag meet in one cycle,
+  and a counter read in the cycle that the counter moves, beyond reads never
+  going back and never running ahead of the macroblocks seen.
+- The exact ``DROP_COUNT`` and flags of the cases' error mixes, which are taken
+  from ``meta.hex`` as the model computes them.
+- The random tags of a slice that a core reset leaves to start on a payload
+  beat, as described above.
+- Throughput under back-pressure, and the latency of any path.
+- A run of the RTL from a random start state. The assertions inside the RTL
+  are disabled by the synchronized reset only, which is itself random for
+  the first two cycles, so such a run can stop at the first clock edge
+  (seen with ``+verilator+rand+reset+2``). Random starts are made on the
+  netlists, which carry no assertions, in the sign-off gate simulation.
