@@ -1,0 +1,143 @@
+# Layout targets
+
+LAYOUT_DIR ?= build/layout
+SYNTH_DIR ?= build/synth
+VIEWER ?= openroad
+PICTURE_WIDTH ?= 800
+
+LAYOUT_COMMON := flow/settings.tcl flow/setup.tcl
+LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(SYNTH_DIR)/vdec.v SDC=$(SYNTH_DIR)/vdec.sdc
+
+# Run a stage script, keep its log and show the end of it on failure
+define run_stage
+	@mkdir -p $(LAYOUT_DIR)
+	@echo "layout: $(1) started, log in $(LAYOUT_DIR)/$(1).log"
+	@$(LAYOUT_ENV) $(PNR) $(PNR_FLAGS) $(2) > $(LAYOUT_DIR)/$(1).log 2>&1 || \
+	  { tail -n 30 $(LAYOUT_DIR)/$(1).log; echo "layout: $(1) failed"; exit 1; }
+	@grep -h "^floorplan:\|^scan:\|^cts:\|^route:\|^eco:\|^worst slack\|^tns\|^Design area" $(LAYOUT_DIR)/$(1).log || true
+	@echo "layout: $(1) done"
+endef
+
+.PHONY: floorplan place cts route final gds views layout-picture check-floorplan \
+  check-floorplan-selftest check-clock-tree check-clock-tree-selftest ir-feed-points
+
+floorplan: $(LAYOUT_DIR)/1_floorplan.def
+place: $(LAYOUT_DIR)/2_place.def
+
+$(LAYOUT_DIR)/1_floorplan.def: $(SYNTH_DIR)/vdec.v $(SYNTH_DIR)/vdec.sdc \
+    flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(LAYOUT_COMMON)
+	$(call run_stage,1_floorplan,flow/floorplan.tcl)
+
+$(LAYOUT_DIR)/2_place.def: $(LAYOUT_DIR)/1_floorplan.def flow/place.tcl flow/scan.tcl $(LAYOUT_COMMON)
+	$(call run_stage,2_place,flow/place.tcl)
+
+cts: $(LAYOUT_DIR)/3_cts.def
+route: $(LAYOUT_DIR)/4_route.def
+final: $(LAYOUT_DIR)/5_final.def
+
+$(LAYOUT_DIR)/3_cts.def: $(LAYOUT_DIR)/2_place.def flow/cts.tcl flow/clock.tcl flow/report.tcl \
+    $(wildcard tools/layout_hooks.tcl) \
+    $(LAYOUT_COMMON)
+	$(call run_stage,3_cts,flow/cts.tcl)
+
+$(LAYOUT_DIR)/4_route.def: $(LAYOUT_DIR)/3_cts.def flow/route.tcl flow/report.tcl $(LAYOUT_COMMON)
+	$(call run_stage,4_route,flow/route.tcl)
+
+$(LAYOUT_DIR)/5_final.def: $(LAYOUT_DIR)/4_route.def flow/eco.tcl flow/report.tcl $(LAYOUT_COMMON)
+	$(call run_stage,5_final,flow/eco.tcl)
+
+$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.def
+$(LAYOUT_DIR)/2_place.odb $(LAYOUT_DIR)/placed.v: $(LAYOUT_DIR)/2_place.def
+$(LAYOUT_DIR)/3_cts.odb: $(LAYOUT_DIR)/3_cts.def
+$(LAYOUT_DIR)/4_route.odb $(LAYOUT_DIR)/4_route.spef: $(LAYOUT_DIR)/4_route.def
+$(LAYOUT_DIR)/5_final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/5_final.def
+
+# GDS merged from the routed DEF and the cells' layouts
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KLAYOUT ?= klayout
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+GDS_CELLS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+gds: $(LAYOUT_DIR)/final.gds
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/5_final.def flow/gds.py
+	$(KLAYOUT) -zz -r flow/gds.py -rd design_def=$(LAYOUT_DIR)/final.def -rd out=$@ -rd top=vdec \
+	  -rd platform=$(PLATFORM_DIR) -rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" \
+	  -rd allow_empty='fakeram_.*' > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
+	@grep "^gds:" $(LAYOUT_DIR)/gds.log
+
+# Hand-off views: LEF abstract, Liberty and SPEF at each corner, SDC of each
+# mode. Each runs in a session of its own.
+VIEWS_DIR := $(LAYOUT_DIR)/views
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
+VIEW_ENV = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(SYNTH_DIR)/vdec.v SDC=$(SYNTH_DIR)/vdec.sdc
+
+views: $(VIEWS_DIR)/vdec.lef $(LAYOUT_DIR)/final.v \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/vdec_$(corner).lib $(VIEWS_DIR)/vdec_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/vdec_$(mode).sdc)
+
+$(VIEWS_DIR)/vdec.lef: $(LAYOUT_DIR)/5_final.def flow/views.tcl
+	@mkdir -p $(@D)
+	$(VIEW_ENV) VIEW=abstract $(PNR) flow/views.tcl > $(VIEWS_DIR)/abstract.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
+
+# Timing models take the constraints without driving cells, because a
+# driving cell on the clock port would count into every arc.
+$(VIEWS_DIR)/vdec_func_model.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/vdec_%.lib $(VIEWS_DIR)/vdec_%.spef &: $(LAYOUT_DIR)/5_final.def $(VIEWS_DIR)/vdec_func_model.sdc flow/views.tcl
+	$(VIEW_ENV) VIEW=corner VIEW_CORNER=$* VIEW_SDC=$(VIEWS_DIR)/vdec_func_model.sdc \
+	  $(PNR) flow/views.tcl > $(VIEWS_DIR)/corner_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/corner_$*.log; exit 1; }
+
+$(VIEWS_DIR)/vdec_%.sdc: $(LAYOUT_DIR)/5_final.def constraints/vdec_%.sdc flow/views.tcl
+	@mkdir -p $(@D)
+	$(VIEW_ENV) VIEW=mode VIEW_MODE=$* VIEW_SDC=constraints/vdec_$*.sdc \
+	  $(PNR) flow/views.tcl > $(VIEWS_DIR)/mode_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/mode_$*.log; exit 1; }
+
+# Clock skew, insertion delay and clock-tree slew at each mode and corner
+CLOCK_CHECK_DIR := $(LAYOUT_DIR)/clock_check
+CLOCK_CHECKS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(CLOCK_CHECK_DIR)/$(mode)_$(corner).log))
+
+check-clock-tree: $(CLOCK_CHECKS)
+	@grep -h "check_clock_tree" $^ | grep -v "FAIL.*slew.* at " || true
+	@! grep -l "FAILED" $^
+
+$(CLOCK_CHECK_DIR)/%.log: $(LAYOUT_DIR)/5_final.def $(VIEWS_DIR)/vdec_slow.spef $(VIEWS_DIR)/vdec_typical.spef \
+    $(VIEWS_DIR)/vdec_fast.spef scripts/check_clock_tree.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SDC=constraints/vdec_$$mode.sdc \
+	  CHECK_DEF=$(LAYOUT_DIR)/final.def CHECK_SPEF=$(VIEWS_DIR)/vdec_$$corner.spef \
+	  $(PNR) scripts/check_clock_tree.tcl > $@.part 2>&1; echo "check exit $$?" >> $@.part
+	mv $@.part $@
+
+check-clock-tree-selftest: $(LAYOUT_DIR)/5_final.def $(VIEWS_DIR)/vdec_slow.spef
+	tclsh scripts/check_clock_tree_selftest.tcl "$(PNR)" $(LAYOUT_DIR)/final.def \
+	  $(VIEWS_DIR)/vdec_slow.spef $(CLOCK_CHECK_DIR)/selftest
+
+# IR-drop feed points at the SoC bump sites, for the sign-off configuration
+ir-feed-points: $(LAYOUT_DIR)/5_final.def scripts/ir_feed_points.tcl
+	CHECK_DEF=$(LAYOUT_DIR)/final.def $(VIEWER) -no_init -exit scripts/ir_feed_points.tcl > $(LAYOUT_DIR)/ir_feed_points.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/ir_feed_points.log; exit 1; }
+	grep "^ir_feed_points:" $(LAYOUT_DIR)/ir_feed_points.log
+	grep "^sources\." $(LAYOUT_DIR)/ir_feed_points.log > $(LAYOUT_DIR)/ir_feed_points.toml
+
+# Picture of the placed design
+layout-picture: $(LAYOUT_DIR)/placed.png
+
+$(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/2_place.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	  $(VIEWER) -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
+	@test -s $@ || { echo "layout: no picture written"; exit 1; }
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(LAYOUT_DIR)/2_place.def
+	CHECK_DEF=$< $(VIEWER) -no_init -exit scripts/check_floorplan.tcl
+
+check-floorplan-selftest: $(LAYOUT_DIR)/2_place.def
+	tclsh scripts/check_floorplan_selftest.tcl $(VIEWER) $< $(LAYOUT_DIR)/selftest

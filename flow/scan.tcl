@@ -1,0 +1,275 @@
+# Scan insertion
+
+# Swap each flop for its scan twin. The twins add SE and SI, so the instance is
+# rebuilt with the same name and connections. A flop with Q gets an inverter
+# behind the twin's QN, because every ASAP7 scan flop has QN only.
+proc swap_scan_flops {block} {
+  set db [ord::get_db]
+  set scan_enable [$block findNet $::scan_enable_port]
+  set swapped 0
+  set inverted 0
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^([A-Za-z0-9]+)_(ASAP7_75t_[A-Z]+)$} $master_name -> cell suffix]} {
+      continue
+    }
+    if {![dict exists $::scan_flop_map $cell]} {
+      continue
+    }
+    set twin [$db findMaster [dict get $::scan_flop_map $cell]_$suffix]
+    set name [$inst getName]
+    set location [$inst getLocation]
+    set orientation [$inst getOrient]
+    set status [$inst getPlacementStatus]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        dict set nets [[$iterm getMTerm] getName] $net
+      }
+    }
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block $twin $name]
+    $inst setOrient $orientation
+    $inst setLocation {*}$location
+    if {$status ne "NONE"} {
+      $inst setPlacementStatus $status
+    }
+    foreach pin {CLK D QN} {
+      if {[dict exists $nets $pin]} {
+        [$inst findITerm $pin] connect [dict get $nets $pin]
+      }
+    }
+    if {[dict exists $nets Q]} {
+      set inverter [odb::dbInst_create $block [$db findMaster INVx2_$suffix] ${name}_q_inverter]
+      set complement [odb::dbNet_create $block ${name}_qn]
+      [$inst findITerm QN] connect $complement
+      [$inverter findITerm A] connect $complement
+      [$inverter findITerm Y] connect [dict get $nets Q]
+      incr inverted
+    }
+    [$inst findITerm SE] connect $scan_enable
+    incr swapped
+  }
+  puts "scan: $swapped flops swapped for scan flops, $inverted with an inverter on Q"
+}
+
+# Return the clock port that drives a clock net, through buffers, inverters
+# and clock gates.
+proc clock_root {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set source {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        foreach pin {CLK A} {
+          set input [$driver findITerm $pin]
+          if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+            set source [$input getNet]
+            break
+          }
+        }
+      }
+    }
+    if {$source eq ""} {
+      return ""
+    }
+    set net $source
+  }
+  return ""
+}
+
+# Return the port or register that drives a net through buffers and inverters
+proc net_source {net} {
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return port:[$bterm getName]
+      }
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      if {[$driver findITerm CLK] ne "NULL"} {
+        return $driver
+      }
+      set inputs [lmap input [$driver getITerms] {
+        expr {[$input isInputSignal] ? $input : [continue]}
+      }]
+      if {[llength $inputs] == 1} {
+        set next [[lindex $inputs 0] getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# Tell whether a flop is the first stage of a synchronizer: its name says so,
+# or its data comes straight from an input port or from another clock's flop.
+proc first_stage {inst root} {
+  if {[string match $::scan_sync_pattern [$inst getName]]} {
+    return 1
+  }
+  set source [net_source [[$inst findITerm D] getNet]]
+  if {[string match port:* $source]} {
+    return 1
+  }
+  if {$source ne "" && [clock_root [[$source findITerm CLK] getNet]] ne $root} {
+    return 1
+  }
+  return 0
+}
+
+# Order flops east along the upper half of a band and back west along the
+# lower half, so that both chain ends lie at the west edge.
+proc order_band {flops} {
+  set sorted [lsort -real -index 2 $flops]
+  set half [expr {[llength $sorted] / 2}]
+  set lower [lsort -real -decreasing -index 1 [lrange $sorted 0 [expr {$half - 1}]]]
+  set upper [lsort -real -index 1 [lrange $sorted $half end]]
+  return [concat $upper $lower]
+}
+
+# Split flops into bands of equal count from south to north and order each.
+proc split_chains {flops count} {
+  set sorted [lsort -real -index 2 $flops]
+  set total [llength $sorted]
+  set chains {}
+  for {set index 0} {$index < $count} {incr index} {
+    set first [expr {$index * $total / $count}]
+    set last [expr {($index + 1) * $total / $count - 1}]
+    lappend chains [order_band [lrange $sorted $first $last]]
+  }
+  return $chains
+}
+
+# Stitch the chains by location and connect their ends to the scan ports.
+# The scan outputs are tied low in the netlist: their tie is disconnected and
+# the chain's last flop drives the port's buffer.
+proc stitch_scan_chains {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set main {}
+  set ahb {}
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SI] eq "NULL"} {
+      continue
+    }
+    set root [clock_root [[$inst findITerm CLK] getNet]]
+    lassign [$inst getLocation] x y
+    set entry [list $inst [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    if {$root eq $::scan_clock_ahb} {
+      lappend ahb $entry
+    } else {
+      if {$root ne $::scan_clock_main} {
+        puts "scan: [$inst getName] has clock root '$root', chained on $::scan_clock_main"
+      }
+      lappend main $entry
+    }
+  }
+  set chains [concat [split_chains $main $::scan_chains_clk] [split_chains $ahb $::scan_chains_ahb]]
+
+  set index 0
+  foreach chain $chains {
+    set chain [lmap entry $chain {lindex $entry 0}]
+
+    # Keep synchronizer flops off the chain's end
+    set root [expr {$index < $::scan_chains_clk ? $::scan_clock_main : $::scan_clock_ahb}]
+    set last [expr {[llength $chain] - 1}]
+    for {set position $last} {$position >= 0} {incr position -1} {
+      if {![first_stage [lindex $chain $position] $root]} {
+        break
+      }
+    }
+    if {$position != $last} {
+      set end [lindex $chain $position]
+      set chain [lreplace $chain $position $position]
+      lappend chain $end
+    }
+
+    # Link each flop's SI to the previous QN
+    set previous [port_net $block "scan_in\[$index\]"]
+    foreach inst $chain {
+      [$inst findITerm SI] connect $previous
+      set output [$inst findITerm QN]
+      if {[$output getNet] eq "NULL"} {
+        $output connect [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+      }
+      set previous [$output getNet]
+    }
+
+    # Drive the scan output from the chain's end
+    set port_net [port_net $block "scan_out\[$index\]"]
+    set driver ""
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    set tie ""
+    if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set input [[$driver getInst] findITerm A]
+      set tie [$input getNet]
+      $input disconnect
+      $input connect $previous
+    } else {
+      if {$driver ne ""} {
+        set tie_cell [$driver getInst]
+        $driver disconnect
+        if {[string match TIE* [[$tie_cell getMaster] getName]]} {
+          odb::dbInst_destroy $tie_cell
+        }
+      }
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$index"]
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm Y] connect $port_net
+    }
+    if {$tie ne ""} {
+      remove_unloaded_ties $tie
+    }
+    puts "scan: chain $index has [llength $chain] flops,\
+      [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
+    incr index
+  }
+}
+
+# Return a port's net, made for a port that the netlist leaves unconnected
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan: port $name is missing"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Remove tie cells whose net no longer has a load
+proc remove_unloaded_ties {net} {
+  set loads 0
+  set ties {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend ties [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+    foreach tie $ties {
+      odb::dbInst_destroy $tie
+    }
+    odb::dbNet_destroy $net
+  }
+}

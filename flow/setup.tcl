@@ -1,0 +1,42 @@
+# Design setup
+
+set_thread_count $thread_count
+
+# Read libraries by corner
+define_corners {*}[dict keys $corner_tags]
+foreach {corner tag} $corner_tags {
+  set files {}
+  foreach vt $lib_vts {
+    foreach group $lib_groups {
+      lappend files [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]] 0]
+    }
+  }
+  lappend files $platform_dir/lib/NLDM/fakeram_256x128.lib $platform_dir/lib/NLDM/fakeram_256x64.lib
+  foreach file $files {
+    read_liberty -corner $corner $file
+  }
+}
+
+# Read the design
+if {[info exists stage_input]} {
+  read_db $stage_input
+} else {
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  read_verilog $netlist
+  link_design $design
+}
+read_sdc $sdc_file
+
+# Set wire parasitics
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance $m8_resistance -capacitance 1.4e-01
+set_layer_rc -layer M9 -resistance $m9_resistance -capacitance 1.4e-01
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* SDF*}
+
+# Set routing layers, once tracks exist
+if {[info exists stage_input]} {
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+}
