@@ -1,0 +1,186 @@
+# VDEC build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SUFFIXES:
+MAKEFLAGS += --no-builtin-rules
+
+BUILD := build
+DESIGN := design.json
+LANES ?= 4
+FUNC_SDC := constraints/vdec_func.sdc
+SIGNOFF_CONFIG := signoff/vdec.toml
+SIGNOFF_JOBS ?= 4
+RTL_FILES = $(shell scripts/design_info.py $(DESIGN) files)
+
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/vdec.v
+SYNTH_SDC := $(SYNTH_DIR)/vdec.sdc
+
+include tools/tools.mk
+include flow/layout.mk
+
+PLACED_DB ?= $(BUILD)/layout/2_place.odb
+PLACED_DEF ?= $(BUILD)/layout/2_place.def
+PLACED_NETLIST ?= $(BUILD)/layout/placed.v
+FINAL_DEF ?= $(BUILD)/layout/final.def
+EQUIV_NETLIST ?= $(PLACED_NETLIST)
+
+include scripts/checks.mk
+
+.PHONY: all model cases bench synth sizing equiv equiv-selftest early check check-selftest \
+  flow-check flow-check-selftest signoff-quick ci signoff clean FORCE
+
+all: synth
+
+# Reference model
+model:
+	python3 model/selfcheck.py
+	python3 model/vdec_model.py tests/cases/*/
+
+cases:
+	python3 model/gen_cases.py --check
+
+# Testbench on the RTL
+BENCH_DIR := $(BUILD)/bench/rtl
+BENCH_FILES = $(shell scripts/design_info.py $(DESIGN) bench_files)
+BENCH_INC = $(shell scripts/design_info.py $(DESIGN) bench_inc)
+BENCH_TOP = $(shell scripts/design_info.py $(DESIGN) bench_top)
+BENCH_TIMESCALE = $(shell scripts/design_info.py $(DESIGN) timescale)
+BENCH_MODELS := $(wildcard tb/models/*.sv)
+
+$(BENCH_DIR)/inputs.hash: FORCE | $(DESIGN)
+	@scripts/input_hash.sh $@ $(TOOL_VERSIONS) tools/tools.mk $(DESIGN) $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES)
+
+$(BENCH_DIR)/bench.bin: $(BENCH_DIR)/inputs.hash
+	rm -rf $(BENCH_DIR)/obj
+	mkdir -p $(BENCH_DIR)
+	$(call bench_build,$(BENCH_DIR)/obj,$(BENCH_TOP),$(BENCH_MODELS) $(RTL_FILES) $(BENCH_FILES),$(BENCH_INC),$(BENCH_TIMESCALE))
+	cp $(BENCH_DIR)/obj/$(BENCH_TOP) $@
+
+bench: $(BENCH_DIR)/bench.bin
+	scripts/run_bench.py $< --design $(DESIGN) --logs $(BENCH_DIR)/logs
+
+# Synthesis at the slow corner
+$(SYNTH_DIR)/inputs.hash: FORCE | $(DESIGN)
+	@scripts/input_hash.sh $@ lanes=$(LANES) $(TOOL_VERSIONS) tools/tools.mk $(SYNTH_SCRIPTS) \
+	  $(DESIGN) $(RTL_FILES) $(FUNC_SDC)
+
+$(SYNTH_NETLIST) $(SYNTH_SDC) &: $(SYNTH_DIR)/inputs.hash
+	$(call synthesize,$(SYNTH_DIR),$(LANES),$(FUNC_SDC))
+	cp $(FUNC_SDC) $(SYNTH_SDC)
+	scripts/slvt_share.py $(SYNTH_NETLIST) | tee $(SYNTH_DIR)/slvt.txt
+
+synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
+
+# Lane count trial for the sizing record
+SIZING_LANES := 3 4 5
+
+$(BUILD)/sizing/lanes%/inputs.hash: FORCE | $(DESIGN)
+	@scripts/input_hash.sh $@ lanes=$* $(TOOL_VERSIONS) tools/tools.mk $(SYNTH_SCRIPTS) \
+	  $(DESIGN) $(RTL_FILES) $(FUNC_SDC)
+
+$(BUILD)/sizing/lanes%/vdec.v: $(BUILD)/sizing/lanes%/inputs.hash
+	$(call synthesize,$(@D),$*,$(FUNC_SDC))
+	scripts/slvt_share.py $@ > $(@D)/slvt.txt
+
+sizing: $(foreach lanes,$(SIZING_LANES),$(BUILD)/sizing/lanes$(lanes)/vdec.v)
+	for lanes in $(SIZING_LANES); do \
+	  $(call synth_summary,$(BUILD)/sizing/lanes$$lanes); \
+	  grep FIGURE $(BUILD)/sizing/lanes$$lanes/slvt.txt; \
+	done
+
+# Equivalence of the last netlist with the RTL
+EQUIV_DIR := $(BUILD)/equiv
+
+$(EQUIV_DIR)/inputs.hash: FORCE $(EQUIV_NETLIST) | $(DESIGN)
+	@scripts/input_hash.sh $@ lanes=$(LANES) $(TOOL_VERSIONS) tools/tools.mk $(EQUIV_SCRIPTS) \
+	  $(DESIGN) $(RTL_FILES) $(EQUIV_NETLIST)
+
+$(EQUIV_DIR)/proved: $(EQUIV_DIR)/inputs.hash $(SYNTH_NETLIST)
+	$(call prove,$(EQUIV_NETLIST),$(EQUIV_DIR)/work,$(SYNTH_DIR))
+	cp $< $@
+
+equiv: $(EQUIV_DIR)/proved
+
+# A netlist with one gate changed must fail the proof
+equiv-selftest: $(SYNTH_NETLIST)
+	$(call prove,$(SYNTH_NETLIST),$(EQUIV_DIR)/selftest,$(SYNTH_DIR),--break)
+
+# Constraints and taps on the placed design
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF)
+
+# Own checks of the placed design and the netlist
+FLOW_CHECK_LOG := $(BUILD)/check/flow_checks.log
+
+$(BUILD)/check/inputs.hash: FORCE $(PLACED_DEF)
+	@scripts/input_hash.sh $@ $(TOOL_VERSIONS) $(PLACED_DB) $(FUNC_SDC) scripts/flow_checks.tcl
+
+$(FLOW_CHECK_LOG): $(BUILD)/check/inputs.hash
+	CHECK_DATABASE=$(PLACED_DB) CHECK_SDC=$(FUNC_SDC) $(PNR) scripts/flow_checks.tcl > $@.part 2>&1; \
+	  echo "CHECK-EXIT $$?" >> $@.part
+	mv $@.part $@
+
+flow-check: $(FLOW_CHECK_LOG)
+	scripts/check_flow_log.py $<
+
+# A constraint that names a missing port must fail the placed design checks
+flow-check-selftest: $(PLACED_DEF)
+	mkdir -p $(BUILD)/check/selftest
+	sed 's/get_ports pix_ready]/get_ports pix_readyy]/' $(FUNC_SDC) > $(BUILD)/check/selftest/broken.sdc
+	CHECK_DATABASE=$(PLACED_DB) CHECK_SDC=$(BUILD)/check/selftest/broken.sdc $(PNR) scripts/flow_checks.tcl \
+	  > $(BUILD)/check/selftest/flow_checks.log 2>&1; echo "CHECK-EXIT $$?" >> $(BUILD)/check/selftest/flow_checks.log
+	if scripts/check_flow_log.py $(BUILD)/check/selftest/flow_checks.log; then \
+	  echo "flow-check-selftest: FAIL, the broken constraints passed"; exit 1; \
+	else \
+	  echo "flow-check-selftest: PASS, the broken constraints failed"; \
+	fi
+
+check: flow-check check-floorplan $(SYNTH_NETLIST) $(PLACED_NETLIST)
+	scripts/slvt_share.py $(SYNTH_NETLIST)
+	scripts/slvt_share.py $(PLACED_NETLIST)
+
+check-selftest:
+	scripts/slvt_share.py --selftest
+	scripts/check_flow_log.py --selftest
+	scripts/input_hash.sh --selftest
+	$(TOOL_SELFTESTS)
+	$(MAKE) flow-check-selftest
+	$(MAKE) check-floorplan-selftest
+	$(MAKE) equiv-selftest
+	$(MAKE) dft-selftest
+
+# Sign-off groups that need only the sources
+CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
+
+signoff-quick:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_SIGNOFF_ONLY) --out $(BUILD)/signoff/quick
+
+# Continuous integration
+ci:
+	$(MAKE) model
+	$(MAKE) cases
+	$(MAKE) signoff-quick
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) check
+	$(MAKE) equiv
+	$(MAKE) early
+	@echo "ci: PASS"
+
+# Full rebuild and sign-off
+signoff:
+	rm -rf $(SYNTH_DIR) $(BUILD)/layout $(EQUIV_DIR) $(BUILD)/check
+	$(MAKE) synth
+	$(MAKE) $(FINAL_DEF)
+	$(MAKE) check equiv
+	$(MAKE) dft-check SCAN_NETLIST=$(BUILD)/layout/final.v
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(BUILD)/sizing $(BUILD)/layout $(EQUIV_DIR) $(BUILD)/check $(BUILD)/bench $(BUILD)/signoff
+
+FORCE:
