@@ -1,0 +1,112 @@
+Integration notes
+=================
+
+VDEC is delivered as one hardened block, ``vdec``, placed twice in the SoC
+(playback and read-after-write confidence). This note gives what you need to
+place it, connect it and time it at the top. The ports and registers are
+described in the *VDEC interface*, and the function in the *VDEC
+specification*.
+
+Outline and pins
+----------------
+
+The block is a 4:1 rectangle sized from the synthesized netlist at 50%
+starting utilization (standard cells and macros over the core).
+
+.. table:: Outline
+
+   ======== ============ ============= ===========
+   item     width (um)   height (um)   area (um2)
+   ======== ============ ============= ===========
+   die      415.80       113.67        47,264
+   core     402.84       100.71        40,570
+   ======== ============ ============= ===========
+
+The core is 6.48 um inside the die on every side, which holds the supply
+ring. The long edges (north and south) abut the tape-channel and audio blocks
+and carry no signal pins. Every signal pin is on M4 or M6 on a short edge,
+and the supply pins are the M9 straps.
+
+.. table:: Pin sides
+
+   ====== ===================================================================
+   edge   pins, south to north in groups
+   ====== ===================================================================
+   west   ``s_axis_*``; AHB-Lite ``h*``; ``clk``, ``rst_n``, ``ahb_clk``,
+          ``ahb_rst_n``; ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+   east   ``pix_*``
+   ====== ===================================================================
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 1.176 ns and ``ahb_clk`` at 2.5 ns, asynchronous to each
+other, and both at 10 ns in scan shift. Inside the block every crossing is a
+two-stage synchronizer or data held under the four-phase AHB handshake, so
+you need no relation between the two clocks at the top.
+
+``rst_n`` and ``ahb_rst_n`` are asynchronous, active low, and each must stay
+low for at least 40 ns with both clocks running. The block synchronizes
+assertion and release, so a reset edge may come at any time. Hold
+``scan_en`` and ``test_mode`` at 0 in functional mode. In shift mode both are
+1, and ``test_mode`` holds both internal resets released.
+
+The core clock enters at the west pin and runs as a trunk along the centre
+of the core, with the leaves and the SRAM clock pins on one register tree.
+On the routed layout the insertion delay of ``clk`` is about 409 ps at SS and
+258 ps at FF, with a skew of 49 ps at SS (layout tool, extracted parasitics,
+from the run recorded in runs/route.rst). Use the Liberty views below for
+the exact arcs.
+
+Port timing
+-----------
+
+The port budgets count from the mean clock arrival at the block's port
+registers, as the specification's limits state: 530 ps in and out on the
+stream port, 470 ps on the pixel port and 1,250 ps on the AHB port, with
+``BUFx4_ASAP7_75t_L`` as the driver and 5 fF of load (10 fF on AHB). Every
+input and output goes through a buffer at the port, and every data port is
+registered inside, so the block's own share of each budget is one flip-flop
+and one buffer.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``. The grid runs the cell
+rails on M1 and M2, M8 straps over the SRAMs and a ring, and a mesh of M9
+straps over the whole core. You feed it from the SoC bumps on M9. The
+static IR-drop analysis of the sign-off run assumes bumps on a 50 um pitch
+for each rail, the ``VSS`` grid offset by half a pitch, with pads 16 um
+wide, and takes as feed points the M9 straps of each net that lie under a
+bump (``make ir-feed-points`` writes them). The SRAMs are counted at 3 mW for
+each 256x128 and 2 mW for each 256x64 macro. The limit is a 3% drop on each
+rail, and it is the block's share: the drop of the SoC grid down to the
+bumps comes on top.
+
+Views
+-----
+
+``make views`` writes the hand-off views from the routed database into
+``build/layout/views``, and ``make gds`` the merged GDS.
+
+.. table:: Hand-off views
+
+   ====================== =========================================================
+   file                   content
+   ====================== =========================================================
+   final.gds              merged layout, kit cells and SRAMs kept as instances
+   final.v                routed netlist with scan
+   vdec.lef               abstract: outline, pins, obstructions
+   vdec_slow.lib          timing model at SS, 0.63 V, 100 C
+   vdec_typical.lib       timing model at TT
+   vdec_fast.lib          timing model at FF
+   vdec_slow.spef etc.    parasitics of each corner
+   vdec_func.sdc          constraints of the functional mode
+   vdec_shift.sdc         constraints of the shift mode
+   ====================== =========================================================
+
+Each Liberty view is written in a session with that corner alone, from the
+functional constraints without their ``set_driving_cell`` lines, because a
+driving cell on the clock port would be counted into every arc. The SRAMs
+have a typical view only, so every figure that passes through them is an
+estimate.
