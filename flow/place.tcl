@@ -41,6 +41,14 @@ foreach bterm [$block getBTerms] {
   puts "place: port $name buffered on its own"
 }
 
+# Keep those buffers through timing repair, which sees no path through a
+# port held by case analysis and would remove them
+foreach inst [$block getInsts] {
+  if {[string match *_port_buffer* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+
 # Place again with timing, the chains and the port buffers
 global_placement -density $place_density -timing_driven -incremental
 write_db $layout_dir/2_1_global.odb

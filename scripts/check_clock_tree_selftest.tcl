@@ -70,17 +70,19 @@ write_file $work_dir/slew.sdc "$constraints\nset_max_transition 5 -clock_path \[
 lassign [run_check $good_def $spef $work_dir/slew.sdc] code output
 expect slew $code $output {FAIL clk slew .* over 5\.0 ps}
 
-# Weaken one leaf buffer of the core clock tree to the smallest buffer
-puts "selftest: weak leaf buffer"
+# Weaken the leaf buffers below one tap of the core clock trunk to the
+# smallest buffer
+puts "selftest: weak leaf buffers"
 set channel [open $good_def]
 set def [read $channel]
 close $channel
-if {![regsub -- {(- clkbuf_leaf_\d+_clock_trunk\S+ )BUFx\d+f?_ASAP7_75t_(\w+)} $def {\1BUFx2_ASAP7_75t_\2} bad]} {
+set pattern {(- clkbuf_leaf_\d+_clock_trunk_centre_east_east_east_out )BUFx\d+f?_ASAP7_75t_(\w+)}
+if {![regsub -all -- $pattern $def {\1BUFx2_ASAP7_75t_\2} bad]} {
   error "selftest: no leaf clock buffer in $good_def"
 }
-write_file $work_dir/weak_leaf.def $bad
-lassign [run_check $work_dir/weak_leaf.def $spef $sdc] code output
-expect weak_leaf $code $output {FAIL clk slew}
+write_file $work_dir/weak_leaves.def $bad
+lassign [run_check $work_dir/weak_leaves.def $spef $sdc] code output
+expect weak_leaves $code $output {FAIL clk slew}
 
 # Leave the parasitics out
 puts "selftest: missing parasitics"

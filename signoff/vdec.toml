@@ -5,7 +5,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/vdec.v"
-def = "build/layout/2_place.def"
+def = "build/layout/final.def"
+gds = "build/layout/final.gds"
 
 [[mode]]
 name = "func"
@@ -90,3 +91,9 @@ reason = "address, write data and direction are held stable while the request is
 scheme = "qualified"
 from = ["u_regs.rdata", "u_regs.resp_err"]
 reason = "read data and the error flag are held stable while the acknowledge is raised"
+
+# Feed points at the SoC bumps, 50 um pitch for each rail, on the M9 straps
+# under each bump (written by make ir-feed-points)
+[power]
+sources.VDD = [["M9", 25.380, 31.835], ["M9", 14.580, 31.835], ["M9", 68.580, 31.835], ["M9", 122.580, 31.835], ["M9", 176.580, 31.835], ["M9", 165.780, 31.835], ["M9", 219.780, 31.835], ["M9", 273.780, 31.835], ["M9", 262.980, 31.835], ["M9", 327.780, 31.835], ["M9", 316.980, 31.835], ["M9", 370.980, 31.835], ["M9", 25.380, 81.835], ["M9", 14.580, 81.835], ["M9", 68.580, 81.835], ["M9", 122.580, 81.835], ["M9", 176.580, 81.835], ["M9", 165.780, 81.835], ["M9", 219.780, 81.835], ["M9", 273.780, 81.835], ["M9", 262.980, 81.835], ["M9", 327.780, 81.835], ["M9", 316.980, 81.835], ["M9", 370.980, 81.835]]
+sources.VSS = [["M9", 52.380, 31.835], ["M9", 41.580, 31.835], ["M9", 95.580, 31.835], ["M9", 149.580, 31.835], ["M9", 138.780, 31.835], ["M9", 192.780, 31.835], ["M9", 246.780, 31.835], ["M9", 300.780, 31.835], ["M9", 289.980, 31.835], ["M9", 343.980, 31.835], ["M9", 397.980, 31.835], ["M9", 52.380, 81.835], ["M9", 41.580, 81.835], ["M9", 95.580, 81.835], ["M9", 149.580, 81.835], ["M9", 138.780, 81.835], ["M9", 192.780, 81.835], ["M9", 246.780, 81.835], ["M9", 300.780, 81.835], ["M9", 289.980, 81.835], ["M9", 343.980, 81.835], ["M9", 397.980, 81.835]]
