@@ -1,0 +1,31 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is in ps at the slow corner
+(setup) and the fast corner (hold), with 5% OCV and 35 ps setup and 10 ps
+hold uncertainty; a dash means the stage does not give the figure. Area is
+standard-cell area without the macros. The records beside this file give the
+report lines, the cause and the fix of each.
+
+.. table:: Runs
+
+   ====================== ======= ============== ====== ===== ====== ======== ===== =========== =====================
+   run                    commit  stage reached  WNS    TNS   hold   overflow DRC   area (um2)  record
+   ====================== ======= ============== ====== ===== ====== ======== ===== =========== =====================
+   code loop, first RTL   --      synthesis      -161   --    --     --       --    --          code_loop.rst
+   sizing, 3 lanes        86b8fb2 synthesis      +2     0     --     --       --    16,981      sizing.rst
+   sizing, 4 lanes        86b8fb2 synthesis      +4     0     --     --       --    20,114      sizing.rst
+   sizing, 5 lanes        86b8fb2 synthesis      +3     0     --     --       --    23,219      sizing.rst
+   equivalence proofs     86b8fb2 synthesis      --     --    --     --       --    --          equivalence.rst
+   first placement        5abecae placement      +27    0     --     --       --    22,595      placement.rst
+   clock tree             602bc59 clock tree     +20.0  0     +13.9  --       --    --          clock_tree.rst
+   global route           602bc59 global route   +15.5  0     +15.0  0        --    --          route.rst
+   detailed route, ECO    602bc59 routed         +18.0  0     +16.3  0        0     24,085      route.rst
+   ====================== ======= ============== ====== ===== ====== ======== ===== =========== =====================
+
+Synthesis slack is the synthesis tool's own estimate of the layout. Slack
+from the clock tree on is the layout tool's, with both corners loaded in one
+session; detailed routing uses extracted parasitics. The first global route
+started with 69,633 tracks of overflow and cleared it in its own congestion
+rounds; the figure in the table is the overflow at the end of global
+routing.
