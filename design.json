@@ -63,6 +63,7 @@
       "+test=dpcm",
       "+test=errors",
       "+test=slices",
+      "+test=lanes",
       "+test=ahb",
       "+test=reset_core +seed=3",
       "+test=reset_ahb +seed=4",

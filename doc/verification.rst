@@ -61,7 +61,8 @@ on the order in which the simulator runs the processes of one time step.
                       200 to 2,000 cycles starting on one cycle in 6,000
    AHB-Lite master    single and pipelined NONSEQ transfers of 32 bits, with ``hready`` taken
                       from ``hreadyout``; IDLE, BUSY and unselected transfers for the protocol
-                      checks
+                      checks; random ``hwdata`` outside write data phases, inverted ``hwdata``
+                      once it sees ``ahb_rst_n`` asserted
    pixel checker      matches each macroblock by its tags and checks all of its beats
    protocol checkers  AXI4-Stream rules on the pixel port, AHB-Lite response rules, quiet ports
                       while the core is in reset
@@ -113,8 +114,8 @@ Runs
 The sign-off command runs each line below once, with ``+period_ns=1.176``
 added. Verilator simulates 15 to 23 us of this design per second, so the
 runs must stay within about 600 us of simulated time in all to keep under
-the limit of 40 s on a shared machine. The workload run is the longest, with
-48 slices.
+the limit of 40 s on a shared machine. The twelve runs below simulate 582 us.
+The workload run is the longest, with 48 slices.
 ``+pressure=random`` replaces the long stalls on ``pix_ready`` and the long
 gaps on ``s_axis_tvalid`` with random back-pressure and short gaps alone.
 
@@ -129,10 +130,11 @@ gaps on ``s_axis_tvalid`` with random back-pressure and short gaps alone.
    ``+test=dpcm``                                            dpcm_patterns, dpcm_heavy        short gaps and random ready, then none 89 us
    ``+test=errors``                                          errors                           short gaps                             26 us
    ``+test=slices``                                          short_slices, frames             none, then short gaps                  48 us
+   ``+test=lanes``                                           lanes                            see `Lane run`_                        33 us
    ``+test=ahb``                                             built in the bench, short_slices see `Register run`_                    24 us
    ``+test=reset_core +seed=3``                              frames                           short gaps, stalls                     23 us
    ``+test=reset_ahb +seed=4``                               frames                           short gaps, random ready               40 us
-   ``+test=reset_handshake``                                 none                             AHB only                               5 us
+   ``+test=reset_handshake``                                 none                             AHB only                               25 us
    ``+test=reset_random +seed=5``                            random_b                         short gaps, stalls                     35 us
    ========================================================= ================================ ====================================== =========
 
@@ -186,6 +188,28 @@ bus:
   geometry and matrix writes hit the bus, followed by a read-back of the
   matrices and the geometry.
 
+Lane run
+~~~~~~~~
+
+The ``lanes`` run streams the ``lanes`` case with no gaps and ``pix_ready``
+high, except that a slice whose frame number differs from the previous
+slice's is held at its first beat until every earlier macroblock has left
+the pixel port. The case is built in three groups:
+
+- four frames of one 3-macroblock slice each, so that every lane in turn is
+  the only one that holds a slice, and the scheduler must come back to the
+  same lane for its next macroblock;
+- two frames that give every lane a long slice of 16 beats and 96 blocks,
+  then a filler slice and then a slice of 2^b + 1 beats whose end, counted in
+  beats landed in that lane since reset, has bit b set (b = 4 in every lane
+  in the first frame, b = 3, 5, 2 and 6 in lanes 0 to 3 in the second). The
+  last slice has landed whole before the slice ahead of it starts, so the
+  lane reads its first two words from a complete slice;
+- eight 2-macroblock slices, two in each lane, with a code error of each kind
+  away from the last block (DC prefix, first and later residual prefix,
+  position past 63, position 63 without ``last``, a slice cut inside its
+  payload) and one in the last block, then a good slice in every lane.
+
 Reset runs
 ~~~~~~~~~~
 
@@ -215,8 +239,10 @@ counters must count only what followed the last core reset.
                      register reads and refused writes; decoding goes on and the final
                      registers match ``meta.hex``
    reset_handshake   an AHB reset of 40 ns from the random start state while the core is held
-                     in reset for 80 ns, then a write cut by an AHB reset, a core reset and both together, at every
-                     ``ahb_clk`` cycle of its handshake and two beyond; the write must end with
+                     in reset for 80 ns, then a write cut by an AHB reset, a core reset and both
+                     together, at five points of every ``ahb_clk`` cycle of its handshake and two
+                     beyond, with ``hwdata`` inverted from the first falling edge of ``ahb_clk``
+                     after an AHB reset asserts; the write must end with
                      OKAY or ERROR (or be cut off by the AHB reset), never hang, and leave the
                      old or the new value whole (the reset value or the new value after a core
                      reset) with no late change; four accesses during a 100 ns core reset must
@@ -241,15 +267,86 @@ which no input reaches.
    ============================== ============== ==========
    line coverage                  99.6%          90%
    branch coverage                99.8%          90%
-   mutants caught, all modules    27 of 30       26 of 30
-   mutants caught, control logic  17 of 20       14 of 20
+   mutants caught, all modules    29 of 30       26 of 30
+   mutants caught, control logic  19 of 20       14 of 20
    ============================== ============== ==========
 
-Of the six survivors, one widens the AHB slave's write data capture into its
-wait state, where a legal master still holds ``hwdata``, so no bus sequence
-can show it. The other five sit in the scheduler's lane choice, a lane's ring
-limit and a lane's zero-fill state, and need a longer or more targeted run to
-show.
+The coverage figures were measured before the ``lanes`` run was added and
+have not been measured again. Four mutants of the draw were caught only once
+the bench gained the stimulus below.
+
+.. table:: Mutants caught by targeted stimulus
+
+   ==================================================== ==================== ===========================================
+   mutant                                               run that catches it  how it shows at the ports
+   ==================================================== ==================== ===========================================
+   AHB slave takes ``hwdata`` in its wait state as well reset_handshake      an AHB reset during a write, with the
+                                                                             master's ``hwdata`` changed, leaves a
+                                                                             value that is neither the old nor the new
+   scheduler finds no lane when only the served lane    lanes                the lane alone never gets its second
+   (lane 1) holds a slice                                                    macroblock, and the run stops for lack of
+                                                                             progress
+   lane 3 ring limit with bit 4 of a slice end lost     lanes                a 17-beat slice that ends at a position
+                                                                             with bit 4 set never starts
+   lane 2 code loop enters an unused state after a      lanes                the lane stops after a code error that is
+   code error                                                                not in the last block of its slice
+   ==================================================== ==================== ===========================================
+
+Two survivors remain. Both are in the scheduler and change no output in any
+state that the block can reach from reset, so no test can catch them.
+
+- ``turn_tag`` loaded when any block of the turn is accepted instead of only
+  block 0. A block of a turn after block 0 is issued with ``turn_tag`` as its
+  tag, and that tag comes back unchanged as ``commit_tag`` when the back end
+  accepts the block. Issue decisions are 16 cycles apart and a block is
+  accepted or cancelled within 5 cycles of its decision, so no other block is
+  accepted in between and ``turn_tag`` cannot change. Every extra load
+  therefore writes the value that the register already holds.
+- ``turn_open`` taken as 1 in the issue condition. The scheduler counts a
+  lane as eligible while it holds an accepted slice or any block, in staging
+  or in the pool. ``turn_open`` is 0 only after reset, after a turn closes
+  with no eligible lane, and after a turn is given up because its lane is no
+  longer eligible, so in each case the turn's lane holds no block. While no
+  turn is open the scheduler opens one in the cycle after any lane becomes
+  eligible, and a lane becomes eligible when its slice's first beat lands,
+  many cycles before its first block is decoded. The issue condition's other
+  term, a block of the turn's lane in the pool or at its head, is therefore 0
+  whenever ``turn_open`` is 0.
+
+Both rest on invariants that span several cycles. The sign-off command's
+proof did not settle either of them within its time limit, so both stay
+listed as survivors.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Every check of the bench has failed at least once on a bad input, either on a
+mutant of the sign-off run or on a copy of the bench, kept outside the
+repository, whose own expectation is corrupted by a plusarg. The three checks
+below are those that no ordinary mutant had reached.
+
+.. table:: Failures shown on purpose
+
+   ====================== ======================================= =================================================
+   check                  bad input                               first failure line
+   ====================== ======================================= =================================================
+   order in a slice       copy of the bench expecting the second  ``macroblock frame 0 mb_y 0 mb_x 0 leaves out of
+                          macroblock of each slice first,         order within slice 0``
+                          ``+test=slices``
+   tags                   copy of the bench inverting bit 0 of    ``tags change from frame 0 mb_y 0 mb_x 1 to frame
+                          the tag taken at ``pix_first``,         0 mb_y 0 mb_x 0 at beat 1``
+                          ``+test=slices``
+   tags                   mutant inverting ``pix_frame[1]`` at    ``tags change from frame 12 mb_y 0 mb_x 0 to
+                          the output register,                    frame 14 mb_y 0 mb_x 0 at beat 2``
+                          ``+test=reset_core +seed=3``
+   AHB hang watchdog      copy of the bench with a limit of 3     ``AHB access to 0x000 hangs with hreadyout 0``
+                          wait cycles, ``+test=ahb``
+   AHB hang watchdog      mutant inverting the core reset         ``AHB access to 0x440 hangs with hreadyout 0``
+                          synchronizer's output,
+                          ``+test=reset_handshake``
+   ====================== ======================================= =================================================
+
+The same copy with no ``+corrupt`` plusarg passes ``+test=slices``.
 
 Where the stimulus is held back
 -------------------------------

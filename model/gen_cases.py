@@ -439,6 +439,94 @@ def frames():
     return case
 
 
+def lanes():
+    case = Case("lanes", 1009, 32, 16, [natural_matrix(), flat_matrix()])
+    rng = case.rng
+    weights = case.matrices[0]
+    ring_position = [0] * 4
+    accepted = [0]
+
+    def send(writer, mb_count, frame, beats=None, error_block=None):
+        out = case.emit(writer, mb_count, rng.randint(2, 40), rng.randrange(2), frame, beats=beats,
+                        error_block=error_block)
+        lane = accepted[0] % 4
+        ring_position[lane] = (ring_position[lane] + len(out)) % 512
+        accepted[0] += 1
+
+    def small_slice(mb_count):
+        source = ContentSource(rng)
+        blocks = []
+        for _ in range(12 * mb_count):
+            codes = [AcCode(rng.randint(0, 3), rng.choice((-2, -1, 1, 2))) for _ in range(rng.randint(0, 2))]
+            blocks.append(source.transform(rng.randint(-20, 20), codes))
+        return encode(blocks)
+
+    # give each lane a slice of three macroblocks with the others empty
+    for frame in range(1, 5):
+        writer, _ = fitted(lambda q: natural_slice(rng, 3, weights, q, 0.1), 12, lambda q: min(63, 2 * q))
+        send(writer, 3, frame)
+
+    # Queue two slices behind a long one in every lane. The second is 2^b + 1 beats long and
+    # ends at a ring position with bit b set, and it has landed whole before it reaches the head.
+    for frame, lengths in ((5, (17, 17, 17, 17)), (6, (9, 33, 5, 65))):
+        for lane in range(4):
+            writer = small_slice(8)
+            assert beats_needed(writer.bits) <= 16
+            send(writer, 8, frame, beats=16)
+        for lane in range(4):
+            length = lengths[lane]
+            bit = (length - 1).bit_length() - 1
+            filler = 16
+            while not ((ring_position[lane] + filler + length) >> bit) & 1:
+                filler += 1
+            send(small_slice(1), 1, frame, beats=filler)
+        for lane in range(4):
+            length = lengths[lane]
+            bit = (length - 1).bit_length() - 1
+            assert ((ring_position[lane] + length) >> bit) & 1
+            writer = small_slice(1)
+            assert beats_needed(writer.bits) <= length
+            send(writer, 1, frame, beats=length)
+
+    # put two slices with a code error into every lane, the last error in the final block of its slice
+    def with_raw(blocks, index, fields):
+        bits = Bits()
+        for value, width in fields:
+            bits.put(value, width)
+        blocks[index] = RawBlock(bits)
+        return blocks
+
+    faults = []
+    faults.append((with_raw(natural_slice(rng, 2, weights, 8), 5,
+                            [(0, 1), (1, 16), (rng.getrandbits(15), 15)]), 5))
+    faults.append((with_raw(natural_slice(rng, 2, weights, 8), 3,
+                            [(1, 1), (1, 14), (rng.getrandbits(13), 13)]), 3))
+    faults.append((with_raw(natural_slice(rng, 2, weights, 8), 7,
+                            [(1, 1)] + [(1, 1)] * 20 + [(1, 14), (rng.getrandbits(13), 13)]), 7))
+    blocks = natural_slice(rng, 2, weights, 8)
+    blocks[9] = TransformBlock(3, [AcCode(40, 2), AcCode(30, -1)])
+    faults.append((blocks, 9))
+    blocks = natural_slice(rng, 2, weights, 8)
+    blocks[14] = TransformBlock(-2, [AcCode(62, 4), AcCode(0, 1)])
+    faults.append((blocks, 14))
+    faults.append((natural_slice(rng, 2, weights, 4), ANY_BLOCK))
+    blocks = natural_slice(rng, 2, weights, 8)
+    blocks[12] = TransformBlock(1, [AcCode(63, 5)])
+    faults.append((blocks, 12))
+    faults.append((with_raw(natural_slice(rng, 2, weights, 8), 23,
+                            [(0, 1), (1, 16), (rng.getrandbits(15), 15)]), 23))
+    for blocks, error_block in faults:
+        writer = encode(blocks, strict=False)
+        beats = None
+        if error_block == ANY_BLOCK:
+            beats = beats_needed(writer.bits) // 2
+        send(writer, 2, 7, beats=beats, error_block=error_block)
+    for lane in range(4):
+        writer, _ = fitted(lambda q: natural_slice(rng, 1, weights, q), 8, lambda q: min(63, 2 * q))
+        send(writer, 1, 7)
+    return case
+
+
 BUILDERS = {
     "workload": workload,
     "random_a": random_a,
@@ -448,6 +536,7 @@ BUILDERS = {
     "errors": errors,
     "short_slices": short_slices,
     "frames": frames,
+    "lanes": lanes,
 }
 
 

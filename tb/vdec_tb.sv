@@ -163,6 +163,7 @@ module vdec_tb;
   int matrix_words = 32;
   int write_attempts = 50;
   int reset_kinds = 3;
+  int reset_phases = 5;
   int reset_accesses = 4;
   int read_only_registers = 6;
   int unmapped_addresses = 8;
@@ -203,7 +204,7 @@ module vdec_tb;
   endfunction
 
   // random numbers, one xorshift generator per process
-  int unsigned random_state [4] = '{32'h1F2E_3D4C, 32'h5B6A_7988, 32'h0A1B_2C3D, 32'h7711_3355};
+  int unsigned random_state [5] = '{32'h1F2E_3D4C, 32'h5B6A_7988, 32'h0A1B_2C3D, 32'h7711_3355, 32'h2468_ACE1};
 
   function automatic int unsigned next_random(int which);
     int unsigned x;
@@ -223,6 +224,7 @@ module vdec_tb;
   localparam int RANDOM_PIXEL = 1;
   localparam int RANDOM_CONTROL = 2;
   localparam int RANDOM_POLL = 3;
+  localparam int RANDOM_BUS = 4;
 
   // case data
   logic [164:0] stream_mem [MAX_BEATS];
@@ -268,6 +270,7 @@ module vdec_tb;
   int stream_pause_at = -1;
   bit stream_done = 1'b1;
   bit quiet_tuser = 1'b0;
+  bit drain_frames = 1'b0;
 
   // reset bookkeeping
   int core_epoch = 0;
@@ -609,6 +612,24 @@ module vdec_tb;
     endcase
   end
 
+  // Hold a slice of a new frame until every macroblock of the earlier slices has left.
+  function automatic bit frame_waits(int beat);
+    int s;
+    if (!slice_map_valid) begin
+      return 1'b0;
+    end
+    s = beat_slice[beat];
+    if (s == 0 || slice_start[s] != beat || stream_mem[beat][158:155] == stream_mem[slice_start[s - 1]][158:155]) begin
+      return 1'b0;
+    end
+    for (int k = 0; k < slice_first_mb[s]; k++) begin
+      if (mb_state[k] == MB_PENDING || mb_state[k] == MB_ACTIVE) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // stream driver, AXI4-Stream master
   task automatic drive_stream();
     bit fire;
@@ -629,7 +650,7 @@ module vdec_tb;
           idle = random_range(RANDOM_STREAM, 100, 1000);
         end
       end
-      while (idle > 0 || stream_pause_at == stream_pos) begin
+      while (idle > 0 || stream_pause_at == stream_pos || (drain_frames && frame_waits(stream_pos))) begin
         s_axis_tvalid = 1'b0;
         if (idle > 0) begin
           idle--;
@@ -711,6 +732,9 @@ module vdec_tb;
       if (data_index >= 0 && ahb_queue_write[data_index]) begin
         hwdata = ahb_queue_wdata[data_index];
       end
+      else begin
+        hwdata = next_random(RANDOM_BUS);
+      end
       #(SAMPLE_NS - DRIVE_NS);
 
       // the coming rising edge ends the data phase and takes the address phase when hready is 1
@@ -742,8 +766,11 @@ module vdec_tb;
         break;
       end
       ahb_drive_point();
+
+      // A master in reset drives any data, so the slave must have taken the write data already.
       if (!ahb_rst_n) begin
         ahb_drive_address(ahb_count);
+        hwdata = ~hwdata;
         return;
       end
     end
@@ -1144,6 +1171,13 @@ module vdec_tb;
   task automatic test_slices();
     run_case("short_slices", 0, 0);
     run_case("frames", 0, 1);
+  endtask
+
+  // Serve each lane alone, queue slices at chosen ring positions and end slices early on code errors.
+  task automatic test_lanes();
+    drain_frames = 1'b1;
+    run_case("lanes", 0, 0);
+    drain_frames = 1'b0;
   endtask
 
   // register tests
@@ -1753,16 +1787,18 @@ module vdec_tb;
 
     for (int kind = 0; kind < reset_kinds; kind++) begin
       set_phase({reset_names[kind], " in a handshake"});
-      for (int offset = 0; offset <= span + 2; offset++) begin
+      for (int point = 0; point < (span + 3) * reset_phases; point++) begin
+        int offset;
         logic [11:0] addr;
         logic [31:0] old_value;
         logic [31:0] new_value;
         int write_resp;
         real done_time;
         real start_time;
-        addr = A_MATRIX1 + 12'(4 * (offset % 16));
-        old_value = {8'h3C, 8'(offset), 8'(kind), 8'hC3};
-        new_value = {8'hA5 ^ 8'(kind), 8'h5A ^ 8'(offset), 8'h69, 8'h96};
+        offset = point / reset_phases;
+        addr = A_MATRIX1 + 12'(4 * (point % 16));
+        old_value = {8'h3C, 8'(point), 8'(kind), 8'hC3};
+        new_value = {8'hA5 ^ 8'(kind), 8'h5A ^ 8'(point), 8'h69, 8'h96};
         ahb_write_retry(addr, old_value);
 
         // start the write and assert the reset during it
@@ -1776,7 +1812,7 @@ module vdec_tb;
           end
           begin
             repeat (offset) @(posedge ahb_clk);
-            #(0.3 + 0.4 * (offset % 5));
+            #(0.1 + 0.5 * (point % reset_phases));
             start_time = $realtime;
             if (kind != 0) begin
               rst_n = 1'b0;
@@ -1843,7 +1879,7 @@ module vdec_tb;
         end
         ahb_release();
       end
-      note($sformatf("offsets 0 to %0d done", span + 2));
+      note($sformatf("offsets 0 to %0d done, %0d reset phases each", span + 2, reset_phases));
     end
 
     // access while the core is in reset
@@ -1919,7 +1955,7 @@ module vdec_tb;
       test_name = "workload";
     end
     if ($value$plusargs("seed=%d", seed)) begin
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < 5; i++) begin
         random_state[i] = random_state[i] ^ (32'(seed) * 32'h9E37_79B9);
         if (random_state[i] == 0) begin
           random_state[i] = 32'h1;
@@ -1934,6 +1970,7 @@ module vdec_tb;
       "dpcm": test_dpcm();
       "errors": test_errors();
       "slices": test_slices();
+      "lanes": test_lanes();
       "ahb": test_ahb();
       "reset_core": test_reset_core();
       "reset_ahb": test_reset_ahb();
