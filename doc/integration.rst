@@ -49,7 +49,10 @@ you need no relation between the two clocks at the top.
 low for at least 40 ns with both clocks running. The block synchronizes
 assertion and release, so a reset edge may come at any time. Hold
 ``scan_en`` and ``test_mode`` at 0 in functional mode. In shift mode both are
-1, and ``test_mode`` holds both internal resets released.
+1, and ``test_mode`` holds both internal resets released. In functional
+mode each ``scan_out`` follows the last flip-flop of its chain, which is a
+data flip-flop without reset, so it is unknown after reset until data moves
+through it. Do not use ``scan_out`` outside scan test.
 
 The core clock enters at the west pin and runs as a trunk along the centre
 of the core, with the leaves and the SRAM clock pins on one register tree.

@@ -17,11 +17,13 @@ proc read_parasitics {file} {
   }
 }
 read_parasitics $layout_dir/4_route.spef
+set_max_transition $eco_max_slew [current_design]
 report_stage_timing "eco: routed"
 
 # Count the corners that miss the setup or hold target
 proc corners_missing {} {
-  set missing 0
+  set missing [expr {[sta::max_slew_violation_count] > 0}]
+  puts "eco: [sta::max_slew_violation_count] pins over $::eco_max_slew ps of slew"
   foreach corner {slow fast} {
     if {[worst_slack -max -corner $corner] < $::eco_setup_target
         || [worst_slack -min -corner $corner] < $::eco_hold_target} {
@@ -44,6 +46,7 @@ for {set round 1} {$missing && $round <= $eco_rounds} {incr round} {
       lappend standing $inst
     }
   }
+  repair_design
   repair_timing -setup -setup_margin $eco_setup_target
   repair_timing -hold -hold_margin $eco_hold_target
   foreach inst $standing {

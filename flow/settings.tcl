@@ -140,6 +140,10 @@ set route_end_iteration 64
 set eco_rounds 2
 set eco_setup_target 15
 set eco_hold_target 15
+
+# Sign-off's extraction reads routed slews up to 5% above the layout tool's,
+# so the ECO holds them 10% under the library's 320 ps
+set eco_max_slew 288.0
 set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # SoC bumps for the IR-drop feed points: pitch per rail and pad size in um,

@@ -65,11 +65,12 @@ from = ["rst_n", "ahb_rst_n"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously and released through two-stage synchronizers of their own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ahb_rst_n"]
-modes = ["shift"]
-reason = "test_mode holds both synchronized resets released during shift"
+# The slave serves SEQ like NONSEQ and BUSY like IDLE, so only htrans[1]
+# decides whether a transfer is taken
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "AHB-Lite SEQ and NONSEQ are served alike, and BUSY like IDLE, so bit 0 of htrans is not needed"
 
 # AHB request and acknowledge
 [[crossing]]
