@@ -127,8 +127,12 @@ ir-feed-points: $(LAYOUT_DIR)/5_final.def scripts/ir_feed_points.tcl
 	grep "^ir_feed_points:" $(LAYOUT_DIR)/ir_feed_points.log
 	grep "^sources\." $(LAYOUT_DIR)/ir_feed_points.log > $(LAYOUT_DIR)/ir_feed_points.toml
 
-# Picture of the placed design
-layout-picture: $(LAYOUT_DIR)/placed.png
+# Pictures of the placed and the routed design
+layout-picture: $(LAYOUT_DIR)/placed.png $(LAYOUT_DIR)/routed.png
+
+$(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/5_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE_FILE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	  PICTURE_ROUTED=1 $(VIEWER) -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/routed_picture.log 2>&1
 
 $(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/2_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \

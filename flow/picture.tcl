@@ -9,9 +9,12 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(PICTURE_DEF)
 
-# Show cell density under the macros, since cells are smaller than a pixel
+# Show cell density under the macros, since cells are smaller than a pixel,
+# or the signal wiring of a routed design
 proc draw {} {
-  gui::set_display_controls "Heat Maps/Placement Density" visible true
+  if {![info exists ::env(PICTURE_ROUTED)]} {
+    gui::set_display_controls "Heat Maps/Placement Density" visible true
+  }
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Misc/Instances/Pins" visible false

@@ -89,10 +89,20 @@ set strap_pitch_m8 6.48
 set ring_spacing 1.0
 set ring_offset 2.0
 set strap_pitch_m9 10.8
+set core_m5_width 0.12
+set core_m5_pitch 10.8
+set core_m6_width 0.288
+set core_m6_pitch 10.8
 set macro_strap_width 0.312
 set macro_strap_pitch 3.84
 set cut_pitch_m6_m7 {0.078 0.078}
 set cut_pitch_m8_m9 {0.114 0.114}
+
+# M6 and M7 allow at most 640 nm across a shape, so via stacks through them
+# keep to seven cuts, and the wide power via rule spaces V6 cuts 34 nm apart
+# where the deck wants 45
+set stack_max_cuts 7
+set wide_power_vias {.*widePWR.*}
 
 # Scan
 set scan_chains_clk 8

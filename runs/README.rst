@@ -4,7 +4,9 @@ Runs
 Each row is a run that decided something. Slack is in ps at the slow corner
 (setup) and the fast corner (hold), with 5% OCV and 35 ps setup and 10 ps
 hold uncertainty; a dash means the stage does not give the figure. Area is
-standard-cell area without the macros. The records beside this file give the
+the synthesis tool's Liberty area of the standard cells for synthesis rows,
+and the layout's area of cells and macros by their LEF sizes from the
+placement on (the floorplan starts at 20,285 um2, 50% of the core). The records beside this file give the
 report lines, the cause and the fix of each.
 
 .. table:: Runs
@@ -17,10 +19,11 @@ report lines, the cause and the fix of each.
    sizing, 4 lanes        86b8fb2 synthesis      +4     0     --     --       --    20,114      sizing.rst
    sizing, 5 lanes        86b8fb2 synthesis      +3     0     --     --       --    23,219      sizing.rst
    equivalence proofs     86b8fb2 synthesis      --     --    --     --       --    --          equivalence.rst
-   first placement        5abecae placement      +27    0     --     --       --    22,595      placement.rst
+   first placement        5abecae placement      +27    0     --     --       --    22,585      placement.rst
    clock tree             602bc59 clock tree     +20.0  0     +13.9  --       --    --          clock_tree.rst
    global route           602bc59 global route   +15.5  0     +15.0  0        --    --          route.rst
    detailed route, ECO    602bc59 routed         +18.0  0     +16.3  0        0     24,085      route.rst
+   first full sign-off    602bc59 sign-off       +25.6  0     +15.5  0        70,805 24,085      signoff_first.rst
    ====================== ======= ============== ====== ===== ====== ======== ===== =========== =====================
 
 Synthesis slack is the synthesis tool's own estimate of the layout. Slack

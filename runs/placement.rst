@@ -13,8 +13,8 @@ of setup uncertainty.
    figure                         value
    ============================== ========================================
    core                           402.84 x 100.71 um, 4.000:1
-   utilization at the floorplan   50.0% (cells 20,114 um2, macros 8,427 um2)
-   utilization after repair       56% (22,595 um2 of cells)
+   utilization at the floorplan   50.0% (cells 11,858 um2, macros 8,427 um2)
+   utilization after repair       56% (22,585 um2 with the macros)
    worst setup slack              +26.9 ps
    total negative slack           0
    scan chains                    8 on clk of 2,705 to 2,706, 1 on ahb_clk of 91
