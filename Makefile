@@ -175,10 +175,11 @@ ci:
 signoff:
 	rm -rf $(SYNTH_DIR) $(BUILD)/layout $(EQUIV_DIR) $(BUILD)/check
 	$(MAKE) synth
-	$(MAKE) $(FINAL_DEF)
+	$(MAKE) $(FINAL_DEF) gds views layout-picture
 	$(MAKE) check equiv
-	$(MAKE) dft-check SCAN_NETLIST=$(BUILD)/layout/final.v
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	$(MAKE) dft-check SCAN_NETLIST=$(BUILD)/layout/final.v
+	$(MAKE) check-clock-tree
 
 clean:
 	rm -rf $(SYNTH_DIR) $(BUILD)/sizing $(BUILD)/layout $(EQUIV_DIR) $(BUILD)/check $(BUILD)/bench $(BUILD)/signoff

@@ -20,10 +20,27 @@ read_parasitics $layout_dir/4_route.spef
 set_max_transition $eco_max_slew [current_design]
 report_stage_timing "eco: routed"
 
+# The scan enable is held by case analysis, so its buffer tree carries no
+# slew until the case is lifted; sign-off judges that tree's slew in both
+# modes, so count and repair slew with it free
+proc slew_violations {} {
+  unset_case_analysis [get_ports scan_en]
+  set count [sta::max_slew_violation_count]
+  set_case_analysis 0 [get_ports scan_en]
+  return $count
+}
+
+proc repair_slew {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 # Count the corners that miss the setup or hold target
 proc corners_missing {} {
-  set missing [expr {[sta::max_slew_violation_count] > 0}]
-  puts "eco: [sta::max_slew_violation_count] pins over $::eco_max_slew ps of slew"
+  set violations [slew_violations]
+  set missing [expr {$violations > 0}]
+  puts "eco: $violations pins over $::eco_max_slew ps of slew"
   foreach corner {slow fast} {
     if {[worst_slack -max -corner $corner] < $::eco_setup_target
         || [worst_slack -min -corner $corner] < $::eco_hold_target} {
@@ -46,7 +63,7 @@ for {set round 1} {$missing && $round <= $eco_rounds} {incr round} {
       lappend standing $inst
     }
   }
-  repair_design
+  repair_slew
   repair_timing -setup -setup_margin $eco_setup_target
   repair_timing -hold -hold_margin $eco_hold_target
   foreach inst $standing {

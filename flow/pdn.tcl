@@ -6,9 +6,7 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 set_voltage_domain -name CORE -power VDD -ground VSS
 global_connect
 
-# Build the core grid: rails, M5 and M6 straps, M9 straps and an M8/M9 ring.
-# The rails rise to M5 and the M6 straps to M9, so that no via stack crosses
-# a strap of the other net.
+# Build the core grid: rails, M9 straps and an M8/M9 ring
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
@@ -17,14 +15,8 @@ add_pdn_ring -grid core -layers {M8 M9} -widths $strap_width -spacings $ring_spa
 add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $strap_pitch_m9 \
   -offset [expr {$strap_pitch_m9 / 4}] -spacing [expr {$strap_pitch_m9 / 2 - $strap_width}] \
   -extend_to_core_ring
-add_pdn_stripe -grid core -layer M5 -width $core_m5_width -pitch $core_m5_pitch \
-  -offset [expr {$core_m5_pitch / 4}] -spacing [expr {$core_m5_pitch / 2 - $core_m5_width}]
-add_pdn_stripe -grid core -layer M6 -width $core_m6_width -pitch $core_m6_pitch \
-  -offset [expr {$core_m6_pitch / 4}] -spacing [expr {$core_m6_pitch / 2 - $core_m6_width}]
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6} -dont_use_vias $wide_power_vias
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $cut_pitch_m6_m7 -max_columns $stack_max_cuts \
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $cut_pitch_m6_m7 -max_columns $stack_max_cuts \
   -dont_use_vias $wide_power_vias
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 

@@ -89,10 +89,6 @@ set strap_pitch_m8 6.48
 set ring_spacing 1.0
 set ring_offset 2.0
 set strap_pitch_m9 10.8
-set core_m5_width 0.12
-set core_m5_pitch 10.8
-set core_m6_width 0.288
-set core_m6_pitch 10.8
 set macro_strap_width 0.312
 set macro_strap_pitch 3.84
 set cut_pitch_m6_m7 {0.078 0.078}
