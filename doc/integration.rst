@@ -56,9 +56,9 @@ through it. Do not use ``scan_out`` outside scan test.
 
 The core clock enters at the west pin and runs as a trunk along the centre
 of the core, with the leaves and the SRAM clock pins on one register tree.
-On the routed layout the insertion delay of ``clk`` is about 409 ps at SS and
-258 ps at FF, with a skew of 49 ps at SS (layout tool, extracted parasitics,
-from the run recorded in runs/route.rst). Use the Liberty views below for
+On the routed layout of commit ``6b1f578`` the insertion delay of ``clk`` is
+391 ps at SS and 247 ps at FF, with a skew of 35 ps at SS and 23 ps at FF
+(``make check-clock-tree``, extracted parasitics). Use the Liberty views below for
 the exact arcs.
 
 Port timing
@@ -76,8 +76,8 @@ Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``. The grid runs the cell
-rails on M1 and M2, M8 straps over the SRAMs and a ring, and a mesh of M9
-straps over the whole core. You feed it from the SoC bumps on M9. The
+rails on M1 and M2, joined by via stacks to M9 straps over the whole core at
+a 10.8 um pitch for each net, M8 straps over the SRAMs, and an M8/M9 ring. You feed it from the SoC bumps on M9. The
 static IR-drop analysis of the sign-off run assumes bumps on a 50 um pitch
 for each rail, the ``VSS`` grid offset by half a pitch, with pads 16 um
 wide, and takes as feed points the M9 straps of each net that lie under a

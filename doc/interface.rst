@@ -135,25 +135,27 @@ get a zero-wait OKAY.
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
-.. table:: Outcomes where requests meet
+.. list-table:: Outcomes where requests meet
+   :header-rows: 1
+   :widths: 45 55
 
-   =========================================== =====================================================
-   case                                        outcome
-   =========================================== =====================================================
-   write to GEOMETRY or a matrix while enabled ERROR, nothing changes
-   or busy
-   ERR write 1 in the cycle that the core sets the flag stays set (set wins)
-   the same flag
-   counter read while the core counts         the value of one core cycle; the count is never lost
-   access while the core is in reset           ERROR, within 6 cycles of ``ahb_clk`` of the
-                                               address phase, never a hang
-   access in flight when ``rst_n`` asserts     ERROR; the write may or may not have taken effect
-   access in flight when ``ahb_rst_n`` asserts the slave returns to idle; the core carries the
-                                               access out whole or not at all
-   access in the first cycle after a reset     served normally (ERROR while the other domain
-                                               is still in reset); after ``ahb_rst_n`` the
-                                               slave holds ``hreadyout`` 0 for the two cycles
-                                               of its synchronizer and then serves it
-   slice start while CTRL.enable is 0          ``s_axis_tready`` 0 until enable is 1
-   CTRL.enable cleared in mid-slice            the slice is finished, the next one waits
-   =========================================== =====================================================
+   * - case
+     - outcome
+   * - write to GEOMETRY or a matrix while enabled or busy
+     - ERROR, nothing changes
+   * - ERR write of 1 in the cycle that the core sets the same flag
+     - the flag stays set (set wins)
+   * - counter read while the core counts
+     - the value of one core cycle; the count is never lost
+   * - access while the core is in reset
+     - ERROR, within 6 cycles of ``ahb_clk`` of the address phase, never a hang
+   * - access in flight when ``rst_n`` asserts
+     - ERROR; the write may or may not have taken effect
+   * - access in flight when ``ahb_rst_n`` asserts
+     - the slave returns to idle; the core carries the access out whole or not at all
+   * - access in the first cycle after a reset
+     - served normally (ERROR while the other domain is still in reset); after ``ahb_rst_n`` the slave holds ``hreadyout`` 0 for the two cycles of its synchronizer and then serves it
+   * - slice start while ``CTRL.enable`` is 0
+     - ``s_axis_tready`` 0 until enable is 1
+   * - ``CTRL.enable`` cleared in mid-slice
+     - the slice is finished, the next one waits

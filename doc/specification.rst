@@ -452,17 +452,61 @@ rate falls to about one block per 64 cycles, 1 sample per cycle. The DPCM run
 of the bench prints ``FIGURE dpcm_samples_per_kcycle N``; the specification's
 floor for that run is 900 samples per 1,000 cycles.
 
+Floorplan
+---------
+
+The block is a 4:1 rectangle whose long edges abut the tape-channel and audio
+blocks and carry no signal pins. The stream input, AHB, clocks, resets and
+test pins sit on the west edge and the pixel output on the east edge. The
+core is sized for 50% starting utilization, counting standard cells and
+macros by their LEF sizes in the synthesized netlist:
+
+.. table:: Outline derivation
+
+   ================================ ==============================
+   item                             figure
+   ================================ ==============================
+   standard cells (LEF size)        11,858 um2
+   macros: 4 x 16.72 x 84 um        5,618 um2
+   macros: 4 x 16.72 x 42 um        2,809 um2
+   core at 50%                      40,570 um2
+   core, 4:1                        402.84 x 100.71 um
+   die, with 6.48 um for the ring   415.80 x 113.67 um
+   ================================ ==============================
+
+The core is at least 90 um high, so every macro stands upright and its pins,
+all on one long edge on M4, face the logic it serves. From west to east the
+macros follow the data: the four slice buffers, each followed by its lane,
+then the two coefficient buffers stacked in one column with pins facing
+west to the pool writer, the back end, and the two tile buffers stacked in
+one column with pins facing west to the inverse DCT, with the output stage
+east of them. Macros have 2 um halos, and the rows beside each pin edge are
+kept for the hold buffers of the SRAM inputs.
+
+Signals route on M1 to M7. The macros block M1 to M4, and of M5 to M7 only
+M6 runs east to west, so buses cross a macro on M6: its 84 um edge gives
+about 1,300 M6 tracks, against 128 bits of input data for each slice buffer
+and 64 bits of read data for each coefficient buffer. The supply mesh uses M8
+and M9: M9 straps over the whole core at a 10.8 um pitch for each net, joined
+to the M1 and M2 rails by via stacks, M8 straps over the SRAMs joined to
+their M4 supply stripes, and an M8/M9 ring.
+
+The core clock enters at the west pin and runs as a trunk along the core's
+centre line to eight taps, below which the leaves are built. The SRAM clock
+pins hang on the register tree, so that the macros are clocked with the
+flip-flops that talk to them.
+
 Clocks and modes
 ----------------
 
 .. table:: Clocks
 
-   ======= ========= ================= ========
-   clock   port      func              shift
-   ======= ========= ================= ========
+   ======= ========= ================== ========
+   clock   port      func               shift
+   ======= ========= ================== ========
    core    clk       1.176 ns (850 MHz) 10 ns
    AHB     ahb_clk   2.5 ns (400 MHz)   10 ns
-   ======= ========= ================= ========
+   ======= ========= ================== ========
 
 ``ahb_clk`` is asynchronous to ``clk``. The modes are ``func`` (``scan_en`` 0,
 ``test_mode`` 0) and ``shift`` (both 1). Uncertainty is 35 ps for setup and

@@ -9,26 +9,145 @@ and the layout's area of cells and macros by their LEF sizes from the
 placement on (the floorplan starts at 20,285 um2, 50% of the core). The records beside this file give the
 report lines, the cause and the fix of each.
 
-.. table:: Runs
+.. list-table:: Runs
+   :header-rows: 1
 
-   ====================== ======= ============== ====== ===== ====== ======== ===== =========== =====================
-   run                    commit  stage reached  WNS    TNS   hold   overflow DRC   area (um2)  record
-   ====================== ======= ============== ====== ===== ====== ======== ===== =========== =====================
-   code loop, first RTL   --      synthesis      -161   --    --     --       --    --          code_loop.rst
-   sizing, 3 lanes        86b8fb2 synthesis      +2     0     --     --       --    16,981      sizing.rst
-   sizing, 4 lanes        86b8fb2 synthesis      +4     0     --     --       --    20,114      sizing.rst
-   sizing, 5 lanes        86b8fb2 synthesis      +3     0     --     --       --    23,219      sizing.rst
-   equivalence proofs     86b8fb2 synthesis      --     --    --     --       --    --          equivalence.rst
-   first placement        5abecae placement      +27    0     --     --       --    22,585      placement.rst
-   clock tree             602bc59 clock tree     +20.0  0     +13.9  --       --    --          clock_tree.rst
-   global route           602bc59 global route   +15.5  0     +15.0  0        --    --          route.rst
-   detailed route, ECO    602bc59 routed         +18.0  0     +16.3  0        0     24,085      route.rst
-   first full sign-off    602bc59 sign-off       +25.6  0     +15.5  0        70,805 24,085      signoff_first.rst
-   ====================== ======= ============== ====== ===== ====== ======== ===== =========== =====================
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - code loop, first RTL
+     - --
+     - synthesis
+     - -161
+     - --
+     - --
+     - --
+     - --
+     - --
+     - code_loop.rst
+   * - sizing, 3 lanes
+     - 86b8fb2
+     - synthesis
+     - +2
+     - 0
+     - --
+     - --
+     - --
+     - 16,981
+     - sizing.rst
+   * - sizing, 4 lanes
+     - 86b8fb2
+     - synthesis
+     - +4
+     - 0
+     - --
+     - --
+     - --
+     - 20,114
+     - sizing.rst
+   * - sizing, 5 lanes
+     - 86b8fb2
+     - synthesis
+     - +3
+     - 0
+     - --
+     - --
+     - --
+     - 23,219
+     - sizing.rst
+   * - equivalence proofs
+     - 86b8fb2
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - equivalence.rst
+   * - first placement
+     - 5abecae
+     - placement
+     - +27
+     - 0
+     - --
+     - --
+     - --
+     - 22,585
+     - placement.rst
+   * - clock tree
+     - 602bc59
+     - clock tree
+     - +20.0
+     - 0
+     - +13.9
+     - --
+     - --
+     - --
+     - clock_tree.rst
+   * - global route
+     - 602bc59
+     - global route
+     - +15.5
+     - 0
+     - +15.0
+     - 0
+     - --
+     - --
+     - route.rst
+   * - detailed route, ECO
+     - 602bc59
+     - routed
+     - +18.0
+     - 0
+     - +16.3
+     - 0
+     - 0
+     - 24,085
+     - route.rst
+   * - first full sign-off
+     - 602bc59
+     - sign-off
+     - +25.6
+     - 0
+     - +15.5
+     - 0
+     - 70,805
+     - 23,898
+     - signoff_first.rst
+   * - grid with M5 and M6 straps
+     - 367cedb
+     - routed, DRC
+     - +42.2
+     - 0
+     - +15.5
+     - 0
+     - 0
+     - --
+     - signoff_second.rst
+   * - second full sign-off
+     - 6b1f578
+     - sign-off
+     - +29.1
+     - 0
+     - +15.3
+     - 0
+     - 0
+     - 23,931
+     - signoff_second.rst
 
 Synthesis slack is the synthesis tool's own estimate of the layout. Slack
-from the clock tree on is the layout tool's, with both corners loaded in one
-session; detailed routing uses extracted parasitics. The first global route
+from the clock tree to the ECO is the layout tool's, with both corners loaded
+in one session; detailed routing uses extracted parasitics. The sign-off rows
+give the sign-off command's figures, one corner a session, and its cell
+area plus the macros. The first global route
 started with 69,633 tracks of overflow and cleared it in its own congestion
 rounds; the figure in the table is the overflow at the end of global
 routing.

@@ -10,35 +10,63 @@ feeds one back end (dequantizer, inverse DCT, DPCM rebuild), which writes two
 its own 400 MHz clock reaches the registers and weight matrices. The block is
 hardened flat as one level, `vdec`, with eight SRAM macros.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-The picture shows the placed design: west to east the four slice buffers,
-each followed by its lane, the stacked coefficient buffers, the back end and
-the stacked tile buffers (`make layout-picture`, from the placement of
-commit `5abecae`).
+The picture shows the routed design of commit `6b1f578` (`make
+layout-picture`): west to east the four slice buffers, each followed by its
+lane, the stacked coefficient buffers, the back end and the stacked tile
+buffers, with the pixel output at the east edge.
 
 ## Targets and results
 
+The design is not signed off: the last whole sign-off run passed 27 checks
+and failed the IR drop alone (SIGNOFF FAIL before the open items were
+listed), and the open items stand in `signoff/pending`. Figures
+marked "sign-off" come from `signoff run signoff/vdec.toml` on the routed
+layout of commit `6b1f578` (run record runs/signoff_second.rst).
+
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 1.176 ns | placed WNS +27 ps at SS, 5% OCV, 35 ps uncertainty | placement run, commit `5abecae` |
-| throughput workload | at least 3,980 samples per 1,000 cycles | 3,990 | bench `+test=workload`, commit `f00eebc` |
-| DPCM-heavy rate | at least 900 samples per 1,000 cycles | 971 | bench `+test=dpcm`, commit `f00eebc` |
-| cells | about 50,000 planned, at most 100,000 | 73,676 after synthesis | `make synth`, commit `86b8fb2`, see runs/sizing.rst |
-| SLVT share | at most 35% of instances | 5.2% (synthesis), 4.2% (placed) | `make check`, commit `86c4c03` |
-| utilization at start | 50% | 50.0% (core 402.8 x 100.7 um, 4:1) | floorplan, commit `5abecae` |
-| coverage | 90% of lines and branches | 99.6% lines, 99.8% branches | sign-off `coverage`, commit `f00eebc` |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | sign-off `mutants`, commit `447e1c7` |
-| equivalence | placed netlist equal to the RTL | proved | `make equiv`, commit `86c4c03` |
+| core clock, setup | 1.176 ns at SS, 0.63 V, 100 C, 5% OCV, 35 ps | +29.1 ps | sign-off `slack` |
+| hold | SS and FF, 10 ps | +15.3 ps at FF | sign-off `slack` |
+| AHB clock and scan shift | 2.5 ns; 10 ns in shift | met, shift setup slack +7.7 ns | sign-off `slack` |
+| port budgets | 530, 470 and 1,250 ps | met | sign-off `sdc`, `slack` |
+| slew, capacitance, fanout | Liberty limits | met | sign-off `electrical` |
+| throughput workload | at least 3,980 samples per 1,000 cycles | 3,990 | bench `+test=workload` |
+| DPCM-heavy rate | one block per 16 cycles (4,000) | 971; the specification's floor is 900 | bench `+test=dpcm`, open |
+| cells | about 50,000 planned, ceiling 100,000 | 73,668 after synthesis | sign-off `size`, runs/sizing.rst |
+| SLVT share | at most 35% of instances | 5.2% (synthesis) | `make check` |
+| utilization at start | 50% | 50.0% (routed 59%) | floorplan, sign-off `placement` |
+| IR drop | 3% per rail | VDD 14.5%, VSS 8.7%, not met | sign-off `ir`, open |
+| DRC, LVS | no error class beyond a stock block's | DRC pass, LVS pass | sign-off `drc`, `lvs` |
+| coverage | 90% of lines and branches | 99.6% of lines, 99.8% of branches | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off `mutants` |
+| equivalence | final netlist equal to the RTL | proved | sign-off `equiv`, `rtl` |
+| clock skew | own limit 60 ps | 35 ps at SS, 23 ps at FF | `make check-clock-tree` |
+| scan | full scan, 9 chains | 8 chains of 2,698 to 2,699 on clk, 1 of 92 on ahb_clk, all flush | `make dft-check` |
+
+Flat timing across a hierarchy does not apply: VDEC is one level.
 
 ## Status
 
 Closed: the specification, the reference model, the RTL of every unit, the
-self-checking testbench with all runs passing, the constraints of both modes,
-synthesis, the floorplan and placement with stitched scan, and the checks
-that CI runs. Open: the clock tree, routing, the full sign-off run in both
-modes, the hand-off views and RTL freeze. The design is not signed off.
-Open items stand in `signoff/pending`.
+self-checking testbench, the constraints of both modes, synthesis, the
+floorplan, scan, the clock tree, routing with its ECO stage, the GDS and the
+hand-off views, and every sign-off check but the IR drop. Open, each with its
+figure and cause in `signoff/pending`:
+
+- The static IR drop exceeds 3% in the logic strips beside the SRAM columns,
+  because no supply layer crosses a macro column horizontally (run record
+  runs/signoff_first.rst).
+- DPCM content runs at about a quarter of the block rate, because DPCM blocks
+  bypass the coefficient buffers and wait in their lane's staging
+  (specification, section Rates).
+
+RTL freeze: the RTL is frozen at commit `f35d653`. Any later RTL change needs
+a reason from a report, a review or a failing test, given in its commit
+message. The outline that the 50% starting utilization gives is a die of
+415.80 x 113.67 um (47,264 um2) and a core of 402.84 x 100.71 um
+(40,570 um2).
 
 ## Building and testing
 
@@ -50,14 +78,16 @@ It runs the model self-check, checks the generated test cases, runs the
 sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` groups,
 synthesizes, places, checks the placed design and the floorplan, proves the
 placed netlist equal to the RTL and runs the early sign-off on the placed
-DEF. `make signoff` rebuilds every stage from a clean checkout and runs the
-whole sign-off and the own checks.
+DEF. `make signoff` rebuilds every stage from a clean checkout to GDS and the
+hand-off views (`make gds views`), runs the whole sign-off and then the own
+checks: scan flush, four-state reset, clock skew, insertion and slew.
 
-The project needs the sign-off command `signoff` (the project's sign-off:
-only SIGNOFF PASS is signed off), the ASAP7 platform of OpenROAD-flow-scripts
-in `$FLOW_HOME`, Verilator, OpenROAD, KLayout and Python 3. The synthesis,
-place-and-route, simulation and equivalence tools, with their versions and
-the steps each one runs, are described in [tools/README.rst](tools/README.rst).
+The project needs the sign-off command `signoff`, which is the project's
+sign-off (only SIGNOFF PASS is signed off), the ASAP7 platform of
+OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, OpenROAD, KLayout and
+Python 3. The synthesis, place-and-route, simulation and equivalence tools,
+with their versions and the steps each one runs, are described in
+[tools/README.rst](tools/README.rst).
 
 ## Contents
 
@@ -66,11 +96,11 @@ the steps each one runs, are described in [tools/README.rst](tools/README.rst).
 | rtl/ | SystemVerilog RTL, one module per file |
 | tb/ | top-level testbench, unit benches, behavioural macro and clock-gate models |
 | model/ | reference decoder, stream encoder, case generator and self-check |
-| tests/cases/ | generated test streams and expected output |
+| tests/ | generated test streams and expected output, scan and reset check benches |
 | constraints/ | SDC of the `func` and `shift` modes |
-| flow/ | floorplan, power grid, scan, placement and later stages |
+| flow/ | floorplan, power grid, scan, placement, clock tree, routing, ECO, GDS and views |
 | tools/ | tool include, synthesis script, equivalence job, tool notes |
 | signoff/ | sign-off configuration, locked limits, open items |
 | scripts/ | own checks |
-| doc/ | specification, interface, design review, verification, model |
-| runs/ | run records |
+| doc/ | specification, interface, integration notes, design review, verification, model |
+| runs/ | table of runs and run records |
