@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan of VDEC was reviewed twice before the RTL was written, by reviewers
+The plan of VDEC was reviewed twice, by reviewers
 who had no part in it and worked concrete cases through it. Each row below is
 a case that broke the plan, how the design answers it, and the test or run
 that shows it. Severity is the effect on a product that ships with the fault.
@@ -36,8 +36,8 @@ First review
      - Four-phase handshake, idle on both sides at reset; each reset
        synchronized into the other domain; ERROR while the core is in reset;
        holding registers without reset; minimum reset length of 40 ns.
-     - bench runs ``reset_ahb`` and ``reset_core`` (each reset at every
-       cycle of an access, accesses during and right after each reset)
+     - bench runs ``reset_handshake`` (each reset at points of every cycle
+       of an access), ``reset_core``, ``reset_ahb`` and ``reset_random``
    * - R3
      - The lane-count rule picks three lanes, which cannot reach the rate on
        dense content; five lanes starve the pool.
@@ -54,7 +54,7 @@ First review
        bit in TUSER; after reset beats are dropped up to one with that bit,
        and the drop is flagged.
      - bench run ``reset_core`` (core reset in mid-slice, next slices
-       decoded exactly, ERR.resync set)
+       decoded exactly)
    * - R5
      - Geometry held on ``ahb_clk`` and read by the header check on ``clk``
        can be seen half-changed.
@@ -119,7 +119,7 @@ Second review
      - serious
      - The scheduler skips any lane that holds no accepted slice. The order
        between slices is free and the pixel beats carry full tags.
-     - bench case ``short_slices``
+     - bench run ``slices``, case ``short_slices``; bench run ``lanes``
    * - S2
      - A damaged or over-long slice stalls every lane, or its lane reads on
        into the next slice.
@@ -127,20 +127,21 @@ Second review
      - Each slice's end is kept in the ring. On a code error, exhausted bits
        or a truncated slice the lane completes the announced blocks with
        zeros, flags the error and resumes at the next slice.
-     - bench case ``errors``
+     - bench runs ``errors`` and ``lanes`` (code errors in every lane)
    * - S3
      - DPCM content runs at about a third of the required rate.
      - serious
      - As R6, no fix: the requirements route DPCM blocks around the
-       coefficient buffers. The rate is stated and measured.
-     - bench run ``dpcm``
+       coefficient buffers. The rate is stated and measured, and the miss
+       stands in the open items.
+     - bench run ``dpcm`` (971 samples per 1,000 cycles)
    * - S4
      - Macroblocks of two frames interleave at the pixel port with nothing to
        tell them apart.
      - serious
      - The slice header carries a 4-bit frame number, output on
        ``pix_frame`` with every beat.
-     - bench case ``frames``
+     - bench run ``slices``, case ``frames``
    * - S5
      - Matrix writes after the enable is cleared change slices still in
        flight.
@@ -154,4 +155,5 @@ Second review
      - serious
      - Assertion and release are both synchronized by two plain flip-flops
        in each domain; the minimum reset length includes them.
-     - bench reset runs; sign-off crossings check of the reset scheme
+     - bench reset runs; four-state reset check; sign-off crossings check
+       of the reset scheme
