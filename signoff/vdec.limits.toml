@@ -75,3 +75,8 @@ macro_mw.fakeram_256x64 = 2.0
 [[goal]]
 figure = "bench_samples_per_kcycle"
 min = 3980
+
+# outline at RTL freeze: 4:1 die of 415.80 x 113.67 um, 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 47264
