@@ -176,7 +176,7 @@ signoff:
 	rm -rf $(SYNTH_DIR) $(BUILD)/layout $(EQUIV_DIR) $(BUILD)/check
 	$(MAKE) synth
 	$(MAKE) $(FINAL_DEF) gds views layout-picture
-	$(MAKE) check equiv
+	$(MAKE) check equiv check-feed-points check-feed-points-selftest
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 	$(MAKE) dft-check SCAN_NETLIST=$(BUILD)/layout/final.v
 	$(MAKE) check-clock-tree

@@ -19,7 +19,8 @@ define run_stage
 endef
 
 .PHONY: floorplan place cts route final gds views layout-picture check-floorplan \
-  check-floorplan-selftest check-clock-tree check-clock-tree-selftest ir-feed-points
+  check-floorplan-selftest check-clock-tree check-clock-tree-selftest ir-feed-points \
+  check-feed-points check-feed-points-selftest
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.def
 place: $(LAYOUT_DIR)/2_place.def
@@ -124,8 +125,24 @@ check-clock-tree-selftest: $(LAYOUT_DIR)/5_final.def $(VIEWS_DIR)/vdec_slow.spef
 ir-feed-points: $(LAYOUT_DIR)/5_final.def scripts/ir_feed_points.tcl
 	CHECK_DEF=$(LAYOUT_DIR)/final.def $(VIEWER) -no_init -exit scripts/ir_feed_points.tcl > $(LAYOUT_DIR)/ir_feed_points.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/ir_feed_points.log; exit 1; }
-	grep "^ir_feed_points:" $(LAYOUT_DIR)/ir_feed_points.log
+	grep "^ir_feed_points:\|^feed_points:" $(LAYOUT_DIR)/ir_feed_points.log
 	grep "^sources\." $(LAYOUT_DIR)/ir_feed_points.log > $(LAYOUT_DIR)/ir_feed_points.toml
+
+# The committed feed points must be those of the current layout
+check-feed-points: ir-feed-points
+	scripts/check_feed_points.py $(LAYOUT_DIR)/ir_feed_points.toml signoff/vdec.toml
+
+check-feed-points-selftest: ir-feed-points
+	@mkdir -p $(LAYOUT_DIR)/feed_points_selftest
+	sed -E '0,/^sources\.VDD = \[\["M9", [0-9.]+/s//sources.VDD = [["M9", 1.000/' signoff/vdec.toml \
+	  > $(LAYOUT_DIR)/feed_points_selftest/moved.toml
+	grep -v "^sources\.VSS" signoff/vdec.toml > $(LAYOUT_DIR)/feed_points_selftest/missing.toml
+	@for case in moved missing; do \
+	  if scripts/check_feed_points.py $(LAYOUT_DIR)/ir_feed_points.toml $(LAYOUT_DIR)/feed_points_selftest/$$case.toml; then \
+	    echo "check_feed_points selftest: FAIL the $$case case passed"; exit 1; \
+	  fi; \
+	  echo "check_feed_points selftest: the $$case case fails as it should"; \
+	done
 
 # Pictures of the placed and the routed design
 layout-picture: $(LAYOUT_DIR)/placed.png $(LAYOUT_DIR)/routed.png

@@ -94,7 +94,8 @@ from = ["u_regs.rdata", "u_regs.resp_err"]
 reason = "read data and the error flag are held stable while the acknowledge is raised"
 
 # Feed points at the SoC bumps, 50 um pitch for each rail, on the M9 straps
-# under each bump (written by make ir-feed-points)
+# under each 16 um pad. The sources are generated from the layout by make
+# ir-feed-points, and make signoff fails when these differ from them.
 [power]
-sources.VDD = [["M9", 25.380, 31.835], ["M9", 14.580, 31.835], ["M9", 68.580, 31.835], ["M9", 122.580, 31.835], ["M9", 176.580, 31.835], ["M9", 165.780, 31.835], ["M9", 219.780, 31.835], ["M9", 273.780, 31.835], ["M9", 262.980, 31.835], ["M9", 327.780, 31.835], ["M9", 316.980, 31.835], ["M9", 370.980, 31.835], ["M9", 25.380, 81.835], ["M9", 14.580, 81.835], ["M9", 68.580, 81.835], ["M9", 122.580, 81.835], ["M9", 176.580, 81.835], ["M9", 165.780, 81.835], ["M9", 219.780, 81.835], ["M9", 273.780, 81.835], ["M9", 262.980, 81.835], ["M9", 327.780, 81.835], ["M9", 316.980, 81.835], ["M9", 370.980, 81.835]]
-sources.VSS = [["M9", 52.380, 31.835], ["M9", 41.580, 31.835], ["M9", 95.580, 31.835], ["M9", 149.580, 31.835], ["M9", 138.780, 31.835], ["M9", 192.780, 31.835], ["M9", 246.780, 31.835], ["M9", 300.780, 31.835], ["M9", 289.980, 31.835], ["M9", 343.980, 31.835], ["M9", 397.980, 31.835], ["M9", 52.380, 81.835], ["M9", 41.580, 81.835], ["M9", 95.580, 81.835], ["M9", 149.580, 81.835], ["M9", 138.780, 81.835], ["M9", 192.780, 81.835], ["M9", 246.780, 81.835], ["M9", 300.780, 81.835], ["M9", 289.980, 81.835], ["M9", 343.980, 81.835], ["M9", 397.980, 81.835]]
+sources.VDD = [["M9", 27.900, 31.835], ["M9", 22.900, 31.835], ["M9", 17.900, 31.835], ["M9", 12.900, 31.835], ["M9", 77.900, 31.835], ["M9", 72.900, 31.835], ["M9", 67.900, 31.835], ["M9", 62.900, 31.835], ["M9", 127.900, 31.835], ["M9", 122.900, 31.835], ["M9", 117.900, 31.835], ["M9", 112.900, 31.835], ["M9", 177.900, 31.835], ["M9", 172.900, 31.835], ["M9", 167.900, 31.835], ["M9", 162.900, 31.835], ["M9", 227.900, 31.835], ["M9", 222.900, 31.835], ["M9", 217.900, 31.835], ["M9", 212.900, 31.835], ["M9", 277.900, 31.835], ["M9", 272.900, 31.835], ["M9", 267.900, 31.835], ["M9", 262.900, 31.835], ["M9", 327.900, 31.835], ["M9", 322.900, 31.835], ["M9", 317.900, 31.835], ["M9", 312.900, 31.835], ["M9", 377.900, 31.835], ["M9", 372.900, 31.835], ["M9", 367.900, 31.835], ["M9", 362.900, 31.835], ["M9", 27.900, 81.835], ["M9", 22.900, 81.835], ["M9", 17.900, 81.835], ["M9", 12.900, 81.835], ["M9", 77.900, 81.835], ["M9", 72.900, 81.835], ["M9", 67.900, 81.835], ["M9", 62.900, 81.835], ["M9", 127.900, 81.835], ["M9", 122.900, 81.835], ["M9", 117.900, 81.835], ["M9", 112.900, 81.835], ["M9", 177.900, 81.835], ["M9", 172.900, 81.835], ["M9", 167.900, 81.835], ["M9", 162.900, 81.835], ["M9", 227.900, 81.835], ["M9", 222.900, 81.835], ["M9", 217.900, 81.835], ["M9", 212.900, 81.835], ["M9", 277.900, 81.835], ["M9", 272.900, 81.835], ["M9", 267.900, 81.835], ["M9", 262.900, 81.835], ["M9", 327.900, 81.835], ["M9", 322.900, 81.835], ["M9", 317.900, 81.835], ["M9", 312.900, 81.835], ["M9", 377.900, 81.835], ["M9", 372.900, 81.835], ["M9", 367.900, 81.835], ["M9", 362.900, 81.835]]
+sources.VSS = [["M9", 50.400, 31.835], ["M9", 45.400, 31.835], ["M9", 40.400, 31.835], ["M9", 100.400, 31.835], ["M9", 95.400, 31.835], ["M9", 90.400, 31.835], ["M9", 150.400, 31.835], ["M9", 145.400, 31.835], ["M9", 140.400, 31.835], ["M9", 200.400, 31.835], ["M9", 195.400, 31.835], ["M9", 190.400, 31.835], ["M9", 250.400, 31.835], ["M9", 245.400, 31.835], ["M9", 240.400, 31.835], ["M9", 300.400, 31.835], ["M9", 295.400, 31.835], ["M9", 290.400, 31.835], ["M9", 350.400, 31.835], ["M9", 345.400, 31.835], ["M9", 340.400, 31.835], ["M9", 400.400, 31.835], ["M9", 395.400, 31.835], ["M9", 390.400, 31.835], ["M9", 50.400, 81.835], ["M9", 45.400, 81.835], ["M9", 40.400, 81.835], ["M9", 100.400, 81.835], ["M9", 95.400, 81.835], ["M9", 90.400, 81.835], ["M9", 150.400, 81.835], ["M9", 145.400, 81.835], ["M9", 140.400, 81.835], ["M9", 200.400, 81.835], ["M9", 195.400, 81.835], ["M9", 190.400, 81.835], ["M9", 250.400, 81.835], ["M9", 245.400, 81.835], ["M9", 240.400, 81.835], ["M9", 300.400, 81.835], ["M9", 295.400, 81.835], ["M9", 290.400, 81.835], ["M9", 350.400, 81.835], ["M9", 345.400, 81.835], ["M9", 340.400, 81.835], ["M9", 400.400, 81.835], ["M9", 395.400, 81.835], ["M9", 390.400, 81.835]]
