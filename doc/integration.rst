@@ -75,13 +75,19 @@ and one buffer.
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``. The grid runs the cell
-rails on M1 and M2, joined by via stacks to M9 straps over the whole core at
-a 10.8 um pitch for each net, M8 straps over the SRAMs, and an M8/M9 ring. You feed it from the SoC bumps on M9. The
+The block has one supply pair, ``VDD`` and ``VSS``. The grid is a mesh of
+M9 straps (1.4 um at a 5 um pitch for each net) and M8 straps (0.2 um over
+every rail) across the whole core, macros included, joined by via stacks to
+the cell rails on M1 and M2, with an M8/M9 ring. The specification's
+floorplan section derives it. You feed it from the SoC bumps on M9. The
 static IR-drop analysis of the sign-off run assumes bumps on a 50 um pitch
-for each rail, the ``VSS`` grid offset by half a pitch, with pads 16 um
+for each rail, the ``VSS`` bumps offset by half a pitch, with pads 16 um
 wide, and takes as feed points the M9 straps of each net that lie under a
-bump (``make ir-feed-points`` writes them). The SRAMs are counted at 3 mW for
+pad. The M9 straps are placed from the bump pitch, so if your bumps sit
+elsewhere, change ``bump_pitch`` and the bump settings in the flow's
+settings and rebuild. ``make ir-feed-points`` writes the feed points from
+the layout, and ``make signoff`` fails when those in the sign-off
+configuration differ. The SRAMs are counted at 3 mW for
 each 256x128 and 2 mW for each 256x64 macro. The limit is a 3% drop on each
 rail, and it is the block's share: the drop of the SoC grid down to the
 bumps comes on top.

@@ -486,10 +486,65 @@ kept for the hold buffers of the SRAM inputs.
 Signals route on M1 to M7. The macros block M1 to M4, and of M5 to M7 only
 M6 runs east to west, so buses cross a macro on M6: its 84 um edge gives
 about 1,300 M6 tracks, against 128 bits of input data for each slice buffer
-and 64 bits of read data for each coefficient buffer. The supply mesh uses M8
-and M9: M9 straps over the whole core at a 10.8 um pitch for each net, joined
-to the M1 and M2 rails by via stacks, M8 straps over the SRAMs joined to
-their M4 supply stripes, and an M8/M9 ring.
+and 64 bits of read data for each coefficient buffer. The supply grid is
+described below.
+
+Supply grid
+~~~~~~~~~~~
+
+The SoC feeds the block from bumps on a 50 um pitch for each rail, ``VSS``
+offset half a pitch along x from ``VDD``, with 16 um pads. That gives 16
+bumps a rail over the die. In the workload the block draws about 75 mW, so
+each rail carries about 107 mA, about 6.7 mA a bump, and the limit of 3% at
+0.7 V allows 21 mV. The drop is shared out between its parts as follows.
+
+.. table:: IR-drop budget for each rail
+
+   ============================== ======== ========================================
+   part                           budget   what sets it
+   ============================== ======== ========================================
+   bump to the M9 straps          3 mV     number of straps under each pad
+   spreading over M9 and M8       4 mV     sheet resistance of the M8/M9 mesh
+   via stacks down to the rails   1 mV     stacks at every rail and M9 crossing
+   rails between stacks           6 mV     stack spacing along a rail, heavy cells
+   reserve                        7 mV     routed design and sign-off extraction
+   ============================== ======== ========================================
+
+Supply straps are on M8 and M9 only. M8 and M9 have a sheet resistance of
+about 0.4 ohm a square, so a single layer of straps cannot carry the current
+sideways: with M9 straps alone, current reaches the logic between two macro
+columns over the rails, and the drop was 14.5% (``VDD``) in the second
+sign-off run. The grid is therefore a mesh of both layers over the whole
+core, macros included:
+
+- M9 straps 1.4 um wide at a 5 um pitch for each net, placed so that every
+  bump pad lies over four ``VDD`` or three ``VSS`` straps. At this pitch the
+  mesh reads 1.4 ohm a square for each net along y.
+- M8 straps 0.2 um wide, one centred over every rail and of the rail's net,
+  which reads 1.1 ohm a square for each net along x. An M8 strap covers no
+  rail of the other net, so the via stacks of every rail pass beside it.
+- M8 to M9 vias at every crossing, about 15,000 arrays for each net.
+- Via stacks from the M2 rail up to M9 at every crossing of a rail with an M9
+  strap of its net, about 11,000 for each net, at most seven cuts a level.
+  That is a stack every 5 um along a rail, so no cell is more than 2.5 um of
+  rail from a stack.
+- Rails on M1 and M2, 18 nm wide, joined along their length.
+- The SRAMs' M4 supply pins are crossed by M5 straps 0.312 um wide at a
+  3.84 um pitch, joined by via stacks to the M8 straps that run over them.
+  This is the SRAMs' own supply connection and the only supply metal on M5.
+- An M8/M9 ring 2 um outside the core.
+
+M6 and M7 allow at most 640 nm across a shape, so the stacks keep to seven
+cuts a level, and the wide power via rule is left out because it spaces V6
+cuts closer than the rules allow.
+
+The layout tool's own analysis of the routed database, with these feed
+points and the sign-off run's instance powers, gives 7.6 mV on ``VDD``
+(1.09%) and 5.4 mV on ``VSS``. Fed along every M9 strap instead of at the
+bumps, it gives 4.2 and 3.8 mV, which is the share of the stacks and rails;
+the rest, 3.4 and 1.6 mV, is the bump and mesh share. The worst points sit at
+clock buffers, whose current a rail carries to the nearest stack. The grid
+trials and the sign-off figures are recorded with the runs.
 
 The core clock enters at the west pin and runs as a trunk along the core's
 centre line to eight taps, below which the leaves are built. The SRAM clock

@@ -85,10 +85,11 @@ set m9_resistance 8.9e-3
 set rail_width 0.018
 set rail_pitch 0.54
 set strap_width 1.6
-set strap_pitch_m8 6.48
+set mesh_width_m8 0.2
 set ring_spacing 1.0
 set ring_offset 2.0
-set strap_pitch_m9 10.8
+set strap_pitch_m9 5.0
+set m9_width 1.4
 set macro_strap_width 0.312
 set macro_strap_pitch 3.84
 set cut_pitch_m6_m7 {0.078 0.078}
