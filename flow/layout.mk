@@ -20,7 +20,7 @@ endef
 
 .PHONY: floorplan place cts route final gds views layout-picture check-floorplan \
   check-floorplan-selftest check-clock-tree check-clock-tree-selftest ir-feed-points \
-  check-feed-points check-feed-points-selftest
+  check-feed-points check-feed-points-selftest ir-estimate
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.def
 place: $(LAYOUT_DIR)/2_place.def
@@ -127,6 +127,15 @@ ir-feed-points: $(LAYOUT_DIR)/5_final.def scripts/ir_feed_points.tcl
 	  || { tail -20 $(LAYOUT_DIR)/ir_feed_points.log; exit 1; }
 	grep "^ir_feed_points:\|^feed_points:" $(LAYOUT_DIR)/ir_feed_points.log
 	grep "^sources\." $(LAYOUT_DIR)/ir_feed_points.log > $(LAYOUT_DIR)/ir_feed_points.toml
+
+# The layout tool's own IR-drop estimate at the bump feed points, with the
+# instance powers of an earlier sign-off run if IR_POWER names its table
+IR_POWER ?=
+ir-estimate: $(LAYOUT_DIR)/5_final.def flow/ir_estimate.tcl flow/feed_points.tcl
+	IR_DB=$(LAYOUT_DIR)/5_final.odb IR_DIR=$(LAYOUT_DIR)/ir_estimate IR_POWER=$(IR_POWER) \
+	  SDC=$(SYNTH_DIR)/vdec.sdc $(PNR) flow/ir_estimate.tcl > $(LAYOUT_DIR)/ir_estimate.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/ir_estimate.log; exit 1; }
+	grep "^ir_estimate:" $(LAYOUT_DIR)/ir_estimate.log
 
 # The committed feed points must be those of the current layout
 check-feed-points: ir-feed-points
