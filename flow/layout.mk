@@ -127,8 +127,22 @@ ir-feed-points: $(LAYOUT_DIR)/5_final.def scripts/ir_feed_points.tcl
 	grep "^ir_feed_points:" $(LAYOUT_DIR)/ir_feed_points.log
 	grep "^sources\." $(LAYOUT_DIR)/ir_feed_points.log > $(LAYOUT_DIR)/ir_feed_points.toml
 
-# Pictures of the placed and the routed design
-layout-picture: $(LAYOUT_DIR)/placed.png $(LAYOUT_DIR)/routed.png
+# Pictures of the placed and the routed design, and of the routed cells by
+# unit group, which the documents show
+UNITS_PICTURE_WIDTH ?= 1600
+PICTURE_COMMIT = $(shell git describe --always --dirty 2>/dev/null || echo unknown)
+
+layout-picture: $(LAYOUT_DIR)/placed.png $(LAYOUT_DIR)/routed.png doc/layout_units.png
+
+doc/layout_units.png: $(LAYOUT_DIR)/units.png
+	cp $< $@
+
+$(LAYOUT_DIR)/units.png: $(LAYOUT_DIR)/5_final.def flow/picture_units.py flow/settings.tcl
+	$(KLAYOUT) -zz -r flow/picture_units.py -rd design_def=$(LAYOUT_DIR)/final.def -rd out=$@ \
+	  -rd width_px=$(UNITS_PICTURE_WIDTH) -rd settings=flow/settings.tcl -rd lefs="$(GDS_LEFS)" \
+	  -rd caption="Drawn by make layout-picture at commit $(PICTURE_COMMIT)" \
+	  > $(LAYOUT_DIR)/units_picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/units_picture.log; exit 1; }
+	@grep "^picture:" $(LAYOUT_DIR)/units_picture.log
 
 $(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/5_final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE_FILE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
