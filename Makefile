@@ -180,6 +180,7 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 	$(MAKE) dft-check SCAN_NETLIST=$(BUILD)/layout/final.v
 	$(MAKE) check-clock-tree
+	$(MAKE) exception-endpoints
 
 clean:
 	rm -rf $(SYNTH_DIR) $(BUILD)/sizing $(BUILD)/layout $(EQUIV_DIR) $(BUILD)/check $(BUILD)/bench $(BUILD)/signoff

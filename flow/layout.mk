@@ -19,7 +19,8 @@ define run_stage
 endef
 
 .PHONY: floorplan place cts route final gds views layout-picture check-floorplan \
-  check-floorplan-selftest check-clock-tree check-clock-tree-selftest ir-feed-points
+  check-floorplan-selftest check-clock-tree check-clock-tree-selftest ir-feed-points \
+  exception-endpoints exception-endpoints-selftest
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.def
 place: $(LAYOUT_DIR)/2_place.def
@@ -119,6 +120,30 @@ $(CLOCK_CHECK_DIR)/%.log: $(LAYOUT_DIR)/5_final.def $(VIEWS_DIR)/vdec_slow.spef 
 check-clock-tree-selftest: $(LAYOUT_DIR)/5_final.def $(VIEWS_DIR)/vdec_slow.spef
 	tclsh scripts/check_clock_tree_selftest.tcl "$(PNR)" $(LAYOUT_DIR)/final.def \
 	  $(VIEWS_DIR)/vdec_slow.spef $(CLOCK_CHECK_DIR)/selftest
+
+# Endpoints under each timing exception, by mode, on the routed layout at
+# SS, summed over the modes and held to the sign-off run's figures
+EXCEPTION_DIR := $(LAYOUT_DIR)/exceptions
+EXCEPTION_SIGNOFF_REPORT ?= build/signoff/vdec/report.json
+EXCEPTION_THREADS ?= 2
+
+exception-endpoints: $(foreach mode,$(VIEW_MODES),$(EXCEPTION_DIR)/$(mode).tsv)
+	scripts/exception_table.py $^ --signoff-report $(EXCEPTION_SIGNOFF_REPORT)
+
+$(EXCEPTION_DIR)/%.tsv: $(LAYOUT_DIR)/5_final.def $(VIEWS_DIR)/vdec_slow.spef constraints/vdec_%.sdc \
+    scripts/exception_endpoints.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	CHECK_MODE=$* CHECK_SDC=constraints/vdec_$*.sdc CHECK_DATABASE=$(LAYOUT_DIR)/5_final.odb \
+	  CHECK_SPEF=$(VIEWS_DIR)/vdec_slow.spef CHECK_TABLE=$@.part CHECK_THREADS=$(EXCEPTION_THREADS) \
+	  $(PNR) scripts/exception_endpoints.tcl > $(EXCEPTION_DIR)/$*.log 2>&1 \
+	  || { grep "^exception_endpoints:" $(EXCEPTION_DIR)/$*.log | tail -20; exit 1; }
+	@grep "^exception_endpoints: .*\(endpoints\|slack\|PASSED\)" $(EXCEPTION_DIR)/$*.log
+	mv $@.part $@
+
+exception-endpoints-selftest: $(LAYOUT_DIR)/5_final.def $(VIEWS_DIR)/vdec_slow.spef
+	scripts/exception_table.py --selftest
+	tclsh scripts/exception_endpoints_selftest.tcl "$(PNR)" $(LAYOUT_DIR)/5_final.odb \
+	  $(VIEWS_DIR)/vdec_slow.spef $(EXCEPTION_DIR)/selftest
 
 # IR-drop feed points at the SoC bump sites, for the sign-off configuration
 ir-feed-points: $(LAYOUT_DIR)/5_final.def scripts/ir_feed_points.tcl
