@@ -77,6 +77,16 @@ write_file $work_dir/empty.sdc "$constraints\n# Bound the pixel ready input into
 lassign [run_check $work_dir/empty.sdc] code output
 expect empty $code $output {FAIL line \d+ \(set_max_delay\) matches no endpoint}
 
+# Tighten one crossing bound below what the layout meets
+puts "selftest: missed bound"
+set line {set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ahb_clk]}
+if {[string first $line $constraints] < 0} {
+  error "selftest: no line '$line' in $sdc"
+}
+write_file $work_dir/tight.sdc [string map [list $line [string map {$clk_period 100} $line]] $constraints]
+lassign [run_check $work_dir/tight.sdc] code output
+expect tight $code $output {FAIL line \d+: bound missed by}
+
 if {$failures} {
   puts "selftest: FAILED ($failures)"
   exit 1
