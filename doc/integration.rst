@@ -43,7 +43,10 @@ Clocks and resets
 ``clk`` runs at 1.176 ns and ``ahb_clk`` at 2.5 ns, asynchronous to each
 other, and both at 10 ns in scan shift. Inside the block every crossing is a
 two-stage synchronizer or data held under the four-phase AHB handshake, so
-you need no relation between the two clocks at the top.
+you need no relation between the two clocks at the top. The crossings and
+the reset inputs are bounded to one ``clk`` period and carry no hold check.
+Every exception of the delivered constraints is listed with its endpoints
+and its reason in the *VDEC specification*, section *Timing exceptions*.
 
 ``rst_n`` and ``ahb_rst_n`` are asynchronous, active low, and each must stay
 low for at least 40 ns with both clocks running. The block synchronizes

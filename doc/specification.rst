@@ -539,3 +539,111 @@ Clocks and modes
 10 ps for hold. Every crossing between the clocks is a synchronizer or data
 held stable under a synchronized handshake; the handshake data paths are
 bounded to one ``clk`` period.
+
+Timing exceptions
+-----------------
+
+Each mode's constraints (``constraints/vdec_func.sdc`` and
+``constraints/vdec_shift.sdc``) hold eight exceptions: two case analyses,
+whose values set the mode, and the same six path exceptions. Every crossing
+and both reset inputs keep a setup bound of one ``clk`` period (1,176 ps in
+``func``, 10 ns in ``shift``) and lose only their hold check, which has no
+meaning between asynchronous clocks. No exception removes a check between
+registers of one clock, and no multicycle path is used.
+
+.. list-table:: Timing exceptions
+   :header-rows: 1
+   :widths: 34 12 10 44
+
+   * - command
+     - mode and line
+     - endpoints
+     - reason and endpoints
+   * - ``set_case_analysis 0 [get_ports scan_en]``
+     - func 15
+     - 22,191
+     - Selects the data input of every scan flip-flop and the functional
+       enable of every clock gate. The shift paths are timed in ``shift``.
+   * - ``set_case_analysis 0 [get_ports test_mode]``
+     - func 16
+     - 2,010
+     - Selects the synchronized resets, which are timed from their
+       synchronizers.
+   * - ``set_case_analysis 1 [get_ports scan_en]``
+     - shift 16
+     - 22,191
+     - Selects the scan input of every scan flip-flop, so that only the
+       chains are timed. The functional paths are timed in ``func``.
+   * - ``set_case_analysis 1 [get_ports test_mode]``
+     - shift 17
+     - 2,010
+     - Holds both synchronized resets released during shift.
+   * - ``set_max_delay $clk_period -ignore_clock_latency -from [get_ports
+       {rst_n ahb_rst_n}]``
+     - func 76, shift 77
+     - 4
+     - The first stages of the four reset synchronizers (each reset in its
+       own domain and in the other). The bound keeps the wires from the west
+       pins short.
+   * - ``set_false_path -hold -from [get_ports {rst_n ahb_rst_n}]``
+     - func 78, shift 79
+     - 4
+     - The same four synchronizer stages. The reset inputs are asynchronous,
+       and the synchronizers resolve them.
+   * - ``set_max_delay $clk_period -ignore_clock_latency -from [get_clocks
+       clk] -to [get_clocks ahb_clk]``
+     - func 84, shift 85
+     - 37
+     - The AHB read data (``hrdata``, 32), three response and state bits,
+       the acknowledge synchronizer and the core reset synchronizer of the
+       AHB domain. The core holds the data stable while the acknowledge
+       passes two synchronizer stages.
+   * - ``set_max_delay $clk_period -ignore_clock_latency -from [get_clocks
+       ahb_clk] -to [get_clocks clk]``
+     - func 86, shift 87
+     - 1,083
+     - The matrix store (1,024), the read data register (32), the frame
+       geometry (18), the error flags (5), the enable, the response error,
+       the request synchronizer and the AHB reset synchronizer of the core
+       domain. The AHB slave holds address, write data and direction stable
+       while the request passes two synchronizer stages.
+   * - ``set_false_path -hold -from [get_clocks clk] -to [get_clocks
+       ahb_clk]``
+     - func 88, shift 89
+     - 37
+     - The same endpoints as the bound from ``clk`` to ``ahb_clk``.
+   * - ``set_false_path -hold -from [get_clocks ahb_clk] -to [get_clocks
+       clk]``
+     - func 90, shift 91
+     - 1,083
+     - The same endpoints as the bound from ``ahb_clk`` to ``clk``.
+
+For a path exception the count is the number of endpoints of the paths that
+its ``-from``, ``-through`` and ``-to`` lists select, for the check that it
+changes (setup for ``set_max_delay``, hold for ``set_false_path -hold``),
+taken before the path exceptions are applied. For a case analysis it is the
+number of endpoints in the fanout of the held port. The counts and the
+slacks below come from ``make exception-endpoints`` at commit ``375cae0`` on
+the routed layout of commit ``6b1f578``, timed at SS with that layout's
+extracted parasitics. At SS the three bounds are met with at least
+192.4 ps in ``func`` and 9,016.4 ps in ``shift``.
+
+The sign-off run on the same layout reports 16 exceptions and 4,496
+excepted endpoints. It counts the four case analyses as exceptions but
+gives them no endpoints. The twelve path exceptions reach 2,248 endpoints in
+each mode, 4,496 in both, which is the sign-off figure. These are only
+1,122 distinct pins, because each pin is counted under its bound and under
+its hold false path, and once in each mode, and because the two
+synchronizers that take one domain's reset into the other are reached both
+from the reset ports and across the clocks.
+
+Note that ``scan_en`` is constant in both modes, so the delay of its own
+buffer tree is not timed in either, and the test program must give it time
+to settle between shift and capture.
+
+``make exception-endpoints`` fails when it cannot parse an exception line
+(an unknown option, or an exception inside another command), when an
+exception reaches no endpoint, when a bound is missed, and when its sums
+differ from the sign-off report (``EXCEPTION_SIGNOFF_REPORT``, by default
+that of the last ``make signoff``). ``make exception-endpoints-selftest``
+shows each of these failures on planted constraint lines.
