@@ -150,9 +150,9 @@ for line in lines[1:]:
     group_of[name] = group
 if len(group_of) != len(cells):
     fail(f"{len(group_of)} of {len(cells)} cells came back from the rules")
-for group in order:
-    if group not in colours:
-        fail(f"no colour for unit group {group}")
+for group in set(order) | set(group_of.values()):
+    if group not in colours or (group and group not in order):
+        fail(f"unit group {group} has no colour or is not in region_order")
 named = sum(1 for group in group_of.values() if group)
 print(f"picture: {named} cells named by the rules of {settings}")
 
@@ -230,7 +230,7 @@ def fitted_label(text, box):
         size -= 0.25
     if box.height() > box.width():
         region = region.transformed(pya.Trans(pya.Trans.R90))
-    return region.moved(box.center() - pya.Point(0, 0))
+    return region.moved(pya.Vector(box.center()))
 
 
 for name, box in macros:

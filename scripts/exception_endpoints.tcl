@@ -308,7 +308,7 @@ foreach entry $written call $captured {
     ::sdc_$name {*}$arguments
   }
 }
-foreach entry $written call $captured row $table {
+foreach entry $written call $captured {
   lassign $entry line name text
   lassign $call called arguments
   if {$name ni {set_false_path set_max_delay set_min_delay} || [catch {parse_exception $name $arguments} parsed]} {
