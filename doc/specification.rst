@@ -623,13 +623,13 @@ its ``-from``, ``-through`` and ``-to`` lists select, for the check that it
 changes (setup for ``set_max_delay``, hold for ``set_false_path -hold``),
 taken before the path exceptions are applied. For a case analysis it is the
 number of endpoints in the fanout of the held port. The counts and the
-slacks below come from ``make exception-endpoints`` at commit ``375cae0`` on
+slacks below come from ``make exception-endpoints`` at commit ``9d6803b`` on
 the routed layout of commit ``6b1f578``, timed at SS with that layout's
 extracted parasitics. At SS the three bounds are met with at least
 192.4 ps in ``func`` and 9,016.4 ps in ``shift``.
 
-The sign-off run on the same layout reports 16 exceptions and 4,496
-excepted endpoints. It counts the four case analyses as exceptions but
+The second full sign-off, on the same layout, reports 16 exceptions and
+4,496 excepted endpoints. It counts the four case analyses as exceptions but
 gives them no endpoints. The twelve path exceptions reach 2,248 endpoints in
 each mode, 4,496 in both, which is the sign-off figure. These are only
 1,122 distinct pins, because each pin is counted under its bound and under
