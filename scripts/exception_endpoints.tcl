@@ -93,7 +93,7 @@ if {$command ne ""} {
 puts "$label: [llength $written] exception commands written in $sdc"
 
 # Capture the exceptions while the constraints are read. Case analysis holds
-# at once, so that the paths are counted in this mode; the path exceptions
+# at once, so that the paths are counted in this mode. The path exceptions
 # are held back until their paths are counted.
 set captured {}
 foreach name $exception_commands {
