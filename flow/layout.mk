@@ -20,7 +20,8 @@ endef
 
 .PHONY: floorplan place cts route final gds views layout-picture check-floorplan \
   check-floorplan-selftest check-clock-tree check-clock-tree-selftest ir-feed-points \
-  check-feed-points check-feed-points-selftest ir-estimate
+  check-feed-points check-feed-points-selftest ir-estimate \
+  exception-endpoints exception-endpoints-selftest
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.def
 place: $(LAYOUT_DIR)/2_place.def
@@ -121,6 +122,30 @@ check-clock-tree-selftest: $(LAYOUT_DIR)/5_final.def $(VIEWS_DIR)/vdec_slow.spef
 	tclsh scripts/check_clock_tree_selftest.tcl "$(PNR)" $(LAYOUT_DIR)/final.def \
 	  $(VIEWS_DIR)/vdec_slow.spef $(CLOCK_CHECK_DIR)/selftest
 
+# Endpoints under each timing exception, by mode, on the routed layout at
+# SS, summed over the modes and held to the sign-off run's figures
+EXCEPTION_DIR := $(LAYOUT_DIR)/exceptions
+EXCEPTION_SIGNOFF_REPORT ?= build/signoff/vdec/report.json
+EXCEPTION_THREADS ?= 2
+
+exception-endpoints: $(foreach mode,$(VIEW_MODES),$(EXCEPTION_DIR)/$(mode).tsv)
+	scripts/exception_table.py $^ --signoff-report $(EXCEPTION_SIGNOFF_REPORT)
+
+$(EXCEPTION_DIR)/%.tsv: $(LAYOUT_DIR)/5_final.def $(VIEWS_DIR)/vdec_slow.spef constraints/vdec_%.sdc \
+    scripts/exception_endpoints.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	CHECK_MODE=$* CHECK_SDC=constraints/vdec_$*.sdc CHECK_DATABASE=$(LAYOUT_DIR)/5_final.odb \
+	  CHECK_SPEF=$(VIEWS_DIR)/vdec_slow.spef CHECK_TABLE=$@.part CHECK_THREADS=$(EXCEPTION_THREADS) \
+	  $(PNR) scripts/exception_endpoints.tcl > $(EXCEPTION_DIR)/$*.log 2>&1 \
+	  || { grep "^exception_endpoints:" $(EXCEPTION_DIR)/$*.log | tail -20; exit 1; }
+	@grep "^exception_endpoints: .*\(endpoints\|slack\|PASSED\)" $(EXCEPTION_DIR)/$*.log
+	mv $@.part $@
+
+exception-endpoints-selftest: $(LAYOUT_DIR)/5_final.def $(VIEWS_DIR)/vdec_slow.spef
+	scripts/exception_table.py --selftest
+	tclsh scripts/exception_endpoints_selftest.tcl "$(PNR)" $(LAYOUT_DIR)/5_final.odb \
+	  $(VIEWS_DIR)/vdec_slow.spef $(EXCEPTION_DIR)/selftest
+
 # IR-drop feed points at the SoC bump sites, for the sign-off configuration
 ir-feed-points: $(LAYOUT_DIR)/5_final.def scripts/ir_feed_points.tcl
 	CHECK_DEF=$(LAYOUT_DIR)/final.def $(VIEWER) -no_init -exit scripts/ir_feed_points.tcl > $(LAYOUT_DIR)/ir_feed_points.log 2>&1 \
@@ -153,8 +178,22 @@ check-feed-points-selftest: ir-feed-points
 	  echo "check_feed_points selftest: the $$case case fails as it should"; \
 	done
 
-# Pictures of the placed and the routed design
-layout-picture: $(LAYOUT_DIR)/placed.png $(LAYOUT_DIR)/routed.png
+# Pictures of the placed and the routed design, and of the routed cells by
+# unit group, which the documents show
+UNITS_PICTURE_WIDTH ?= 1600
+PICTURE_COMMIT = $(shell git describe --always --dirty 2>/dev/null || echo unknown)
+
+layout-picture: $(LAYOUT_DIR)/placed.png $(LAYOUT_DIR)/routed.png doc/layout_units.png
+
+doc/layout_units.png: $(LAYOUT_DIR)/units.png
+	cp $< $@
+
+$(LAYOUT_DIR)/units.png: $(LAYOUT_DIR)/5_final.def flow/picture_units.py flow/settings.tcl
+	$(KLAYOUT) -zz -r flow/picture_units.py -rd design_def=$(LAYOUT_DIR)/final.def -rd out=$@ \
+	  -rd width_px=$(UNITS_PICTURE_WIDTH) -rd settings=flow/settings.tcl -rd lefs="$(GDS_LEFS)" \
+	  -rd caption="Drawn by make layout-picture at commit $(PICTURE_COMMIT)" \
+	  > $(LAYOUT_DIR)/units_picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/units_picture.log; exit 1; }
+	@grep "^picture:" $(LAYOUT_DIR)/units_picture.log
 
 $(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/5_final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE_FILE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
