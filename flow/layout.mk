@@ -21,7 +21,7 @@ endef
 .PHONY: floorplan place cts route final gds views layout-picture check-floorplan \
   check-floorplan-selftest check-clock-tree check-clock-tree-selftest ir-feed-points \
   check-feed-points check-feed-points-selftest ir-estimate \
-  exception-endpoints exception-endpoints-selftest
+  exception-endpoints exception-endpoints-selftest supply-pictures supply-pictures-selftest
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.def
 place: $(LAYOUT_DIR)/2_place.def
@@ -210,3 +210,70 @@ check-floorplan: $(LAYOUT_DIR)/2_place.def
 
 check-floorplan-selftest: $(LAYOUT_DIR)/2_place.def
 	tclsh scripts/check_floorplan_selftest.tcl $(VIEWER) $< $(LAYOUT_DIR)/selftest
+
+# Pictures of the supply grid and of the static IR drop of a sign-off run.
+# IR_MAP_DIR holds that run's voltage maps, and the run is named by the
+# folder above it.
+IR_MAP_DIR ?= build/signoff/vdec/ir
+IR_RUN = $(notdir $(patsubst %/,%,$(dir $(abspath $(IR_MAP_DIR)))))
+IR_SUPPLY_VOLTAGE ?= 0.7
+IR_BIN ?= 2
+SUPPLY_DETAIL ?= 50 50 12 4
+SUPPLY_PICTURE_DIR := $(LAYOUT_DIR)/supply_pictures
+SUPPLY_PICTURE_ARGS = -rd design_def=$(LAYOUT_DIR)/final.def -rd lefs="$(GDS_LEFS)" -rd width_px=$(UNITS_PICTURE_WIDTH)
+
+supply-pictures: doc/supply_grid.png doc/supply_grid_detail.png doc/ir_drop.png
+
+doc/supply_grid.png doc/supply_grid_detail.png doc/ir_drop.png: doc/%: $(SUPPLY_PICTURE_DIR)/%
+	cp $< $@
+
+$(SUPPLY_PICTURE_DIR)/supply_grid.png $(SUPPLY_PICTURE_DIR)/supply_grid_detail.png &: $(LAYOUT_DIR)/5_final.def \
+    $(SIGNOFF_CONFIG) flow/picture_grid.py flow/picture_common.py flow/settings.tcl
+	@mkdir -p $(@D)
+	$(KLAYOUT) -zz -r flow/picture_grid.py $(SUPPLY_PICTURE_ARGS) -rd settings=flow/settings.tcl \
+	  -rd config=$(SIGNOFF_CONFIG) -rd detail="$(SUPPLY_DETAIL)" -rd out=$(@D)/supply_grid.png \
+	  -rd detail_out=$(@D)/supply_grid_detail.png \
+	  -rd caption="Drawn by make supply-pictures at commit $(PICTURE_COMMIT)" \
+	  > $(@D)/grid.log 2>&1 || { tail -20 $(@D)/grid.log; exit 1; }
+	@grep "^picture_grid:" $(@D)/grid.log
+
+# The voltage maps are found by wildcard, so that a missing one reaches the
+# script and fails there with its name
+$(SUPPLY_PICTURE_DIR)/ir_drop.png: $(LAYOUT_DIR)/5_final.def $(wildcard $(IR_MAP_DIR)/V*.voltage.csv) \
+    flow/picture_ir.py flow/picture_common.py
+	@mkdir -p $(@D)
+	$(KLAYOUT) -zz -r flow/picture_ir.py $(SUPPLY_PICTURE_ARGS) -rd ir_dir=$(IR_MAP_DIR) \
+	  -rd supply_voltage=$(IR_SUPPLY_VOLTAGE) -rd bin_um=$(IR_BIN) -rd out=$@ \
+	  -rd caption="Static IR drop of sign-off run $(IR_RUN), drawn by make supply-pictures at commit $(PICTURE_COMMIT)" \
+	  > $(@D)/ir.log 2>&1 || { tail -20 $(@D)/ir.log; exit 1; }
+	@grep "^picture_ir:" $(@D)/ir.log
+
+# Each planted input must stop its picture with an error
+SUPPLY_SELFTEST_DIR := $(SUPPLY_PICTURE_DIR)/selftest
+
+define expect_picture_error
+	@if $(KLAYOUT) -zz -r $(2) $(SUPPLY_PICTURE_ARGS) $(3) -rd caption=selftest \
+	    -rd out=$(SUPPLY_SELFTEST_DIR)/$(1).png > $(SUPPLY_SELFTEST_DIR)/$(1).log 2>&1; then \
+	  echo "supply pictures selftest: FAIL the $(1) case drew a picture"; exit 1; \
+	fi
+	@grep -h "ERROR" $(SUPPLY_SELFTEST_DIR)/$(1).log || \
+	  { echo "supply pictures selftest: FAIL the $(1) case stopped without a message"; exit 1; }
+	@echo "supply pictures selftest: the $(1) case fails as it should"
+endef
+
+supply-pictures-selftest: $(LAYOUT_DIR)/5_final.def
+	@rm -rf $(SUPPLY_SELFTEST_DIR)
+	@mkdir -p $(SUPPLY_SELFTEST_DIR)/broken $(SUPPLY_SELFTEST_DIR)/missing
+	head -n 2000 $(IR_MAP_DIR)/VDD.voltage.csv > $(SUPPLY_SELFTEST_DIR)/broken/VDD.voltage.csv
+	echo "FILLER_0_10,VDD,M1,7.0740" >> $(SUPPLY_SELFTEST_DIR)/broken/VDD.voltage.csv
+	head -n 2000 $(IR_MAP_DIR)/VSS.voltage.csv > $(SUPPLY_SELFTEST_DIR)/broken/VSS.voltage.csv
+	cp $(IR_MAP_DIR)/VDD.voltage.csv $(SUPPLY_SELFTEST_DIR)/missing/
+	sed -E '0,/^sources\.VDD = \[\["M9", [0-9.]+/s//sources.VDD = [["M9", 1.000/' $(SIGNOFF_CONFIG) \
+	  > $(SUPPLY_SELFTEST_DIR)/moved.toml
+	$(call expect_picture_error,broken,flow/picture_ir.py,-rd ir_dir=$(SUPPLY_SELFTEST_DIR)/broken \
+	  -rd supply_voltage=$(IR_SUPPLY_VOLTAGE) -rd bin_um=$(IR_BIN))
+	$(call expect_picture_error,missing,flow/picture_ir.py,-rd ir_dir=$(SUPPLY_SELFTEST_DIR)/missing \
+	  -rd supply_voltage=$(IR_SUPPLY_VOLTAGE) -rd bin_um=$(IR_BIN))
+	$(call expect_picture_error,moved,flow/picture_grid.py,-rd settings=flow/settings.tcl \
+	  -rd config=$(SUPPLY_SELFTEST_DIR)/moved.toml -rd detail="$(SUPPLY_DETAIL)" \
+	  -rd detail_out=$(SUPPLY_SELFTEST_DIR)/moved_detail.png)
