@@ -237,10 +237,9 @@ $(SUPPLY_PICTURE_DIR)/supply_grid.png $(SUPPLY_PICTURE_DIR)/supply_grid_detail.p
 	  > $(@D)/grid.log 2>&1 || { tail -20 $(@D)/grid.log; exit 1; }
 	@grep "^picture_grid:" $(@D)/grid.log
 
-# The voltage maps are found by wildcard, so that a missing one reaches the
-# script and fails there with its name
-$(SUPPLY_PICTURE_DIR)/ir_drop.png: $(LAYOUT_DIR)/5_final.def $(wildcard $(IR_MAP_DIR)/V*.voltage.csv) \
-    flow/picture_ir.py flow/picture_common.py
+# The map is redrawn on every call, so that a missing or broken voltage map
+# in IR_MAP_DIR fails the script even where an older picture is newer
+$(SUPPLY_PICTURE_DIR)/ir_drop.png: $(LAYOUT_DIR)/5_final.def flow/picture_ir.py flow/picture_common.py FORCE
 	@mkdir -p $(@D)
 	$(KLAYOUT) -zz -r flow/picture_ir.py $(SUPPLY_PICTURE_ARGS) -rd ir_dir=$(IR_MAP_DIR) \
 	  -rd supply_voltage=$(IR_SUPPLY_VOLTAGE) -rd bin_um=$(IR_BIN) -rd out=$@ \
