@@ -564,6 +564,30 @@ M6 and M7 allow at most 640 nm across a shape, so the stacks keep to seven
 cuts a level, and the wide power via rule is left out because it spaces V6
 cuts closer than the rules allow.
 
+.. figure:: supply_grid.png
+   :width: 100%
+   :alt: M9 straps of both nets over the M8 mesh, with the SRAMs, the bump
+         pads and their feed points
+
+   The supply grid of the routed layout: M9 straps by net over the M8 mesh,
+   the SRAMs outlined, the 16 um bump pads and the feed points of the
+   ``[power]`` table, with the detail window marked in green. Drawn at
+   commit ``f5915d3``.
+
+.. figure:: supply_grid_detail.png
+   :width: 100%
+   :alt: Rails, M8 and M9 straps and via stacks in a 12 x 4 um window
+
+   A 12 x 4 um window of logic at (50, 50) um, magnified 25 times. Each M8
+   strap lies over a rail of its own net, and a via stack joins the rail to
+   every M9 strap of that net that it crosses. Each via level is drawn as
+   the outline of its cuts. Drawn at commit ``f5915d3``.
+
+You can redraw both grid pictures with ``make supply-pictures``
+(``flow/picture_grid.py``), which reads the routed DEF and the feed points,
+stops if a feed point lies on no strap under a pad of its net, and writes
+the commit that drew them under the legend.
+
 The layout tool's own analysis of the routed database, with these feed
 points and the sign-off run's instance powers, gives 7.6 mV on ``VDD``
 (1.09%) and 5.4 mV on ``VSS``. Fed along every M9 strap instead of at the
@@ -571,6 +595,21 @@ bumps, it gives 4.2 and 3.8 mV, which is the share of the stacks and rails;
 the rest, 3.4 and 1.6 mV, is the bump and mesh share. The worst points sit at
 clock buffers, whose current a rail carries to the nearest stack. The grid
 trials and the sign-off figures are recorded with the runs.
+
+.. figure:: ir_drop.png
+   :width: 100%
+   :alt: Static IR drop of VDD and VSS over the die, worst drop in each
+         2 x 2 um bin, with the SRAMs outlined and the worst points marked
+
+   Static IR drop of sign-off run ``so-ir-g3``, the worst drop in each
+   2 x 2 um bin on one colour scale for both rails. The worst points are
+   5.6 mV on ``VDD`` at a clock buffer near the east edge and 4.3 mV on
+   ``VSS`` at the north-east corner of the slice buffer of lane 1. Drawn
+   at commit ``f5915d3``.
+
+The IR-drop map is also drawn by ``make supply-pictures``
+(``flow/picture_ir.py``), from the voltage maps of the sign-off run in
+``IR_MAP_DIR``, and its caption names that run and the commit that drew it.
 
 The core clock enters at the west pin and runs as a trunk along the core's
 centre line to eight taps, below which the leaves are built. The SRAM clock
