@@ -247,7 +247,8 @@ $(SUPPLY_PICTURE_DIR)/ir_drop.png: $(LAYOUT_DIR)/5_final.def flow/picture_ir.py 
 	  > $(@D)/ir.log 2>&1 || { tail -20 $(@D)/ir.log; exit 1; }
 	@grep "^picture_ir:" $(@D)/ir.log
 
-# Each planted input must stop its picture with an error
+# Each planted input must stop its picture with an error: a voltage line cut
+# short, a point off the die, a missing map and a feed point off its pad
 SUPPLY_SELFTEST_DIR := $(SUPPLY_PICTURE_DIR)/selftest
 
 define expect_picture_error
@@ -262,14 +263,19 @@ endef
 
 supply-pictures-selftest: $(LAYOUT_DIR)/5_final.def
 	@rm -rf $(SUPPLY_SELFTEST_DIR)
-	@mkdir -p $(SUPPLY_SELFTEST_DIR)/broken $(SUPPLY_SELFTEST_DIR)/missing
+	@mkdir -p $(SUPPLY_SELFTEST_DIR)/broken $(SUPPLY_SELFTEST_DIR)/outside $(SUPPLY_SELFTEST_DIR)/missing
 	head -n 2000 $(IR_MAP_DIR)/VDD.voltage.csv > $(SUPPLY_SELFTEST_DIR)/broken/VDD.voltage.csv
 	echo "FILLER_0_10,VDD,M1,7.0740" >> $(SUPPLY_SELFTEST_DIR)/broken/VDD.voltage.csv
 	head -n 2000 $(IR_MAP_DIR)/VSS.voltage.csv > $(SUPPLY_SELFTEST_DIR)/broken/VSS.voltage.csv
+	head -n 2000 $(IR_MAP_DIR)/VDD.voltage.csv > $(SUPPLY_SELFTEST_DIR)/outside/VDD.voltage.csv
+	echo "FILLER_0_10,VDD,M1,900.0000,6.7500,0.699001" >> $(SUPPLY_SELFTEST_DIR)/outside/VDD.voltage.csv
+	cp $(SUPPLY_SELFTEST_DIR)/broken/VSS.voltage.csv $(SUPPLY_SELFTEST_DIR)/outside/
 	cp $(IR_MAP_DIR)/VDD.voltage.csv $(SUPPLY_SELFTEST_DIR)/missing/
 	sed -E '0,/^sources\.VDD = \[\["M9", [0-9.]+/s//sources.VDD = [["M9", 1.000/' $(SIGNOFF_CONFIG) \
 	  > $(SUPPLY_SELFTEST_DIR)/moved.toml
 	$(call expect_picture_error,broken,flow/picture_ir.py,-rd ir_dir=$(SUPPLY_SELFTEST_DIR)/broken \
+	  -rd supply_voltage=$(IR_SUPPLY_VOLTAGE) -rd bin_um=$(IR_BIN))
+	$(call expect_picture_error,outside,flow/picture_ir.py,-rd ir_dir=$(SUPPLY_SELFTEST_DIR)/outside \
 	  -rd supply_voltage=$(IR_SUPPLY_VOLTAGE) -rd bin_um=$(IR_BIN))
 	$(call expect_picture_error,missing,flow/picture_ir.py,-rd ir_dir=$(SUPPLY_SELFTEST_DIR)/missing \
 	  -rd supply_voltage=$(IR_SUPPLY_VOLTAGE) -rd bin_um=$(IR_BIN))

@@ -32,7 +32,12 @@ def ramp(fraction):
     return (channels[0] << 16) | (channels[1] << 8) | channels[2]
 
 
-# Read each rail's voltage map and keep the worst drop in every bin
+# Read die and macros from the DEF
+sizes = read_lef_sizes(tag, lefs)
+die, macros, vias, special = read_def_outline(tag, design_def, sizes)
+
+# Read each rail's voltage map and keep the worst drop in every bin. A point
+# off the die means the map belongs to another layout.
 maps = {}
 for net in ("VDD", "VSS"):
     path = os.path.join(ir_dir, f"{net}.voltage.csv")
@@ -54,6 +59,8 @@ for net in ("VDD", "VSS"):
                         raise ValueError("not a finite number")
                 except ValueError as error:
                     fail(tag, f"{path}:{number}: unparsed line ({error}): {line.strip()[:120]}")
+                if not die.contains(pya.Point(round(x * 1000), round(y * 1000))):
+                    fail(tag, f"{path}:{number}: ({x}, {y}) lies off the die of {design_def}")
                 drop = supply - voltage if net == "VDD" else voltage
                 key = (math.floor(x * 1000 / bin_size), math.floor(y * 1000 / bin_size))
                 if drop > bins.get(key, -math.inf):
@@ -68,10 +75,6 @@ for net in ("VDD", "VSS"):
     maps[net] = (bins, worst)
     print(f"picture_ir: {net} {count} points in {len(bins)} bins, worst drop {worst[0] * 1000:.2f} mV"
           f" at ({worst[1]:.2f}, {worst[2]:.2f}) um, {worst[3]}")
-
-# Read die and macros from the DEF
-sizes = read_lef_sizes(tag, lefs)
-die, macros, vias, special = read_def_outline(tag, design_def, sizes)
 
 # Choose a round top for the scale, shared by both rails
 worst_drop = max(worst[0] for bins, worst in maps.values()) * 1000
