@@ -220,6 +220,10 @@ IR_SUPPLY_VOLTAGE ?= 0.7
 IR_BIN ?= 2
 SUPPLY_DETAIL ?= 50 50 12 4
 SUPPLY_PICTURE_DIR := $(LAYOUT_DIR)/supply_pictures
+
+# Take the commit once, before the first picture is copied into doc/ and
+# would mark the tree as changed for the next caption
+SUPPLY_PICTURE_COMMIT := $(PICTURE_COMMIT)
 SUPPLY_PICTURE_ARGS = -rd design_def=$(LAYOUT_DIR)/final.def -rd lefs="$(GDS_LEFS)" -rd width_px=$(UNITS_PICTURE_WIDTH)
 
 supply-pictures: doc/supply_grid.png doc/supply_grid_detail.png doc/ir_drop.png
@@ -233,7 +237,7 @@ $(SUPPLY_PICTURE_DIR)/supply_grid.png $(SUPPLY_PICTURE_DIR)/supply_grid_detail.p
 	$(KLAYOUT) -zz -r flow/picture_grid.py $(SUPPLY_PICTURE_ARGS) -rd settings=flow/settings.tcl \
 	  -rd config=$(SIGNOFF_CONFIG) -rd detail="$(SUPPLY_DETAIL)" -rd out=$(@D)/supply_grid.png \
 	  -rd detail_out=$(@D)/supply_grid_detail.png \
-	  -rd caption="Drawn by make supply-pictures at commit $(PICTURE_COMMIT)" \
+	  -rd caption="Drawn by make supply-pictures at commit $(SUPPLY_PICTURE_COMMIT)" \
 	  > $(@D)/grid.log 2>&1 || { tail -20 $(@D)/grid.log; exit 1; }
 	@grep "^picture_grid:" $(@D)/grid.log
 
@@ -243,7 +247,7 @@ $(SUPPLY_PICTURE_DIR)/ir_drop.png: $(LAYOUT_DIR)/5_final.def flow/picture_ir.py 
 	@mkdir -p $(@D)
 	$(KLAYOUT) -zz -r flow/picture_ir.py $(SUPPLY_PICTURE_ARGS) -rd ir_dir=$(IR_MAP_DIR) \
 	  -rd supply_voltage=$(IR_SUPPLY_VOLTAGE) -rd bin_um=$(IR_BIN) -rd out=$@ \
-	  -rd caption="Static IR drop of sign-off run $(IR_RUN), drawn by make supply-pictures at commit $(PICTURE_COMMIT)" \
+	  -rd caption="Static IR drop of sign-off run $(IR_RUN), drawn by make supply-pictures at commit $(SUPPLY_PICTURE_COMMIT)" \
 	  > $(@D)/ir.log 2>&1 || { tail -20 $(@D)/ir.log; exit 1; }
 	@grep "^picture_ir:" $(@D)/ir.log
 
