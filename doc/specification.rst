@@ -572,7 +572,7 @@ cuts closer than the rules allow.
    The supply grid of the routed layout: M9 straps by net over the M8 mesh,
    the SRAMs outlined, the 16 um bump pads and the feed points of the
    ``[power]`` table, with the detail window marked in green. Drawn at
-   commit ``cc64e8d``.
+   commit ``7e9dcb9``.
 
 .. figure:: supply_grid_detail.png
    :width: 100%
@@ -581,7 +581,7 @@ cuts closer than the rules allow.
    A 12 x 4 um window of logic at (50, 50) um, magnified 25 times. Each M8
    strap lies over a rail of its own net, and a via stack joins the rail to
    every M9 strap of that net that it crosses. Each via level is drawn as
-   the outline of its cuts. Drawn at commit ``cc64e8d``.
+   the outline of its cuts. Drawn at commit ``7e9dcb9``.
 
 You can redraw both grid pictures with ``make supply-pictures``
 (``flow/picture_grid.py``), which reads the routed DEF and the feed points,
@@ -605,7 +605,7 @@ trials and the sign-off figures are recorded with the runs.
    2 x 2 um bin on one colour scale for both rails. The worst points are
    5.6 mV on ``VDD`` at a clock buffer near the east edge and 4.3 mV on
    ``VSS`` at the north-east corner of the slice buffer of lane 1. Drawn
-   at commit ``cc64e8d``.
+   at commit ``7e9dcb9``.
 
 The IR-drop map is also drawn by ``make supply-pictures``
 (``flow/picture_ir.py``), from the voltage maps of the sign-off run in
