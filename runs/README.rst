@@ -142,6 +142,26 @@ report lines, the cause and the fix of each.
      - 0
      - 23,931
      - signoff_second.rst
+   * - supply grid G2, M8 mesh, M9 at 10 um
+     - --
+     - routed
+     - +59.9
+     - 0
+     - +15.7
+     - 0
+     - 0
+     - 24,077
+     - supply_grid.rst
+   * - supply grid G3, M9 at 5 um
+     - 4fde5e2
+     - routed, IR
+     - +59.6
+     - 0
+     - +15.4
+     - 0
+     - 0
+     - 24,096
+     - supply_grid.rst
 
 Synthesis slack is the synthesis tool's own estimate of the layout. Slack
 from the clock tree to the ECO is the layout tool's, with both corners loaded
