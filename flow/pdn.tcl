@@ -28,7 +28,7 @@ set m9_offset [expr {fmod($first_strap, $strap_pitch_m9)}]
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $strap_pitch_m9 -starts_with POWER \
   -offset $m9_offset -spacing [expr {$strap_pitch_m9 / 2 - $m9_width}] -extend_to_core_ring
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $cut_pitch_m6_m7 -max_columns $stack_max_cuts \
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $cut_pitch_m6_m7 -max_columns $rail_stack_cuts \
   -dont_use_vias $wide_power_vias
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 

@@ -99,6 +99,12 @@ set cut_pitch_m8_m9 {0.114 0.114}
 # keep to seven cuts, and the wide power via rule spaces V6 cuts 34 nm apart
 # where the deck wants 45
 set stack_max_cuts 7
+
+# A rail's via stack to M9 takes at most four cuts a level. Where a rail ends
+# under the edge of an M9 strap, the stack gets fewer, and five cuts make an
+# M5 pad of 0.336 um, an even multiple of the minimum width, which rule
+# M5.W.3 forbids
+set rail_stack_cuts 4
 set wide_power_vias {.*widePWR.*}
 
 # Scan
