@@ -25,27 +25,35 @@ endef
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.def
 place: $(LAYOUT_DIR)/2_place.def
-
-$(LAYOUT_DIR)/1_floorplan.def: $(SYNTH_DIR)/vdec.v $(SYNTH_DIR)/vdec.sdc \
-    flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(LAYOUT_COMMON)
-	$(call run_stage,1_floorplan,flow/floorplan.tcl)
-
-$(LAYOUT_DIR)/2_place.def: $(LAYOUT_DIR)/1_floorplan.def flow/place.tcl flow/scan.tcl $(LAYOUT_COMMON)
-	$(call run_stage,2_place,flow/place.tcl)
-
 cts: $(LAYOUT_DIR)/3_cts.def
 route: $(LAYOUT_DIR)/4_route.def
 final: $(LAYOUT_DIR)/5_final.def
 
-$(LAYOUT_DIR)/3_cts.def: $(LAYOUT_DIR)/2_place.def flow/cts.tcl flow/clock.tcl flow/report.tcl \
-    $(wildcard tools/layout_hooks.tcl) \
-    $(LAYOUT_COMMON)
+# Redo a stage when the content of its scripts changes, not their dates. The
+# stage before it is followed by its output, which is only rewritten when that
+# stage runs again.
+STAGE_SCRIPTS_1_floorplan := flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl
+STAGE_SCRIPTS_2_place := flow/place.tcl flow/scan.tcl
+STAGE_SCRIPTS_3_cts := flow/cts.tcl flow/clock.tcl flow/report.tcl $(wildcard tools/layout_hooks.tcl)
+STAGE_SCRIPTS_4_route := flow/route.tcl flow/report.tcl
+STAGE_SCRIPTS_5_final := flow/eco.tcl flow/report.tcl
+
+$(LAYOUT_DIR)/%.hash: FORCE
+	@scripts/input_hash.sh $@ $(TOOL_VERSIONS) $(STAGE_SCRIPTS_$*) $(LAYOUT_COMMON)
+
+$(LAYOUT_DIR)/1_floorplan.def: $(SYNTH_DIR)/vdec.v $(SYNTH_DIR)/vdec.sdc $(LAYOUT_DIR)/1_floorplan.hash
+	$(call run_stage,1_floorplan,flow/floorplan.tcl)
+
+$(LAYOUT_DIR)/2_place.def: $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_DIR)/2_place.hash
+	$(call run_stage,2_place,flow/place.tcl)
+
+$(LAYOUT_DIR)/3_cts.def: $(LAYOUT_DIR)/2_place.def $(LAYOUT_DIR)/3_cts.hash
 	$(call run_stage,3_cts,flow/cts.tcl)
 
-$(LAYOUT_DIR)/4_route.def: $(LAYOUT_DIR)/3_cts.def flow/route.tcl flow/report.tcl $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/4_route.def: $(LAYOUT_DIR)/3_cts.def $(LAYOUT_DIR)/4_route.hash
 	$(call run_stage,4_route,flow/route.tcl)
 
-$(LAYOUT_DIR)/5_final.def: $(LAYOUT_DIR)/4_route.def flow/eco.tcl flow/report.tcl $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/5_final.def: $(LAYOUT_DIR)/4_route.def $(LAYOUT_DIR)/5_final.hash
 	$(call run_stage,5_final,flow/eco.tcl)
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.def
