@@ -162,6 +162,16 @@ report lines, the cause and the fix of each.
      - 0
      - 24,096
      - supply_grid.rst
+   * - third full sign-off, supply mesh
+     - 56baf0a
+     - sign-off
+     - +39.9
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 23,894
+     - signoff_third.rst
 
 Synthesis slack is the synthesis tool's own estimate of the layout. Slack
 from the clock tree to the ECO is the layout tool's, with both corners loaded

@@ -1,0 +1,56 @@
+Third full sign-off: the M8/M9 supply mesh
+==========================================
+
+The whole sign-off ran on the layout of commit ``56baf0a`` (RTL as frozen,
+the supply mesh of the grid trials with four-cut rail stacks), with
+``signoff run signoff/vdec.toml -j 8``, run folder ``so-full4``. It passed
+all 29 checks that apply::
+
+   PASS  ir           2 of 2 items passed, 1308 s
+   PASS  drc          3 of 3 items passed, 1607 s
+   PASS  slack        36 of 36 items passed, 826 s
+   SIGNOFF PASS vdec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table:: Second and third sign-off
+   :header-rows: 1
+
+   * - figure
+     - second (6b1f578)
+     - third (56baf0a)
+   * - setup slack, func, SS
+     - +29.1 ps
+     - +39.9 ps
+   * - hold slack, FF
+     - +15.3 ps
+     - +15.1 ps
+   * - IR drop ``VDD``
+     - 14.5%
+     - 0.69% (4.85 mV)
+   * - IR drop ``VSS``
+     - 8.7%
+     - 0.75% (5.23 mV)
+   * - power, workload, TT
+     - 74.8 mW
+     - 75.4 mW
+   * - DRC, routing violations
+     - 0, 0
+     - 0, 0
+   * - coverage, lines and branches
+     - 99.6%, 99.8%
+     - 99.6%, 99.8%
+   * - mutants, all and control
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+
+The first DRC run of the mesh (run folder ``so-drc-g3``, commit
+``4fde5e2``) failed rule M5.W.3 twelve times in the sampled windows: where a
+rail ends under the edge of an M9 strap, the grid generator made a five-cut
+via stack, whose M5 pad of 0.336 um is an even multiple of M5's minimum
+width. Keeping the rail stacks to four cuts (commit ``56baf0a``) cleared it.
+
+The worst drop now sits at clock buffers near macro edges, where a rail
+carries a buffer's current to the nearest stack. The DPCM content still runs
+at 971 samples per 1,000 cycles (``bench_dpcm_samples_per_kcycle``), listed as
+pending. The project's own scan, reset, clock-tree and exception scripts were
+not run on this layout; they run on the final one. This run was not made
+with ``--record``.
