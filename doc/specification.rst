@@ -307,12 +307,12 @@ Microarchitecture
    ================== ======== ====================================================================
    vdec               both     top level, reset synchronizers, scan ports
    vdec_stream_in     clk      AXI4-Stream slave, header and geometry checks, deals slices to lanes
-   vdec_lane          clk      slice buffer ring, bit reader, code loop, inverse scan, DC
-                               predictor, double block staging
+   vdec_lane          clk      slice buffer chunks and ring, bit reader, code loop, inverse scan,
+                               DC predictor, double block staging, DPCM lookahead
    vdec_code_loop     clk      single-cycle code loop: window shift, leading-zero count, code
                                length, parameter update, next bit position
    vdec_coef_pool     clk      two 256x64 coefficient buffers, shared slots, writer arbiter, bank
-                               phases
+                               phases, lane order queues, residual stream
    vdec_mb_sched      clk      picks the next macroblock and issues its blocks in order
    vdec_regs          clk      register file and the core side of the AHB handshake
    vdec_matrix        clk      two weight matrices of 64 x 8 bits
@@ -334,7 +334,10 @@ Shared words
 A coefficient word holds four 16-bit two's complement values of one half row of
 a block: word ``w`` (0 to 15) holds raster indices ``8 * (w / 2) + 4 * (w % 2)
 + i`` in bits ``16*i + 15 : 16*i``. Staging buffers, the coefficient pool and
-the back end's input use this word for levels and for DPCM residuals. A tile
+the back end's input use this word for levels and for DPCM residuals. A
+lookahead word in a slice buffer holds one row of a DPCM block, residual
+``(r, c)`` in bits ``16*c + 15 : 16*c`` of word ``r``, so it carries
+coefficient words ``2r`` (bits 63:0) and ``2r + 1`` (bits 127:64). A tile
 word holds four 12-bit samples of the same half row in bits 47:0, and word
 ``j`` of a tile buffer is beat ``j`` of the macroblock.
 
@@ -345,24 +348,115 @@ The stream input registers the port and checks each header. An accepted slice
 goes to lane ``n % 4`` for the ``n``-th accepted slice since reset. Its beats
 are handed to that lane over a valid/ready landing port; ``s_axis_tready``
 falls while the lane cannot take a beat. The lane stores the beats in its
-256-word slice buffer, used as a ring.
+slice buffer, described below.
 
 Lanes
 ~~~~~
 
 A lane decodes one slice at a time at one code per cycle, with no idle cycle
 between blocks, macroblocks or slices as long as its data has landed. The bit
-reader keeps a 256-bit window over the ring and has priority on the slice
-buffer port; it needs a word at most every 4 cycles, because no code exceeds
-32 bits. The next slice lands behind the read position in the other cycles,
-so a lane starts its next slice without waiting for it to land. Beats of a
-slice still landing are read as they arrive, and the code loop waits for a
-word that has not landed.
+reader keeps a 256-bit window over the slice and reads the slice buffer ahead
+of it; it needs a word at most every 4 cycles, because no code exceeds 32
+bits. The next slice lands behind the read position in the other cycles, so a
+lane starts its next slice without waiting for it to land. Beats of a slice
+still landing are read as they arrive, and the code loop waits for a word
+that has not landed.
 
 A lane decodes each block into one of two staging buffers of 64 x 16 bits with
-a 64-bit nonzero mask, so clearing a block takes one cycle. The oldest finished
-block is offered to the pool and scheduler with its tags; the other buffer is
-decoded meanwhile. A lane with both buffers finished waits.
+a 64-bit nonzero mask, so clearing a block takes one cycle. A block claims
+either free buffer when its first code is decoded. A transform block keeps
+its buffer until the pool has copied it or the back end has read it. A DPCM
+block keeps its buffer only while it is decoded, for its tags and for the
+zero block that a code error leaves, and frees it after its last residual,
+because its residuals go to the slice buffer (see `DPCM lookahead`_). A lane
+keeps the order of its finished blocks in a queue whose entries name a
+staging buffer or the lookahead, and offers the oldest one, its front, to the
+pool and scheduler with its tags.
+
+Slice buffer
+~~~~~~~~~~~~
+
+The slice buffer of a lane is one 256x128 SRAM, managed as 32 chunks of 8
+words. A chunk holds either slice data or one decoded DPCM block. Slice data
+keeps the logical ring of 256 positions, with its slice records and ring
+arithmetic. Position ``p`` is stored in word ``p % 8`` of the chunk that a
+32-entry chunk map gives for logical chunk ``(p / 8) % 32``, so only the
+physical address passes through the map. The landing takes a free chunk when
+it writes the first word of a logical chunk. It may do so only while the
+logical chunk 32 places earlier has been freed, so a logical chunk never has
+two physical chunks.
+
+A slice chunk is freed once all of its positions lie behind the oldest
+position still needed, which is the read position of the current slice, the
+start of the oldest slice not yet started, or the landing position when the
+lane holds no slice. A release pointer follows that position one chunk per
+cycle, so when a lane gives up the rest of a slice after a code error, the
+skipped chunks are freed over the next cycles.
+
+Free chunks are handed out through two spare registers, one for the next
+DPCM block and one for the landing. The DPCM spare is refilled first, so the
+landing can take the last free chunk only while the DPCM spare is full.
+
+.. table:: Slice buffer port, highest priority first
+
+   ===================== ===================================== ==========================
+   access                when                                  worst case in 16 cycles
+   ===================== ===================================== ==========================
+   residual read         fixed time after a DPCM block of the  8 (one word carries two
+                         lane is taken by the back end          coefficient words)
+   bit reader word       current slice, window needs a word    4
+   residual row write    one per 8 residual codes, held in a   2
+                         one-word write register
+   next slice words      first two words of the next slice     2 per slice
+   landing               a stream beat for this lane           the rest, at least 2
+   ===================== ===================================== ==========================
+
+Residual reads come at most every other cycle, so a bit reader word waits at
+most one cycle. The reader asks for a word as soon as the window takes the
+previous one, and the word arrives 3 cycles later, or 4 after a wait. The
+window cannot take the next word sooner, because a code uses at most 32 of a
+word's 128 bits, so the wait never stalls the code loop. A
+residual row waits at most 3 cycles for the port, which is well within the 8
+codes before the next row. In its own turn a lane leaves at least 2 port
+cycles in 16 for landing and at least 10 outside it, 0.5 words a cycle on
+average, while it consumes at most 0.25.
+
+DPCM lookahead
+~~~~~~~~~~~~~~
+
+A decoded DPCM block is 64 residuals of 16 bits, exactly one chunk. A DPCM
+block takes the DPCM spare chunk after its first code, and its residuals are
+collected row by row and written to the chunk through the row write
+register, one word for every 8 residual codes. When its last residual is
+decoded, the block enters the lane's lookahead queue with its tags and the
+order queue gets a lookahead entry. The chunk is freed after the back end
+has read the block's last residual word, 53 cycles after the block is taken.
+
+A lane starts a block only while a staging buffer is free, the DPCM spare is
+full and fewer than 11 DPCM blocks are held (finished or in decode, and not
+yet taken by the back end). The lane does not know whether a block is a DPCM
+block before its first code, so every block start waits on all three. The
+lookahead therefore uses at most 16 chunks (128 words): 11 held blocks, 4
+blocks being read, because blocks are taken at least 16 cycles apart, and the
+spare. Slice data has at least the other 16 chunks, and up to 31 chunks (248
+words) when no DPCM block is held.
+
+A lane always makes progress. When a block start waits for the DPCM spare,
+every chunk is in use and the lane holds a DPCM block that the back end will
+free. A held block is taken in the lane's next turn, because every older
+block of the lane is finished, and a taken block frees its chunk within 53
+cycles. The lookahead never holds more than 16 chunks, so the landing always
+finds room once the reader moves on.
+
+A code error in a DPCM block frees its chunk at once. The block becomes a
+zero transform block in the staging buffer that it still holds, and the rest
+of the slice follows as zero blocks through staging, as for a transform
+block (see `Code errors`_). Rows already written to the chunk are never read.
+
+A core reset empties the chunk map, the free list, both spares, the order and
+lookahead queues and the residual read queue, together with every other unit,
+so no block survives it. The slice buffer's contents are not cleared, and
+nothing reads a chunk before it is written again.
 
 Coefficient pool and scheduler
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -374,18 +468,33 @@ phases buffer 0 is read and buffer 1 written, in odd phases the reverse, so a
 block is written in an odd and then an even phase and read in an even and then
 an odd phase, and both the writer and the reader move one block per 16 cycles.
 
+The pool takes each lane's blocks from the lane's front, in order. A
+transform block at the front is copied into a slot. A DPCM block at the
+front is marked: it stays in the lane's lookahead, and the mark takes no slot
+and no port cycle. Each lane has an order queue of 64 bits in the pool, one
+for each block that it has copied or marked and not yet sent to the back end,
+0 for a slot and 1 for a marked DPCM block. Transform blocks behind a DPCM
+block therefore go on into the pool, and the lane goes on decoding.
+
 The scheduler serves one macroblock at a time. It takes the lanes in round
 robin, skips a lane that holds no accepted slice, and issues the 12 blocks of
-the macroblock in order, each from the pool or, if not yet copied, straight
-from the lane's staging. It starts a macroblock as soon as its first block is
-ready. Slots for the rest of the macroblock being served are always kept free,
-so the lane being served can never be blocked by the others. Pool slots are
-shared between lanes.
+the macroblock in order. The next block of the served lane is the head of its
+order queue, from its slot or from the oldest marked DPCM block of the lane.
+Only when the order queue is empty does the scheduler take a transform block
+straight from the lane's staging. It starts a macroblock as soon as its first
+block is ready. Slots for the rest of the macroblock being served are always
+kept free, so the lane being served can never be blocked by the others. Pool
+slots are shared between lanes.
 
-A DPCM block stays in staging. It takes its 16-cycle slot in the back end like
-any block, and its rows leave staging only when that slot reaches the stage
-where the inverse DCT writes the tile buffer, so the tile buffer has one writer
-stream, in block order.
+A DPCM block is taken from its lane when the back end accepts its first
+word slot, and the next block of the same lane can follow in the next slot.
+The block's 16 residual words are then read from the lane's slice buffer,
+one slice buffer word every other cycle, and arrive on a separate residual
+bus of 64 bits per lane, so they never meet the lane's staging reads. They
+reach the DPCM rebuild ``DPCM_OFFSET`` (41) cycles after the block's slot,
+when the inverse DCT would write the same word. The tile buffer therefore
+keeps one writer stream, in block order. Only one residual stream runs at a
+time in the whole block, because the back end takes one block per 16 cycles.
 
 Back end and tile buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -444,13 +553,55 @@ allowance. It prints ``FIGURE samples_per_kcycle N``, the samples
 delivered per 1,000 cycles from the first to the last output beat. The goal is
 at least 3,980, which allows 0.5% for the run's drain.
 
-DPCM content runs slower, because a DPCM block waits in its lane's staging
-until the back end reaches it. A lane with a DPCM block waiting decodes at most
-one more block and then stops, so the back end runs at that lane's rate for the
-rest of the macroblock. With every block a DPCM block of 64 residual codes the
-rate falls to about one block per 64 cycles, 1 sample per cycle. The DPCM run
-of the bench prints ``FIGURE dpcm_samples_per_kcycle N``; the specification's
-floor for that run is 900 samples per 1,000 cycles.
+A slice lands whole only when the lane has room for it, and the stream
+input waits at that slice until it has, so a lane's next slice must fit
+beside the rest of its current one before the next lane runs dry. Slice data
+of a lane can use up to 248 words when the lane holds no DPCM block, and a
+partly used chunk at each end of the stored data can leave up to 14 of them
+unused. Transform content therefore keeps full rate for slices of up to
+about 234 beats, where the workload's longest slices lie. A longer slice is
+decoded correctly, but the other lanes can wait for their next slices.
+
+A DPCM block of 64 residual codes also takes 64 cycles in its lane, so a lane
+of DPCM content needs the same lookahead as dense transform content. It
+cannot use the pool, so it is held in the lane's slice buffer. In a turn the
+back end issues block ``i`` of the macroblock ``16 * i`` cycles after block 0.
+A lane that starts its turn with ``h`` finished blocks at the cap restarts
+decoding within 8 cycles of the issue of block 0, once that block is taken,
+and offers block ``h + k`` at most ``8 + 64 * (k + 1) + 6`` cycles after the
+turn starts (6 cycles from the last code to the lane's front). Block 11 is
+then in time when ``78 + 64 * (11 - h) <= 176``, that is ``h >= 10``.
+
+.. table:: DPCM lookahead at 64 codes a block
+
+   ========================================= ==================================
+   item                                      figure
+   ========================================= ==================================
+   finished blocks needed at a turn start    10
+   blocks held, finished or in decode (cap)  11
+   blocks decoded between turns              9, so a lane returns to the cap
+   blocks being read after their take        4, from 53 cycles / 16
+   chunks for the lookahead                  11 + 4 + 1 spare = 16 (128 words)
+   chunks left for slice data                16 (128 words)
+   ========================================= ==================================
+
+All-DPCM content then runs at full rate for slices of up to 112 beats, which
+is about 150 bits per block (2.3 bits a residual) in slices of eight
+macroblocks. With 128 words for slice data, less 14 for partly used chunks, a
+slice of 112 beats lands whole while 2 words of the previous one are left,
+and the next lane, a turn behind, still has more than one turn of work. The
+DPCM run (``dpcm_heavy``) uses slices of 104 beats. Content that mixes DPCM
+and transform blocks has the same limit, because the pool holds the transform
+blocks.
+
+Longer DPCM slices are decoded correctly but slower, because the lookahead
+and the current and next slices then need more than the 256 words of a
+slice buffer. A slice of 256 beats of DPCM content needs up to 128 words of
+lookahead beside its own 256, so no arrangement of the eight SRAMs meets the
+rate for it, and its rate has not been measured.
+
+The DPCM run of the bench prints ``FIGURE dpcm_samples_per_kcycle N`` in the
+same way as the workload, and its goal is the same 3,980.
 
 Floorplan
 ---------
@@ -486,7 +637,10 @@ kept for the hold buffers of the SRAM inputs.
 Signals route on M1 to M7. The macros block M1 to M4, and of M5 to M7 only
 M6 runs east to west, so buses cross a macro on M6: its 84 um edge gives
 about 1,300 M6 tracks, against 128 bits of input data for each slice buffer
-and 64 bits of read data for each coefficient buffer. The supply mesh uses M8
+and 64 bits of read data for each coefficient buffer. Each lane sends the
+pool about 200 signals (staging data, residual data, the tags of its front
+and of its oldest marked DPCM block, and strobes), so the last slice buffer
+is crossed by about 600 lane signals besides the stream data. The supply mesh uses M8
 and M9: M9 straps over the whole core at a 10.8 um pitch for each net, joined
 to the M1 and M2 rails by via stacks, M8 straps over the SRAMs joined to
 their M4 supply stripes, and an M8/M9 ring.
