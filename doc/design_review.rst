@@ -2,7 +2,9 @@ Design review
 =============
 
 The plan of VDEC was reviewed twice, by reviewers
-who had no part in it and worked concrete cases through it. Each row below is
+who had no part in it and worked concrete cases through it, and the DPCM
+lookahead, a change after RTL freeze, was reviewed the same way before its
+RTL was written. Each row below is
 a case that broke the plan, how the design answers it, and the test or run
 that shows it. Severity is the effect on a product that ships with the fault.
 
@@ -67,10 +69,12 @@ First review
      - A macroblock with DPCM blocks fills its lane's staging and the back
        end then runs at that lane's rate.
      - serious
-     - None in the design: storage for DPCM lookahead would cost about
-       27,000 cells. The specification states the rate for DPCM content.
+     - Decoded DPCM blocks wait in chunks of their lane's slice buffer, and
+       the pool records each lane's block order, so transform blocks pass
+       them (see `DPCM lookahead review`_). Flip-flop storage would have cost
+       about 27,000 cells.
      - bench run ``dpcm`` prints ``dpcm_samples_per_kcycle`` against the
-       specification's floor
+       goal of 3,980
    * - R7
      - A slice that must land whole before decoding idles its lane for up to
        256 cycles, so four lanes cannot reach the rate.
@@ -131,10 +135,10 @@ Second review
    * - S3
      - DPCM content runs at about a third of the required rate.
      - serious
-     - As R6, no fix: the requirements route DPCM blocks around the
-       coefficient buffers. The rate is stated and measured, and the miss
-       stands in the open items.
-     - bench run ``dpcm`` (971 samples per 1,000 cycles)
+     - As R6: the lookahead in the slice buffers reaches full rate for DPCM
+       slices of up to 112 beats. Longer DPCM slices stay below it.
+     - bench run ``dpcm`` (4,000 samples per 1,000 cycles, 971 before the
+       change)
    * - S4
      - Macroblocks of two frames interleave at the pixel port with nothing to
        tell them apart.
@@ -157,3 +161,70 @@ Second review
        in each domain; the minimum reset length includes them.
      - bench reset runs; four-state reset check; sign-off crossings check
        of the reset scheme
+
+DPCM lookahead review
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - ``dpcm_heavy``: the next slice of a lane lands whole beside the
+       current one and takes 28 chunks, so the lookahead keeps 4 and the lane
+       meets its turn with 3 finished blocks instead of 10.
+     - serious
+     - While the lane decoded a DPCM block in its current or previous slice,
+       slice data may hold at most 15 chunks, leaving 16 to the lookahead.
+       The slice limits were derived again with the rule. The same shortfall
+       showed in simulation before the rule (3,531 samples per 1,000 cycles).
+     - bench run ``dpcm`` (4,000 samples per 1,000 cycles)
+   * - D2
+     - A slice of 256 beats with a code error in its first block, found
+       while most of it has still to land, keeps its chunks and stops the
+       stream.
+     - serious
+     - The text now states that a code error ends the reading of the slice
+       at once, so its data is freed and its remaining beats are freed as they
+       land. Only the text had missed this.
+     - bench run ``+test=random +case=dpcm_errors``: 256-beat and 300-beat
+       slices with errors in their first block and in block 30, found while
+       the lane holds DPCM blocks and the slice is still landing
+   * - D3
+     - The reset text empties the free list, so no chunk is ever handed out.
+     - minor (text)
+     - A core reset returns all 32 chunks to the free list.
+     - every bench run starts from a core reset; reset runs
+   * - D4
+     - In a window of 16 cycles that also fetches the next slice's first
+       words, no port cycle is left for landing, against the stated minimum
+       of 2.
+     - minor (text)
+     - The landing share is given over a turn (at least 22 cycles of 192)
+       and on average.
+     - bench run ``dpcm`` (stream keeps up at full rate)
+   * - D5
+     - The residual read time and the row latency to the tile buffer that
+       the next row's prediction needs are not given.
+     - minor (text)
+     - Row ``r`` is read 38 + 2r cycles after the take and written to the
+       tile buffer 6 cycles later. The residual read queue is defined.
+     - alignment assertion of the DPCM rebuild in every bench run with
+       assertions; bench runs ``dpcm`` and ``random_b``
+   * - D6
+     - A residual row waiting for the port could be overwritten by the next
+       row if the write register also collects residuals.
+     - minor (text)
+     - A seven-residual collector sits beside the write register, which
+       drains within 3 cycles.
+     - lane assertion that the write register is empty when a row completes
+   * - D7
+     - "Beat 256 ends the slice" with beats counted from 0 keeps 257 beats.
+     - minor (text)
+     - Beat 255, the 256th, ends the slice.
+     - bench runs ``ahb`` and ``errors`` (300-beat slices)

@@ -249,8 +249,9 @@ Errors at the stream port
    bad header             the slice is dropped up to and including its TLAST beat ``header``
    outside the geometry   ``mb_x + mb_count > WIDTH`` or ``mb_y >= HEIGHT``:       ``geometry``
                           dropped like a bad header
-   over 256 beats         beat 256 ends the slice, later beats up to TLAST are     ``length``
-                          dropped; the slice is decoded from its 256 beats
+   over 256 beats         beat 255, the 256th, ends the slice, later beats up to   ``length``
+                          TLAST are dropped; the slice is decoded from its 256
+                          beats
    code error             see Code errors                                          ``code``
    ====================== ======================================================= ==================
 
@@ -387,15 +388,25 @@ logical chunk 32 places earlier has been freed, so a logical chunk never has
 two physical chunks.
 
 A slice chunk is freed once all of its positions lie behind the oldest
-position still needed, which is the read position of the current slice, the
-start of the oldest slice not yet started, or the landing position when the
-lane holds no slice. A release pointer follows that position one chunk per
-cycle, so when a lane gives up the rest of a slice after a code error, the
-skipped chunks are freed over the next cycles.
+position still needed. That is the read position while the lane reads a
+slice, else the start of the oldest slice not yet started, else the landing
+position. A release pointer follows that position one chunk per cycle. A
+code error ends the reading of its slice at once, while its zero blocks are
+still being delivered, so the rest of that slice is freed over the next
+cycles, and beats of it that are still to land are freed as they land. A
+slice of 256 beats with an error in its first block therefore lands whole
+and never waits for a chunk.
 
 Free chunks are handed out through two spare registers, one for the next
 DPCM block and one for the landing. The DPCM spare is refilled first, so the
 landing can take the last free chunk only while the DPCM spare is full.
+While the lane has decoded a DPCM block in its current or its previous
+slice, slice data may hold at most 15 chunks (120 words), so that the
+lookahead always finds its 16 chunks (see `DPCM lookahead`_). The landing
+then takes a new chunk only while fewer than 15 are held from the release
+pointer on. The reader is then at least 15 chunks behind the landing, so it
+never waits for its own data. Otherwise slice data may hold 31 chunks (248
+words).
 
 .. table:: Slice buffer port, highest priority first
 
@@ -408,18 +419,22 @@ landing can take the last free chunk only while the DPCM spare is full.
    residual row write    one per 8 residual codes, held in a   2
                          one-word write register
    next slice words      first two words of the next slice     2 per slice
-   landing               a stream beat for this lane           the rest, at least 2
+   landing               a stream beat for this lane           the rest
    ===================== ===================================== ==========================
 
 Residual reads come at most every other cycle, so a bit reader word waits at
 most one cycle. The reader asks for a word as soon as the window takes the
 previous one, and the word arrives 3 cycles later, or 4 after a wait. The
 window cannot take the next word sooner, because a code uses at most 32 of a
-word's 128 bits, so the wait never stalls the code loop. A
-residual row waits at most 3 cycles for the port, which is well within the 8
-codes before the next row. In its own turn a lane leaves at least 2 port
-cycles in 16 for landing and at least 10 outside it, 0.5 words a cycle on
-average, while it consumes at most 0.25.
+word's 128 bits, so the wait never stalls the code loop. Residual rows collect in a register of seven residuals beside the one-word
+write register, and the eighth residual completes the word in the write
+register. A row waits there at most 3 cycles for the port, so the register
+is empty well before the next row completes 8 codes later. The landing can
+find no port cycle in a window of 16 that also holds the two words of the
+next slice. Over a turn of 192 cycles in which every block of the lane is a
+DPCM block it still gets at least 192 - 96 - 48 - 24 - 2 = 22 port cycles,
+and about 10 in 16 outside the lane's turn, 0.5 words a cycle on average,
+while the lane consumes at most 0.25.
 
 DPCM lookahead
 ~~~~~~~~~~~~~~
@@ -429,8 +444,17 @@ block takes the DPCM spare chunk after its first code, and its residuals are
 collected row by row and written to the chunk through the row write
 register, one word for every 8 residual codes. When its last residual is
 decoded, the block enters the lane's lookahead queue with its tags and the
-order queue gets a lookahead entry. The chunk is freed after the back end
-has read the block's last residual word, 53 cycles after the block is taken.
+order queue gets a lookahead entry.
+
+The back end takes a DPCM block when it accepts the block's slot. Its chunk
+then moves to the lane's residual read queue, which holds the chunks of taken
+blocks in the order in which they are read. Row ``r`` is read from the slice
+buffer ``38 + 2 * r`` cycles after the take, and its two coefficient words
+reach the DPCM rebuild at ``41 + 2 * r`` and ``42 + 2 * r``. The rebuild keeps
+the row above in its own registers and writes a row's last word into the
+tile buffer 6 cycles after the row left the slice buffer, within the 8
+cycles that the next row's prediction allows. The chunk is freed 53 cycles
+after the take, one cycle after the read of its last row.
 
 A lane starts a block only while a staging buffer is free, the DPCM spare is
 full and fewer than 11 DPCM blocks are held (finished or in decode, and not
@@ -438,25 +462,26 @@ yet taken by the back end). The lane does not know whether a block is a DPCM
 block before its first code, so every block start waits on all three. The
 lookahead therefore uses at most 16 chunks (128 words): 11 held blocks, 4
 blocks being read, because blocks are taken at least 16 cycles apart, and the
-spare. Slice data has at least the other 16 chunks, and up to 31 chunks (248
-words) when no DPCM block is held.
+spare. With the limit of 15 chunks on slice data and the landing's spare,
+the 32 chunks are then all accounted for.
 
 A lane always makes progress. When a block start waits for the DPCM spare,
 every chunk is in use and the lane holds a DPCM block that the back end will
 free. A held block is taken in the lane's next turn, because every older
 block of the lane is finished, and a taken block frees its chunk within 53
-cycles. The lookahead never holds more than 16 chunks, so the landing always
-finds room once the reader moves on.
+cycles. The lookahead never holds more than 16 chunks and slice data keeps at least
+15, so the landing always finds room once the reader moves on.
 
 A code error in a DPCM block frees its chunk at once. The block becomes a
 zero transform block in the staging buffer that it still holds, and the rest
 of the slice follows as zero blocks through staging, as for a transform
 block (see `Code errors`_). Rows already written to the chunk are never read.
 
-A core reset empties the chunk map, the free list, both spares, the order and
-lookahead queues and the residual read queue, together with every other unit,
-so no block survives it. The slice buffer's contents are not cleared, and
-nothing reads a chunk before it is written again.
+A core reset empties the chunk map, both spares, the order, lookahead and
+residual read queues, and returns all 32 chunks to the free list, together
+with the reset of every other unit, so no block survives it. The DPCM spare
+and the landing's spare are refilled within two cycles after the reset. The slice buffer's contents are not cleared, and nothing reads a
+chunk before it is written again.
 
 Coefficient pool and scheduler
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -556,11 +581,14 @@ at least 3,980, which allows 0.5% for the run's drain.
 A slice lands whole only when the lane has room for it, and the stream
 input waits at that slice until it has, so a lane's next slice must fit
 beside the rest of its current one before the next lane runs dry. Slice data
-of a lane can use up to 248 words when the lane holds no DPCM block, and a
-partly used chunk at each end of the stored data can leave up to 14 of them
-unused. Transform content therefore keeps full rate for slices of up to
-about 234 beats, where the workload's longest slices lie. A longer slice is
-decoded correctly, but the other lanes can wait for their next slices.
+of a lane can use up to 248 words on transform content, and the chunk being
+read can hold up to 7 words already read. A next slice of ``S`` beats
+therefore lands whole while ``241 - S`` words of the current slice are left.
+Transform content keeps full rate for slices of up to about 240 beats. The
+workload's slices have 234 to 237 beats, and the lane then has at least 100
+cycles of work left when its next slice has landed, so the next lane's slice
+lands in time. A longer slice is decoded correctly, but the other lanes can
+wait for their next slices.
 
 A DPCM block of 64 residual codes also takes 64 cycles in its lane, so a lane
 of DPCM content needs the same lookahead as dense transform content. It
@@ -582,23 +610,24 @@ then in time when ``78 + 64 * (11 - h) <= 176``, that is ``h >= 10``.
    blocks decoded between turns              9, so a lane returns to the cap
    blocks being read after their take        4, from 53 cycles / 16
    chunks for the lookahead                  11 + 4 + 1 spare = 16 (128 words)
-   chunks left for slice data                16 (128 words)
+   chunks for slice data, and its spare      15 (120 words) + 1
    ========================================= ==================================
 
 All-DPCM content then runs at full rate for slices of up to 112 beats, which
 is about 150 bits per block (2.3 bits a residual) in slices of eight
-macroblocks. With 128 words for slice data, less 14 for partly used chunks, a
-slice of 112 beats lands whole while 2 words of the previous one are left,
-and the next lane, a turn behind, still has more than one turn of work. The
-DPCM run (``dpcm_heavy``) uses slices of 104 beats. Content that mixes DPCM
-and transform blocks has the same limit, because the pool holds the transform
-blocks.
+macroblocks. With 120 words for slice data, less up to 7 already read, a next
+slice of ``S`` beats lands whole while ``113 - S`` words of the current slice
+are left. Even with none left, the next lane, a turn behind, has about 192
+cycles of work, more than the 112 cycles in which its own next slice lands.
+The DPCM run (``dpcm_heavy``) uses slices of 104 to 107 beats. Content that
+mixes DPCM and transform blocks has the same limit, because the limit on
+slice data holds while the lane decodes any DPCM block.
 
 Longer DPCM slices are decoded correctly but slower, because the lookahead
 and the current and next slices then need more than the 256 words of a
 slice buffer. A slice of 256 beats of DPCM content needs up to 128 words of
 lookahead beside its own 256, so no arrangement of the eight SRAMs meets the
-rate for it, and its rate has not been measured.
+rate for it. Its rate has not been measured.
 
 The DPCM run of the bench prints ``FIGURE dpcm_samples_per_kcycle N`` in the
 same way as the workload, and its goal is the same 3,980.
