@@ -209,6 +209,13 @@ module vdec
   logic [N_LANES-1:0][3:0] blk_rd_addr;
   logic [N_LANES-1:0][63:0] blk_rd_data;
   logic [N_LANES-1:0] blk_done;
+  logic [N_LANES-1:0] dh_valid;
+  logic [N_LANES-1:0][3:0] dh_index;
+  logic [N_LANES-1:0][27:0] dh_tag;
+  logic [N_LANES-1:0] dh_take;
+  logic [N_LANES-1:0] res_rd_en;
+  logic [3:0] res_rd_addr;
+  logic [N_LANES-1:0][63:0] res_rd_data;
 
   for (genvar lane = 0; lane < N_LANES; lane++) begin : g_lane
     vdec_lane #(
@@ -237,6 +244,13 @@ module vdec
       .blk_rd_addr(blk_rd_addr[lane]),
       .blk_rd_data(blk_rd_data[lane]),
       .blk_done(blk_done[lane]),
+      .dh_valid(dh_valid[lane]),
+      .dh_index(dh_index[lane]),
+      .dh_tag(dh_tag[lane]),
+      .dh_take(dh_take[lane]),
+      .res_rd_en(res_rd_en[lane]),
+      .res_rd_addr(res_rd_addr),
+      .res_rd_data(res_rd_data[lane]),
       .evt_code_error(evt_code_error[lane])
     );
   end
@@ -278,6 +292,13 @@ module vdec
     .blk_rd_addr(blk_rd_addr),
     .blk_rd_data(blk_rd_data),
     .blk_done(blk_done),
+    .dh_valid(dh_valid),
+    .dh_index(dh_index),
+    .dh_tag(dh_tag),
+    .dh_take(dh_take),
+    .res_rd_en(res_rd_en),
+    .res_rd_addr(res_rd_addr),
+    .res_rd_data(res_rd_data),
     .be_valid(be_valid),
     .be_first(be_first),
     .be_word(be_word),

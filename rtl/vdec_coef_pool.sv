@@ -24,6 +24,15 @@ module vdec_coef_pool
   output logic [N_LANES-1:0] blk_done,
   output logic [N_LANES-1:0][3:0] blk_rd_addr,
 
+  input  logic [N_LANES-1:0] dh_valid,
+  input  logic [N_LANES-1:0][3:0] dh_index,
+  input  logic [N_LANES-1:0][27:0] dh_tag,
+  output logic [N_LANES-1:0] dh_take,
+
+  output logic [N_LANES-1:0] res_rd_en,
+  output logic [3:0] res_rd_addr,
+  input  logic [N_LANES-1:0][63:0] res_rd_data,
+
   output logic be_valid,
   output logic be_first,
   output logic [3:0] be_word,
@@ -48,11 +57,12 @@ module vdec_coef_pool
   localparam int SLOT_W = 5;
   localparam int TAG_W = 28;
   localparam int QUEUE_DEPTH = 2;
+  localparam int ORDER_DEPTH = 64;
 
-  // Wait this long after a DPCM block is accepted before its first residual
-  // read. The residual path has one register less than the main bus, and
-  // loading the timer takes one more cycle.
-  localparam int DPCM_WAIT = DPCM_DELAY - 4;
+  // Start the residual reads of an accepted DPCM block this many cycles after
+  // its acceptance. The lane returns a residual word four cycles after the
+  // read starts, and the word leaves the pool one cycle later.
+  localparam int RESIDUAL_LEAD = DPCM_DELAY - 5;
 
   // count bank phases, ticks 0-7 read buffer 0 and ticks 8-15 buffer 1
   logic [3:0] tick;
@@ -94,9 +104,19 @@ module vdec_coef_pool
     end
   end
 
+  logic [N_LANES-1:0] mark_ready;
+
   always_ff @(posedge clk) begin
     dpcm_q <= blk_dpcm;
     index_q <= blk_index;
+  end
+
+  // register which lanes show a marked DPCM block
+  always_ff @(posedge clk) begin
+    if (rst)
+      mark_ready <= '0;
+    else
+      mark_ready <= dh_valid;
   end
 
   // Lane heads not yet taken by a copy or a read. Hide a head for two cycles
@@ -108,8 +128,11 @@ module vdec_coef_pool
   logic [N_LANES-1:0] head_ready;
   logic [N_LANES-1:0] copy_want;
 
+  logic [N_LANES-1:0] mark;
+
   assign head_ready = valid_q & ~claim & ~done_mask & ~done_mask_late;
   assign copy_want = head_ready & ~dpcm_q;
+  assign mark = head_ready & dpcm_q;
 
   // age waiting heads, the oldest is copied first
   logic [N_LANES-1:0][5:0] wait_age;
@@ -177,6 +200,12 @@ module vdec_coef_pool
   logic turn_closing;
   logic [TAG_W-1:0] out_tag;
 
+  // each lane's order of copied and marked blocks, and its marked block
+  logic [N_LANES-1:0] order_any;
+  logic [N_LANES-1:0] order_front;
+  logic [N_LANES-1:0][3:0] mark_index;
+  logic [N_LANES-1:0][TAG_W-1:0] mark_tag;
+
   vdec_mb_sched #(
     .N_LANES(N_LANES),
     .LANE_W(LANE_W),
@@ -192,6 +221,11 @@ module vdec_coef_pool
     .head_tag(head_tag),
     .pool_count(pool_count),
     .queue_tag(queue_front),
+    .order_any(order_any),
+    .order_front(order_front),
+    .mark_ready(mark_ready),
+    .mark_index(mark_index),
+    .mark_tag(mark_tag),
     .decide(read_decide),
     .issue(issue),
     .issue_from_pool(issue_from_pool),
@@ -349,6 +383,46 @@ module vdec_coef_pool
     end
   end
 
+  // record each lane's order of copied and marked blocks, 1 for a mark
+  logic [N_LANES-1:0][ORDER_DEPTH-1:0] order_bits;
+  logic [N_LANES-1:0][5:0] order_head;
+  logic [N_LANES-1:0][6:0] order_count;
+  logic order_pop;
+
+  assign order_pop = commit && (out_from_pool || out_dpcm);
+
+  for (genvar lane = 0; lane < N_LANES; lane++) begin : g_order
+    logic push;
+    logic [5:0] tail;
+
+    assign push = mark[lane] || (copy_start && copy_lane == LANE_W'(lane));
+    assign tail = order_head[lane] + order_count[lane][5:0];
+    assign order_any[lane] = order_count[lane] != 7'd0;
+    assign order_front[lane] = order_bits[lane][order_head[lane]];
+
+    always_ff @(posedge clk) begin
+      if (push)
+        order_bits[lane][tail] <= mark[lane];
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        order_head[lane] <= 6'd0;
+        order_count[lane] <= 7'd0;
+      end else begin
+        if (order_pop && out_lane == LANE_W'(lane))
+          order_head[lane] <= order_head[lane] + 6'd1;
+        order_count[lane] <= order_count[lane] + 7'(push) - 7'(order_pop && out_lane == LANE_W'(lane));
+      end
+    end
+  end
+
+  // register the marked block tags of each lane
+  always_ff @(posedge clk) begin
+    mark_index <= dh_index;
+    mark_tag <= dh_tag;
+  end
+
   // sequence reads for the main bus
   logic read_run;
   logic [3:0] read_word;
@@ -388,32 +462,78 @@ module vdec_coef_pool
 
   assign read_staging = read_run && !read_from_pool && !read_dpcm;
 
-  // time residual reads, one sequencer per lane
-  logic [N_LANES-1:0] dpcm_pending;
-  logic [N_LANES-1:0][7:0] dpcm_timer;
-  logic [N_LANES-1:0][3:0] dpcm_word;
-  logic [N_LANES-1:0] dpcm_read;
+  // Delay each accepted DPCM block to the start of its residual stream.
+  // Blocks are accepted at least 16 cycles apart, so the streams follow one
+  // another and one counter serves all lanes.
+  logic [RESIDUAL_LEAD-1:0] lead_valid;
+  logic [RESIDUAL_LEAD-1:0][LANE_W-1:0] lead_lane;
+  logic stream_start;
+  logic stream_busy;
+  logic [3:0] stream_count;
+  logic [LANE_W-1:0] stream_held_lane;
+  logic stream_read;
+  logic [3:0] stream_word;
+  logic [LANE_W-1:0] stream_lane;
 
-  for (genvar lane = 0; lane < N_LANES; lane++) begin : g_dpcm
-    assign dpcm_read[lane] = dpcm_pending[lane] && dpcm_timer[lane] == 8'd0;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lead_valid <= '0;
+    end else begin
+      lead_valid <= {lead_valid[RESIDUAL_LEAD-2:0], commit && out_dpcm};
+    end
+  end
 
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        dpcm_pending[lane] <= 1'b0;
-        dpcm_timer[lane] <= 8'd0;
-        dpcm_word[lane] <= 4'd0;
-      end else if (commit && out_dpcm && out_lane == LANE_W'(lane)) begin
-        dpcm_pending[lane] <= 1'b1;
-        dpcm_timer[lane] <= 8'(DPCM_WAIT);
-        dpcm_word[lane] <= 4'd0;
-      end else if (dpcm_read[lane]) begin
-        if (dpcm_word[lane] == 4'd15) begin
-          dpcm_pending[lane] <= 1'b0;
-        end
-        dpcm_word[lane] <= dpcm_word[lane] + 4'd1;
-      end else if (dpcm_timer[lane] != 8'd0) begin
-        dpcm_timer[lane] <= dpcm_timer[lane] - 8'd1;
+  always_ff @(posedge clk) begin
+    lead_lane <= {lead_lane[RESIDUAL_LEAD-2:0], out_lane};
+  end
+
+  assign stream_start = lead_valid[RESIDUAL_LEAD-1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stream_busy <= 1'b0;
+      stream_count <= 4'd0;
+    end else if (stream_start) begin
+      stream_busy <= 1'b1;
+      stream_count <= 4'd1;
+    end else if (stream_busy) begin
+      if (stream_count == 4'd15) begin
+        stream_busy <= 1'b0;
       end
+      stream_count <= stream_count + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stream_start) begin
+      stream_held_lane <= lead_lane[RESIDUAL_LEAD-1];
+    end
+  end
+
+  assign stream_read = stream_start || stream_busy;
+  assign stream_word = stream_start ? 4'd0 : stream_count;
+  assign stream_lane = stream_start ? lead_lane[RESIDUAL_LEAD-1] : stream_held_lane;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      res_rd_en <= '0;
+    end else begin
+      res_rd_en <= '0;
+      res_rd_en[stream_lane] <= stream_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    res_rd_addr <= stream_word;
+  end
+
+  // take the marked block from its lane when the back end accepts it
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dh_take <= '0;
+    end else begin
+      dh_take <= '0;
+      dh_take[out_lane] <= commit && out_dpcm;
     end
   end
 
@@ -429,14 +549,8 @@ module vdec_coef_pool
     for (int lane = 0; lane < N_LANES; lane++) begin
       port_copy[lane] = copy_run && copy_lane == LANE_W'(lane);
       port_read[lane] = read_staging && read_lane == LANE_W'(lane);
-      port_enable[lane] = port_copy[lane] || port_read[lane] || dpcm_read[lane];
-      if (port_copy[lane]) begin
-        port_address[lane] = copy_word;
-      end else if (port_read[lane]) begin
-        port_address[lane] = read_word;
-      end else begin
-        port_address[lane] = dpcm_word[lane];
-      end
+      port_enable[lane] = port_copy[lane] || port_read[lane];
+      port_address[lane] = port_copy[lane] ? copy_word : read_word;
       port_last[lane] = port_enable[lane] && port_address[lane] == 4'd15;
     end
   end
@@ -452,23 +566,25 @@ module vdec_coef_pool
     end else begin
       blk_rd_en <= port_enable;
       blk_rd_addr <= port_address;
-      done_delay <= port_last;
+      done_delay <= port_last | mark;
       blk_done <= done_delay;
       done_mask <= blk_done;
       done_mask_late <= done_mask;
     end
   end
 
-  // claim a head from its copy or read decision until its release
+  // claim a head from its copy, mark or read decision until its release
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < N_LANES; lane++) begin
       if (rst || blk_done[lane]) begin
         claim[lane] <= 1'b0;
       end else if (copy_go && copy_lane_pick == LANE_W'(lane)) begin
         claim[lane] <= 1'b1;
-      end else if (read_decide && issue && !issue_from_pool && issue_lane == LANE_W'(lane)) begin
+      end else if (mark[lane]) begin
         claim[lane] <= 1'b1;
-      end else if (cancel && !out_from_pool && out_lane == LANE_W'(lane)) begin
+      end else if (read_decide && issue && !issue_from_pool && !issue_dpcm && issue_lane == LANE_W'(lane)) begin
+        claim[lane] <= 1'b1;
+      end else if (cancel && !out_from_pool && !out_dpcm && out_lane == LANE_W'(lane)) begin
         claim[lane] <= 1'b0;
       end
     end
@@ -669,44 +785,27 @@ module vdec_coef_pool
   assign be_msel = out_tag[26];
   assign be_last_mb = out_tag[27];
 
-  // carry residual words
-  logic dpcm_port_valid;
-  logic [3:0] dpcm_port_word;
-  logic [LANE_W-1:0] dpcm_port_lane;
-  logic dpcm_data_valid;
-  logic [3:0] dpcm_data_word;
-  logic [LANE_W-1:0] dpcm_data_lane;
-  logic [LANE_W-1:0] dpcm_lane_pick;
-
-  always_comb begin
-    dpcm_lane_pick = '0;
-    for (int lane = 0; lane < N_LANES; lane++) begin
-      if (dpcm_read[lane]) begin
-        dpcm_lane_pick = LANE_W'(lane);
-      end
-    end
-  end
+  // carry residual words, four cycles from the read to the lane's data
+  logic [3:0] residual_valid;
+  logic [3:0][3:0] residual_word;
+  logic [3:0][LANE_W-1:0] residual_lane;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      dpcm_port_valid <= 1'b0;
-      dpcm_data_valid <= 1'b0;
+      residual_valid <= '0;
       dp_valid <= 1'b0;
     end else begin
-      dpcm_port_valid <= dpcm_read != '0;
-      dpcm_data_valid <= dpcm_port_valid;
-      dp_valid <= dpcm_data_valid;
+      residual_valid <= {residual_valid[2:0], stream_read};
+      dp_valid <= residual_valid[3];
     end
   end
 
   always_ff @(posedge clk) begin
-    dpcm_port_word <= dpcm_word[dpcm_lane_pick];
-    dpcm_port_lane <= dpcm_lane_pick;
-    dpcm_data_word <= dpcm_port_word;
-    dpcm_data_lane <= dpcm_port_lane;
-    dp_word <= dpcm_data_word;
-    if (dpcm_data_valid) begin
-      dp_data <= blk_rd_data[dpcm_data_lane];
+    residual_word <= {residual_word[2:0], stream_word};
+    residual_lane <= {residual_lane[2:0], stream_lane};
+    dp_word <= residual_word[3];
+    if (residual_valid[3]) begin
+      dp_data <= res_rd_data[residual_lane[3]];
     end
   end
 
@@ -718,13 +817,13 @@ module vdec_coef_pool
   assert property (@(posedge clk) disable iff (rst)
     mem_enable[1] |-> mem_write[1] == !tick[3]);
   assert property (@(posedge clk) disable iff (rst)
-    $onehot0(dpcm_read));
+    !(stream_start && stream_busy));
   assert property (@(posedge clk) disable iff (rst)
     !(copy_start && commit && out_from_pool));
 
   for (genvar lane = 0; lane < N_LANES; lane++) begin : g_port_check
     assert property (@(posedge clk) disable iff (rst)
-      $onehot0({port_copy[lane], port_read[lane], dpcm_read[lane]}));
+      $onehot0({port_copy[lane], port_read[lane]}));
     assert property (@(posedge clk) disable iff (rst)
       port_enable[lane] |-> blk_valid[lane]);
   end

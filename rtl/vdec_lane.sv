@@ -32,10 +32,24 @@ module vdec_lane
   output logic [63:0]       blk_rd_data,
   input  logic              blk_done,
 
+  output logic              dh_valid,
+  output logic [3:0]        dh_index,
+  output logic [27:0]       dh_tag,
+  input  logic              dh_take,
+
+  input  logic              res_rd_en,
+  input  logic [3:0]        res_rd_addr,
+  output logic [63:0]       res_rd_data,
+
   output logic              evt_code_error
 );
 
   localparam int DEPTH = 4;
+  localparam int HELD_MAX = 11;
+  localparam int LOOK_DEPTH = 16;
+  localparam int ORDER_DEPTH = 16;
+  localparam int READ_DEPTH = 4;
+  localparam int SLICE_CHUNKS_DPCM = 15;
 
   typedef enum logic [1:0] {
     READ_NONE,
@@ -110,56 +124,111 @@ module vdec_lane
   logic [7:0] read_addr;
   read_t      read_kind;
 
+  // residual reads and row writes go ahead of the bit reader's prefetch
+  logic       res_port;
+  logic       row_port;
+  logic       row_pending;
+
   assign cur_limit = cur_complete ? cur_end : wr_pos;
   assign cur_past = cur_complete & (cur_rd_pos == cur_end);
   assign feed_need = cur_active & ~start_q & ~feed_valid & (read_q != READ_FEED);
-  assign feed_read = feed_need & ~cur_past & (cur_rd_pos != cur_limit);
+  assign feed_read = feed_need & ~cur_past & (cur_rd_pos != cur_limit) & ~res_port;
+  assign row_port = row_pending & ~res_port & ~feed_read;
   assign feed_push_end = feed_need & cur_past;
 
   assign head_start = rec_start[rec_head];
   assign head_second = head_start + 9'd1;
   assign head_limit = rec_complete[rec_head] ? rec_end[rec_head] : wr_pos;
   assign next_ok = (rec_count != 3'd0) & ~start_q;
-  assign next_hi_read = next_ok & ~next_hi_valid & (read_q != READ_NEXT_HI) & ~feed_read;
+  assign next_hi_read = next_ok & ~next_hi_valid & (read_q != READ_NEXT_HI) & ~feed_read & ~res_port & ~row_port;
   assign next_lo_need = next_ok & ~next_lo_valid & (read_q != READ_NEXT_LO);
   assign next_lo_past = rec_complete[rec_head] & (head_second == rec_end[rec_head]);
-  assign next_lo_read = next_lo_need & ~next_lo_past & (head_second != head_limit) & ~feed_read & ~next_hi_read;
+  assign next_lo_read = next_lo_need & ~next_lo_past & (head_second != head_limit) & ~feed_read & ~next_hi_read
+                        & ~res_port & ~row_port;
   assign next_lo_push_end = next_lo_need & next_lo_past;
 
   assign read_now = feed_read | next_hi_read | next_lo_read;
 
+  // Map slice positions to chunks. Look up every candidate before the read
+  // is chosen, to keep the map off the path from the choice to the macro.
+  logic [4:0] chunk_map [32];
+  logic [7:0] feed_addr;
+  logic [7:0] head_addr;
+  logic [7:0] second_addr;
+
+  assign feed_addr = {chunk_map[cur_rd_pos[7:3]], cur_rd_pos[2:0]};
+  assign head_addr = {chunk_map[head_start[7:3]], head_start[2:0]};
+  assign second_addr = {chunk_map[head_second[7:3]], head_second[2:0]};
+
   always_comb begin
     if (feed_read) begin
-      read_addr = cur_rd_pos[7:0];
+      read_addr = feed_addr;
       read_kind = READ_FEED;
     end else if (next_hi_read) begin
-      read_addr = head_start[7:0];
+      read_addr = head_addr;
       read_kind = READ_NEXT_HI;
     end else begin
-      read_addr = head_second[7:0];
+      read_addr = second_addr;
       read_kind = next_lo_read ? READ_NEXT_LO : READ_NONE;
     end
   end
 
-  // land beats in cycles without a read
+  // land beats in cycles without another access
   logic [8:0] space_pos;
   logic [8:0] used;
+  logic [5:0] release_chunk;
+  logic [5:0] span;
+  logic       new_chunk;
+  logic       land_room;
   logic       land_write;
+  logic       land_spare_valid;
+  logic [4:0] land_spare;
+  logic       dpcm_mode;
+  logic [7:0] land_addr;
 
   assign space_pos = cur_active ? cur_rd_pos : ((rec_count != 3'd0) ? head_start : wr_pos);
   assign used = wr_pos - space_pos;
-  assign land_ready = ~read_now & ~used[8] & (rec_count != 3'(DEPTH));
+  assign span = wr_pos[8:3] - release_chunk;
+  assign new_chunk = wr_pos[2:0] == 3'd0;
+  assign land_room = ~new_chunk | (land_spare_valid & ~span[5] & (~dpcm_mode | (span < 6'(SLICE_CHUNKS_DPCM))));
+  assign land_ready = ~read_now & ~res_port & ~row_port & ~used[8] & land_room & (rec_count != 3'(DEPTH));
   assign land_write = land_valid & land_ready;
+  assign land_addr = {new_chunk ? land_spare : chunk_map[wr_pos[7:3]], wr_pos[2:0]};
 
-  // store slices in the ring
+  always_ff @(posedge clk) begin
+    if (land_write & new_chunk)
+      chunk_map[wr_pos[7:3]] <= land_spare;
+  end
+
+  // store slices and lookahead blocks
   logic [127:0] ring_rdata;
+  logic [7:0]   res_addr;
+  logic [7:0]   row_addr;
+  logic [127:0] row_data;
+  logic         ring_ce;
+  logic         ring_we;
+  logic [7:0]   ring_addr;
+
+  assign ring_ce = res_port | row_port | read_now | land_write;
+  assign ring_we = row_port | land_write;
+
+  always_comb begin
+    if (res_port)
+      ring_addr = res_addr;
+    else if (row_port)
+      ring_addr = row_addr;
+    else if (land_write)
+      ring_addr = land_addr;
+    else
+      ring_addr = read_addr;
+  end
 
   vdec_sram_256x128 u_ring (
     .clk(clk),
-    .ce(read_now | land_write),
-    .we(land_write),
-    .addr(land_write ? wr_pos[7:0] : read_addr),
-    .wdata(land_data),
+    .ce(ring_ce),
+    .we(ring_we),
+    .addr(ring_addr),
+    .wdata(row_port ? row_data : land_data),
     .rdata(ring_rdata)
   );
 
@@ -377,36 +446,36 @@ module vdec_lane
       cur_complete <= rec_complete[rec_head];
   end
 
-  // claim and release staging buffers
+  // claim either free staging buffer
   logic [1:0] busy;
-  logic [1:0] full;
   logic       cur_buf;
-  logic       head_buf;
+  logic       claim_buf;
+  logic       front_buf;
+  logic       front_look;
+  logic       front_valid;
+  logic       look_room;
+  logic       dpcm_spare_valid;
+  logic       dpcm_finish;
+  logic       dpcm_fail;
+  logic       stage_finish;
 
-  assign stage_free = ~busy[~cur_buf];
+  assign claim_buf = busy[0];
+  assign stage_free = ~(busy[0] & busy[1]) & dpcm_spare_valid & look_room;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       busy <= 2'b00;
-      cur_buf <= 1'b1;
-      head_buf <= 1'b0;
+      cur_buf <= 1'b0;
     end else begin
       if (claim) begin
-        busy[~cur_buf] <= 1'b1;
-        cur_buf <= ~cur_buf;
+        busy[claim_buf] <= 1'b1;
+        cur_buf <= claim_buf;
       end
-      if (blk_done) begin
-        busy[head_buf] <= 1'b0;
-        head_buf <= ~head_buf;
-      end
+      if (dpcm_finish)
+        busy[p3_buf] <= 1'b0;
+      if (blk_done & ~front_look)
+        busy[front_buf] <= 1'b0;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      lane_active <= 1'b0;
-    else
-      lane_active <= loop_busy | cur_active | (rec_count != 3'd0) | (|busy);
   end
 
   // extract the level fields
@@ -482,7 +551,6 @@ module vdec_lane
   logic [5:0] tag_qscale [2];
   logic       tag_msel [2];
   logic       tag_last_mb [2];
-  logic       tag_dpcm [2];
 
   always_ff @(posedge clk) begin
     if (cmd_valid & (cmd_first | cmd_zero)) begin
@@ -566,7 +634,7 @@ module vdec_lane
 
       vdec_clock_gate u_gate (
         .clk(clk),
-        .en(p3_valid & p3_write & (p3_buf == 1'(b)) & entry_sel[i]),
+        .en(p3_valid & p3_write & ~p3_dpcm & (p3_buf == 1'(b)) & entry_sel[i]),
         .test_en(scan_en),
         .gclk(gclk)
       );
@@ -589,40 +657,297 @@ module vdec_lane
     end
   end
 
+  // sort finished blocks into staging and lookahead
+  logic look_active;
+  logic look_start;
+
+  assign look_start = p3_valid & p3_first & p3_dpcm;
+  assign dpcm_finish = p3_valid & p3_full & p3_dpcm & look_active;
+  assign dpcm_fail = p3_valid & p3_full & ~p3_dpcm & look_active;
+  assign stage_finish = p3_valid & p3_full & ~p3_dpcm;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      full <= 2'b00;
-    end else begin
-      if (p3_valid & p3_full)
-        full[p3_buf] <= 1'b1;
-      if (blk_done)
-        full[head_buf] <= 1'b0;
+    if (rst)
+      look_active <= 1'b0;
+    else if (look_start)
+      look_active <= 1'b1;
+    else if (p3_valid & p3_full)
+      look_active <= 1'b0;
+  end
+
+  // keep block order, one entry per finished block
+  logic             order_look [ORDER_DEPTH];
+  logic             order_buf [ORDER_DEPTH];
+  logic [4:0]       order_head;
+  logic [4:0]       order_tail;
+  logic             order_push;
+
+  assign order_push = stage_finish | dpcm_finish;
+  assign front_valid = order_head != order_tail;
+  assign front_look = order_look[order_head[3:0]];
+  assign front_buf = order_buf[order_head[3:0]];
+
+  always_ff @(posedge clk) begin
+    if (order_push) begin
+      order_look[order_tail[3:0]] <= dpcm_finish;
+      order_buf[order_tail[3:0]] <= p3_buf;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (p3_valid & p3_full)
-      tag_dpcm[p3_buf] <= p3_dpcm;
+    if (rst) begin
+      order_head <= 5'd0;
+      order_tail <= 5'd0;
+    end else begin
+      if (order_push)
+        order_tail <= order_tail + 5'd1;
+      if (blk_done)
+        order_head <= order_head + 5'd1;
+    end
   end
 
-  // offer the head block
-  assign blk_valid = full[head_buf];
-  assign blk_dpcm = tag_dpcm[head_buf];
-  assign blk_index = tag_index[head_buf];
-  assign blk_mb_x = tag_mb_x[head_buf];
-  assign blk_mb_y = tag_mb_y[head_buf];
-  assign blk_frame = tag_frame[head_buf];
-  assign blk_qscale = tag_qscale[head_buf];
-  assign blk_msel = tag_msel[head_buf];
-  assign blk_last_mb = tag_last_mb[head_buf];
+  // hand out free chunks, the DPCM spare first
+  logic [31:0] chunk_free;
+  logic [31:0] chunk_release;
+  logic [4:0]  dpcm_spare;
+  logic [4:0]  free_pick;
+  logic        free_any;
+  logic        walk;
+  logic        res_last;
+  logic [4:0]  look_chunk;
+  logic [4:0]  read_chunk [READ_DEPTH];
+  logic [2:0]  read_head;
 
-  // check that the reader releases only an offered block
+  always_comb begin
+    free_pick = '0;
+    for (int i = 31; i >= 0; i--)
+      if (chunk_free[i])
+        free_pick = 5'(i);
+  end
+
+  assign free_any = |chunk_free;
+  assign walk = space_pos[8:3] != release_chunk;
+
+  always_comb begin
+    chunk_release = '0;
+    if (walk)
+      chunk_release[chunk_map[release_chunk[4:0]]] = 1'b1;
+    if (res_last)
+      chunk_release[read_chunk[read_head[1:0]]] = 1'b1;
+    if (dpcm_fail)
+      chunk_release[look_chunk] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      chunk_free <= '1;
+      dpcm_spare_valid <= 1'b0;
+      land_spare_valid <= 1'b0;
+      release_chunk <= 6'd0;
+    end else begin
+      chunk_free <= chunk_free | chunk_release;
+      if (!dpcm_spare_valid && free_any) begin
+        chunk_free[free_pick] <= 1'b0;
+        dpcm_spare_valid <= 1'b1;
+      end else if (!land_spare_valid && free_any) begin
+        chunk_free[free_pick] <= 1'b0;
+        land_spare_valid <= 1'b1;
+      end
+      if (look_start)
+        dpcm_spare_valid <= 1'b0;
+      if (land_write & new_chunk)
+        land_spare_valid <= 1'b0;
+      if (walk)
+        release_chunk <= release_chunk + 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!dpcm_spare_valid)
+      dpcm_spare <= free_pick;
+    if (dpcm_spare_valid && !land_spare_valid)
+      land_spare <= free_pick;
+    if (look_start)
+      look_chunk <= dpcm_spare;
+  end
+
+  // collect residual rows and write them to the block's chunk
+  logic [15:0] row [7];
+
+  always_ff @(posedge clk) begin
+    if (p3_valid & p3_dpcm & p3_write & (p3_raster[2:0] != 3'd7))
+      row[p3_raster[2:0]] <= p3_value;
+  end
+
+  // Drop a row still waiting when its block fails, because the chunk is freed
+  // at once and the landing may take it again.
+  always_ff @(posedge clk) begin
+    if (rst || dpcm_fail)
+      row_pending <= 1'b0;
+    else if (p3_valid & p3_dpcm & p3_write & (p3_raster[2:0] == 3'd7))
+      row_pending <= 1'b1;
+    else if (row_port)
+      row_pending <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (p3_valid & p3_dpcm & p3_write & (p3_raster[2:0] == 3'd7)) begin
+      row_data <= {p3_value, row[6], row[5], row[4], row[3], row[2], row[1], row[0]};
+      row_addr <= {look_chunk, p3_raster[5:3]};
+    end
+  end
+
+  // queue finished DPCM blocks with their tags
+  logic [27:0] look_tag [LOOK_DEPTH];
+  logic [3:0]  look_index [LOOK_DEPTH];
+  logic [4:0]  look_place [LOOK_DEPTH];
+  logic [4:0]  look_tail;
+  logic [4:0]  look_mark;
+  logic [4:0]  look_take;
+  logic [27:0] open_tag;
+  logic [3:0]  open_index;
+  logic [4:0]  held;
+
+  always_ff @(posedge clk) begin
+    if (look_start) begin
+      open_tag <= {tag_last_mb[p3_buf], tag_msel[p3_buf], tag_qscale[p3_buf], tag_frame[p3_buf],
+                   tag_mb_y[p3_buf], tag_mb_x[p3_buf]};
+      open_index <= tag_index[p3_buf];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dpcm_finish) begin
+      look_tag[look_tail[3:0]] <= open_tag;
+      look_index[look_tail[3:0]] <= open_index;
+      look_place[look_tail[3:0]] <= look_chunk;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      look_tail <= 5'd0;
+      look_mark <= 5'd0;
+      look_take <= 5'd0;
+    end else begin
+      if (dpcm_finish)
+        look_tail <= look_tail + 5'd1;
+      if (blk_done & front_look)
+        look_mark <= look_mark + 5'd1;
+      if (dh_take)
+        look_take <= look_take + 5'd1;
+    end
+  end
+
+  assign held = look_tail - look_take + 5'(look_active);
+
+  // Leave the lookahead its 16 chunks while this slice or the one before it
+  // holds DPCM blocks. Slice data may then take 15 chunks and the landing's
+  // spare one.
+  logic dpcm_seen;
+  logic dpcm_seen_before;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dpcm_seen <= 1'b0;
+      dpcm_seen_before <= 1'b0;
+    end else if (start_q) begin
+      dpcm_seen <= 1'b0;
+      dpcm_seen_before <= dpcm_seen;
+    end else if (look_start) begin
+      dpcm_seen <= 1'b1;
+    end
+  end
+
+  assign dpcm_mode = dpcm_seen | dpcm_seen_before;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      look_room <= 1'b0;
+    else
+      look_room <= held < 5'(HELD_MAX);
+  end
+
+  assign dh_valid = look_take != look_mark;
+  assign dh_index = look_index[look_take[3:0]];
+  assign dh_tag = look_tag[look_take[3:0]];
+
+  // read residual words for the back end, two per slice buffer word
+  logic [2:0]  read_tail;
+  logic        res_go;
+  logic [3:0]  res_word;
+  logic        res_data_go;
+  logic        res_data_odd;
+  logic [63:0] res_high;
+
+  always_ff @(posedge clk) begin
+    if (dh_take)
+      read_chunk[read_tail[1:0]] <= look_place[look_take[3:0]];
+  end
+
+  assign res_port = res_go & ~res_word[0];
+  assign res_addr = {read_chunk[read_head[1:0]], res_word[3:1]};
+  assign res_last = res_go & (res_word == 4'd15);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_head <= 3'd0;
+      read_tail <= 3'd0;
+      res_go <= 1'b0;
+      res_data_go <= 1'b0;
+    end else begin
+      if (dh_take)
+        read_tail <= read_tail + 3'd1;
+      if (res_last)
+        read_head <= read_head + 3'd1;
+      res_go <= res_rd_en;
+      res_data_go <= res_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    res_word <= res_rd_addr;
+    res_data_odd <= res_word[0];
+    if (res_data_go & ~res_data_odd) begin
+      res_rd_data <= ring_rdata[63:0];
+      res_high <= ring_rdata[127:64];
+    end else if (res_data_go) begin
+      res_rd_data <= res_high;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      lane_active <= 1'b0;
+    else
+      lane_active <= loop_busy | cur_active | (rec_count != 3'd0) | (|busy) | front_valid | (look_take != look_tail);
+  end
+
+  // offer the front block
+  assign blk_valid = front_valid;
+  assign blk_dpcm = front_look;
+  assign blk_index = front_look ? look_index[look_mark[3:0]] : tag_index[front_buf];
+  assign {blk_last_mb, blk_msel, blk_qscale, blk_frame, blk_mb_y, blk_mb_x} =
+    front_look ? look_tag[look_mark[3:0]]
+               : {tag_last_mb[front_buf], tag_msel[front_buf], tag_qscale[front_buf], tag_frame[front_buf],
+                  tag_mb_y[front_buf], tag_mb_x[front_buf]};
+
+  // check queue limits and port sharing
   assert property (@(posedge clk) disable iff (rst) blk_done |-> blk_valid);
+  assert property (@(posedge clk) disable iff (rst) dh_take |-> dh_valid);
+  assert property (@(posedge clk) disable iff (rst) res_go |-> read_head != read_tail);
+  assert property (@(posedge clk) disable iff (rst) (read_tail - read_head) <= 3'(READ_DEPTH));
+  assert property (@(posedge clk) disable iff (rst) (look_tail - look_take) <= 5'(LOOK_DEPTH));
+  assert property (@(posedge clk) disable iff (rst) (order_tail - order_head) <= 5'(ORDER_DEPTH));
+  assert property (@(posedge clk) disable iff (rst) look_start |-> dpcm_spare_valid);
+  assert property (@(posedge clk) disable iff (rst)
+    p3_valid & p3_dpcm & p3_write & (p3_raster[2:0] == 3'd7) |-> !row_pending || row_port);
+  assert property (@(posedge clk) disable iff (rst) (chunk_free & chunk_release) == '0);
 
   always_ff @(posedge clk) begin
     if (blk_rd_en) begin
       for (int i = 0; i < 4; i++)
-        blk_rd_data[16 * i +: 16] <= mask[head_buf][4 * blk_rd_addr + i] ? entry[head_buf][4 * blk_rd_addr + i] : 16'd0;
+        blk_rd_data[16 * i +: 16] <= mask[front_buf][4 * blk_rd_addr + i] ? entry[front_buf][4 * blk_rd_addr + i] : 16'd0;
     end
   end
 

@@ -18,6 +18,11 @@ module vdec_mb_sched
   input  logic [N_LANES-1:0][TAG_W-1:0] head_tag,
   input  logic [N_LANES-1:0][5:0] pool_count,
   input  logic [N_LANES-1:0][TAG_W-1:0] queue_tag,
+  input  logic [N_LANES-1:0] order_any,
+  input  logic [N_LANES-1:0] order_front,
+  input  logic [N_LANES-1:0] mark_ready,
+  input  logic [N_LANES-1:0][3:0] mark_index,
+  input  logic [N_LANES-1:0][TAG_W-1:0] mark_tag,
 
   input  logic decide,
   output logic issue,
@@ -47,7 +52,7 @@ module vdec_mb_sched
 
   always_comb begin
     for (int lane = 0; lane < N_LANES; lane++) begin
-      eligible[lane] = lane_active[lane] | head_valid[lane] | (pool_count[lane] != 6'd0);
+      eligible[lane] = lane_active[lane] | head_valid[lane] | order_any[lane];
     end
   end
 
@@ -64,23 +69,29 @@ module vdec_mb_sched
     end
   end
 
-  // choose the source of the next block
+  // Take the next block from the lane's recorded order, or straight from its
+  // staging when nothing is recorded. A recorded mark waits until the lane
+  // shows the marked block.
   logic pool_has_block;
+  logic mark_has_block;
   logic head_has_block;
 
-  assign pool_has_block = pool_count[turn_lane] != 6'd0;
-  assign head_has_block = head_ready[turn_lane];
+  assign pool_has_block = order_any[turn_lane] & !order_front[turn_lane];
+  assign mark_has_block = order_any[turn_lane] & order_front[turn_lane] & mark_ready[turn_lane];
+  assign head_has_block = !order_any[turn_lane] & head_ready[turn_lane] & !head_dpcm[turn_lane];
 
   always_comb begin
-    issue = decide & turn_open & (pool_has_block | head_has_block);
+    issue = decide & turn_open & (pool_has_block | mark_has_block | head_has_block);
     issue_from_pool = pool_has_block;
-    issue_dpcm = !pool_has_block & head_dpcm[turn_lane];
+    issue_dpcm = mark_has_block;
     issue_lane = turn_lane;
     issue_index = turn_index;
     if (turn_index != 4'd0) begin
       issue_tag = turn_tag;
     end else if (pool_has_block) begin
       issue_tag = queue_tag[turn_lane];
+    end else if (mark_has_block) begin
+      issue_tag = mark_tag[turn_lane];
     end else begin
       issue_tag = head_tag[turn_lane];
     end
@@ -148,6 +159,10 @@ module vdec_mb_sched
 
   // check that a block from staging is the one the turn expects
   assert property (@(posedge clk) disable iff (rst)
-    issue && !issue_from_pool |-> head_index[issue_lane] == issue_index);
+    issue && !issue_from_pool && !issue_dpcm |-> head_index[issue_lane] == issue_index);
+  assert property (@(posedge clk) disable iff (rst)
+    issue && issue_dpcm |-> mark_index[issue_lane] == issue_index);
+  assert property (@(posedge clk) disable iff (rst)
+    order_any[turn_lane] || pool_count[turn_lane] == 6'd0);
 
 endmodule
