@@ -527,6 +527,59 @@ def lanes():
     return case
 
 
+def dpcm_error_block(rng, good_residuals):
+    bits = Bits()
+    bits.put(1, 1)
+    for _ in range(good_residuals):
+        if rng.random() < 0.5:
+            bits.put(1, 1)
+        else:
+            bits.put(rng.choice((2, 3)), 3)
+    bits.put(1, 14)
+    bits.put(rng.getrandbits(13), 13)
+    return RawBlock(bits)
+
+
+def dpcm_errors():
+    case = Case("dpcm_errors", 1010, 32, 8, [natural_matrix(), flat_matrix()])
+    rng = case.rng
+    weights = case.matrices[0]
+
+    # fill every lane's lookahead with a slice of DPCM blocks
+    for lane in range(4):
+        source = ContentSource(rng)
+        case.emit(encode([source.dpcm(1, 0.002) for _ in range(96)]), 8, rng.randint(1, 63), lane % 2, 2)
+
+    # lane 0: 256 beats with a DC prefix of 15 zeros in the first block
+    blocks = natural_slice(rng, 8, weights, 8)
+    bits = Bits()
+    bits.put(0, 1)
+    bits.put(1, 16)
+    bits.put(rng.getrandbits(15), 15)
+    blocks[0] = RawBlock(bits)
+    error_slice(case, 8, blocks, 0, beats=256)
+
+    # lane 1: 256 beats of DPCM blocks with a residual prefix of 13 zeros in block 30
+    source = ContentSource(rng)
+    blocks = [source.dpcm(1, 0.002) for _ in range(96)]
+    blocks[30] = dpcm_error_block(rng, 20)
+    error_slice(case, 8, blocks, 30, beats=256)
+
+    # lane 2: 300 beats with the residual error in the first block
+    source = ContentSource(rng)
+    blocks = [source.dpcm(1, 0.002) for _ in range(96)]
+    blocks[0] = dpcm_error_block(rng, 5)
+    error_slice(case, 8, blocks, 0, beats=300)
+
+    # lane 3 and then every lane: good slices of DPCM and transform blocks
+    for number in range(5):
+        source = ContentSource(rng)
+        blocks = [source.dpcm(2, 0.01) if rng.random() < 0.5 else source.natural(weights, 8, smooth=30)
+                  for _ in range(24)]
+        case.emit(encode(blocks), 2, 8, 0, 2)
+    return case
+
+
 BUILDERS = {
     "workload": workload,
     "random_a": random_a,
@@ -537,6 +590,7 @@ BUILDERS = {
     "short_slices": short_slices,
     "frames": frames,
     "lanes": lanes,
+    "dpcm_errors": dpcm_errors,
 }
 
 
