@@ -136,7 +136,8 @@ Second review
      - DPCM content runs at about a third of the required rate.
      - serious
      - As R6: the lookahead in the slice buffers reaches full rate for DPCM
-       slices of up to 112 beats. Longer DPCM slices stay below it.
+       slices of up to 136 beats. Longer DPCM slices stay below it (2,161
+       samples per 1,000 cycles at 256 beats).
      - bench run ``dpcm`` (4,000 samples per 1,000 cycles, 971 before the
        change)
    * - S4
@@ -180,10 +181,12 @@ DPCM lookahead review
        meets its turn with 3 finished blocks instead of 10.
      - serious
      - While the lane decoded a DPCM block in its current or previous slice,
-       slice data may hold at most 15 chunks, leaving 16 to the lookahead.
+       slice data may hold at most 18 chunks, leaving 13 to the lookahead,
+       which is its bound once held and read blocks are counted together.
        The slice limits were derived again with the rule. The same shortfall
        showed in simulation before the rule (3,531 samples per 1,000 cycles).
-     - bench run ``dpcm`` (4,000 samples per 1,000 cycles)
+     - bench run ``dpcm`` (4,000 samples per 1,000 cycles); ``make
+       dpcm-rate`` for slices of 104 to 256 beats
    * - D2
      - A slice of 256 beats with a code error in its first block, found
        while most of it has still to land, keeps its chunks and stops the

@@ -401,10 +401,10 @@ Free chunks are handed out through two spare registers, one for the next
 DPCM block and one for the landing. The DPCM spare is refilled first, so the
 landing can take the last free chunk only while the DPCM spare is full.
 While the lane has decoded a DPCM block in its current or its previous
-slice, slice data may hold at most 15 chunks (120 words), so that the
-lookahead always finds its 16 chunks (see `DPCM lookahead`_). The landing
-then takes a new chunk only while fewer than 15 are held from the release
-pointer on. The reader is then at least 15 chunks behind the landing, so it
+slice, slice data may hold at most 18 chunks (144 words), so that the
+lookahead always finds its 13 chunks (see `DPCM lookahead`_). The landing
+then takes a new chunk only while fewer than 18 are held from the release
+pointer on. The reader is then at least 18 chunks behind the landing, so it
 never waits for its own data. Otherwise slice data may hold 31 chunks (248
 words).
 
@@ -459,18 +459,23 @@ after the take, one cycle after the read of its last row.
 A lane starts a block only while a staging buffer is free, the DPCM spare is
 full and fewer than 11 DPCM blocks are held (finished or in decode, and not
 yet taken by the back end). The lane does not know whether a block is a DPCM
-block before its first code, so every block start waits on all three. The
-lookahead therefore uses at most 16 chunks (128 words): 11 held blocks, 4
-blocks being read, because blocks are taken at least 16 cycles apart, and the
-spare. With the limit of 15 chunks on slice data and the landing's spare,
-the 32 chunks are then all accounted for.
+block before its first code, so every block start waits on all three.
+
+Held blocks and blocks being read together never exceed 12. A block is read
+for 53 cycles after its take, and in any 53 cycles the lane starts at most one
+DPCM block, because each takes 64 cycles. Every block taken in the last 53
+cycles has therefore left the held count, and at most one block has joined
+it, so the held and the read blocks add up to at most 11 + 1. The lookahead
+uses at most 13 chunks (104 words) with the spare. With the limit of 18
+chunks on slice data and the landing's spare, the 32 chunks are all
+accounted for.
 
 A lane always makes progress. When a block start waits for the DPCM spare,
 every chunk is in use and the lane holds a DPCM block that the back end will
 free. A held block is taken in the lane's next turn, because every older
 block of the lane is finished, and a taken block frees its chunk within 53
-cycles. The lookahead never holds more than 16 chunks and slice data keeps at least
-15, so the landing always finds room once the reader moves on.
+cycles. The lookahead never holds more than 13 chunks and slice data keeps at
+least 18, so the landing always finds room once the reader moves on.
 
 A code error in a DPCM block frees its chunk at once. The block becomes a
 zero transform block in the staging buffer that it still holds, and the rest
@@ -609,25 +614,42 @@ then in time when ``78 + 64 * (11 - h) <= 176``, that is ``h >= 10``.
    blocks held, finished or in decode (cap)  11
    blocks decoded between turns              9, so a lane returns to the cap
    blocks being read after their take        4, from 53 cycles / 16
-   chunks for the lookahead                  11 + 4 + 1 spare = 16 (128 words)
-   chunks for slice data, and its spare      15 (120 words) + 1
+   blocks held or being read, at most        12
+   chunks for the lookahead                  12 + 1 spare = 13 (104 words)
+   chunks for slice data, and its spare      18 (144 words) + 1
    ========================================= ==================================
 
-All-DPCM content then runs at full rate for slices of up to 112 beats, which
-is about 150 bits per block (2.3 bits a residual) in slices of eight
-macroblocks. With 120 words for slice data, less up to 7 already read, a next
-slice of ``S`` beats lands whole while ``113 - S`` words of the current slice
+All-DPCM content then runs at full rate for slices of up to 136 beats, which
+is about 180 bits per block (2.8 bits a residual) in slices of eight
+macroblocks. With 144 words for slice data, less up to 7 already read, a next
+slice of ``S`` beats lands whole while ``137 - S`` words of the current slice
 are left. Even with none left, the next lane, a turn behind, has about 192
-cycles of work, more than the 112 cycles in which its own next slice lands.
+cycles of work, more than the 136 cycles in which its own next slice lands.
 The DPCM run (``dpcm_heavy``) uses slices of 104 to 107 beats. Content that
 mixes DPCM and transform blocks has the same limit, because the limit on
 slice data holds while the lane decodes any DPCM block.
 
 Longer DPCM slices are decoded correctly but slower, because the lookahead
 and the current and next slices then need more than the 256 words of a
-slice buffer. A slice of 256 beats of DPCM content needs up to 128 words of
+slice buffer. A slice of 256 beats of DPCM content needs up to 104 words of
 lookahead beside its own 256, so no arrangement of the eight SRAMs meets the
-rate for it. Its rate has not been measured.
+rate for it. ``make dpcm-rate`` measures the all-DPCM rate on 16 slices of
+eight macroblocks for growing slice lengths. It fails when slices of up to
+136 beats give less than 3,980.
+
+.. table:: All-DPCM rate against slice length (``make dpcm-rate``)
+
+   ================== =================================
+   slice length       samples per 1,000 cycles
+   ================== =================================
+   101 to 104 beats   4,000
+   138 to 141 beats   4,000
+   167 to 170 beats   3,445
+   209 to 214 beats   2,768
+   253 to 256 beats   2,161
+   ================== =================================
+
+Before the lookahead, every length gave about 965.
 
 The DPCM run of the bench prints ``FIGURE dpcm_samples_per_kcycle N`` in the
 same way as the workload, and its goal is the same 3,980.
