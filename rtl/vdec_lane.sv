@@ -49,7 +49,7 @@ module vdec_lane
   localparam int LOOK_DEPTH = 16;
   localparam int ORDER_DEPTH = 16;
   localparam int READ_DEPTH = 4;
-  localparam int SLICE_CHUNKS_DPCM = 15;
+  localparam int SLICE_CHUNKS_DPCM = 18;
 
   typedef enum logic [1:0] {
     READ_NONE,
@@ -841,8 +841,8 @@ module vdec_lane
 
   assign held = look_tail - look_take + 5'(look_active);
 
-  // Leave the lookahead its 16 chunks while this slice or the one before it
-  // holds DPCM blocks. Slice data may then take 15 chunks and the landing's
+  // Leave the lookahead its 13 chunks while this slice or the one before it
+  // holds DPCM blocks. Slice data may then take 18 chunks and the landing's
   // spare one.
   logic dpcm_seen;
   logic dpcm_seen_before;
