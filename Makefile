@@ -30,7 +30,7 @@ EQUIV_NETLIST ?= $(PLACED_NETLIST)
 
 include scripts/checks.mk
 
-.PHONY: all model cases bench synth sizing equiv equiv-selftest early check check-selftest \
+.PHONY: all model cases bench dpcm-rate synth sizing equiv equiv-selftest early check check-selftest \
   flow-check flow-check-selftest signoff-quick ci signoff clean FORCE
 
 all: synth
@@ -62,6 +62,10 @@ $(BENCH_DIR)/bench.bin: $(BENCH_DIR)/inputs.hash
 
 bench: $(BENCH_DIR)/bench.bin
 	scripts/run_bench.py $< --design $(DESIGN) --logs $(BENCH_DIR)/logs
+
+# All-DPCM rate against slice length
+dpcm-rate: $(BENCH_DIR)/bench.bin
+	scripts/dpcm_slice_rate.py $< --out $(BUILD)/dpcm_rate
 
 # Synthesis at the slow corner
 $(SYNTH_DIR)/inputs.hash: FORCE | $(DESIGN)

@@ -114,29 +114,31 @@ Runs
 The sign-off command runs each line below once, with ``+period_ns=1.176``
 added. Verilator simulates 15 to 23 us of this design per second, so the
 runs must stay within about 600 us of simulated time in all to keep under
-the limit of 40 s on a shared machine. The twelve runs below simulate 582 us.
+the limit of 40 s on a shared machine. The thirteen runs below simulate about
+565 us.
 The workload run is the longest, with 48 slices.
 ``+pressure=random`` replaces the long stalls on ``pix_ready`` and the long
 gaps on ``s_axis_tvalid`` with random back-pressure and short gaps alone.
 
 .. table:: Runs
 
-   ========================================================= ================================ ====================================== =========
-   plusargs                                                  cases                            traffic                                simulated
-   ========================================================= ================================ ====================================== =========
-   ``+test=workload``                                        workload                         no gaps, ``pix_ready`` 1               89 us 
-   ``+test=random +case=random_a +seed=11``                  random_a                         all gaps, stalls                       76 us
-   ``+test=random +case=random_b +seed=12 +pressure=random`` random_b                         short gaps, random ready               74 us
-   ``+test=dpcm``                                            dpcm_patterns, dpcm_heavy        short gaps and random ready, then none 89 us
-   ``+test=errors``                                          errors                           short gaps                             26 us
-   ``+test=slices``                                          short_slices, frames             none, then short gaps                  48 us
-   ``+test=lanes``                                           lanes                            see `Lane run`_                        33 us
-   ``+test=ahb``                                             built in the bench, short_slices see `Register run`_                    24 us
-   ``+test=reset_core +seed=3``                              frames                           short gaps, stalls                     23 us
-   ``+test=reset_ahb +seed=4``                               frames                           short gaps, random ready               40 us
-   ``+test=reset_handshake``                                 none                             AHB only                               25 us
-   ``+test=reset_random +seed=5``                            random_b                         short gaps, stalls                     35 us
-   ========================================================= ================================ ====================================== =========
+   ============================================================ ================================ ====================================== =========
+   plusargs                                                     cases                            traffic                                simulated
+   ============================================================ ================================ ====================================== =========
+   ``+test=workload``                                           workload                         no gaps, ``pix_ready`` 1               89 us 
+   ``+test=random +case=random_a +seed=11``                     random_a                         all gaps, stalls                       76 us
+   ``+test=random +case=random_b +seed=12 +pressure=random``    random_b                         short gaps, random ready               74 us
+   ``+test=dpcm``                                               dpcm_patterns, dpcm_heavy        short gaps and random ready, then none 36 us
+   ``+test=random +case=dpcm_errors +seed=13 +pressure=random`` dpcm_errors                      short gaps, random ready               35 us
+   ``+test=errors``                                             errors                           short gaps                             26 us
+   ``+test=slices``                                             short_slices, frames             none, then short gaps                  48 us
+   ``+test=lanes``                                              lanes                            see `Lane run`_                        33 us
+   ``+test=ahb``                                                built in the bench, short_slices see `Register run`_                    24 us
+   ``+test=reset_core +seed=3``                                 frames                           short gaps, stalls                     23 us
+   ``+test=reset_ahb +seed=4``                                  frames                           short gaps, random ready               40 us
+   ``+test=reset_handshake``                                    none                             AHB only                               25 us
+   ``+test=reset_random +seed=5``                               random_b                         short gaps, stalls                     35 us
+   ============================================================ ================================ ====================================== =========
 
 Throughput
 ~~~~~~~~~~
@@ -149,7 +151,8 @@ the power analysis.
 
 The DPCM run decodes ``dpcm_heavy`` with no gaps and ``pix_ready`` high after
 ``dpcm_patterns`` and prints ``FIGURE dpcm_samples_per_kcycle N`` in the same
-way. It fails when the figure is under the specification's floor of 900.
+way. Its goal is the workload's 3,980. The run itself fails only when the
+figure is under 900, the floor from before the DPCM lookahead.
 
 .. table:: Figures measured on the RTL by the runs ``+test=workload`` and ``+test=dpcm``
 
@@ -157,7 +160,7 @@ way. It fails when the figure is under the specification's floor of 900.
    figure                         value   bar
    ============================== ======= =========
    samples_per_kcycle             3,990   3,980
-   dpcm_samples_per_kcycle        971     900
+   dpcm_samples_per_kcycle        4,000   3,980
    ============================== ======= =========
 
 Register run

@@ -33,7 +33,7 @@ layout of commit `6b1f578` (run record runs/signoff_second.rst).
 | port budgets | 530, 470 and 1,250 ps | met | sign-off `sdc`, `slack` |
 | slew, capacitance, fanout | Liberty limits | met | sign-off `electrical` |
 | throughput workload | at least 3,980 samples per 1,000 cycles | 3,990 | bench `+test=workload` |
-| DPCM-heavy rate | one block per 16 cycles (4,000) | 971; the specification's floor is 900 | bench `+test=dpcm`, open |
+| DPCM-heavy rate | one block per 16 cycles (4,000) | 4,000 on DPCM slices of up to 141 beats, 2,161 at 256 beats | bench `+test=dpcm`, `make dpcm-rate`; open above 136 beats |
 | cells | about 50,000 planned, ceiling 100,000 | 73,668 after synthesis | sign-off `size`, runs/sizing.rst |
 | SLVT share | at most 35% of instances | 5.2% (synthesis) | `make check` |
 | utilization at start | 50% | 50.0% (routed 59%) | floorplan, sign-off `placement` |
@@ -58,9 +58,10 @@ figure and cause in `signoff/pending`:
 - The static IR drop exceeds 3% in the logic strips beside the SRAM columns,
   because no supply layer crosses a macro column horizontally (run record
   runs/signoff_first.rst).
-- DPCM content runs at about a quarter of the block rate, because DPCM blocks
-  bypass the coefficient buffers and wait in their lane's staging
-  (specification, section Rates).
+- DPCM content keeps full rate only for slices of up to 136 beats, because
+  decoded DPCM blocks share their lane's slice buffer with the slice data
+  (specification, section Rates). Slices of 256 beats of DPCM content give
+  2,161 samples per 1,000 cycles.
 
 RTL freeze: the RTL is frozen at commit `f35d653`. Any later RTL change needs
 a reason from a report, a review or a failing test, given in its commit
