@@ -372,7 +372,7 @@ zero block that a code error leaves, and frees it after its last residual,
 because its residuals go to the slice buffer (see `DPCM lookahead`_). A lane
 keeps the order of its finished blocks in a queue whose entries name a
 staging buffer or the lookahead, and offers the oldest one, its front, to the
-pool and scheduler with its tags.
+pool and scheduler.
 
 Slice buffer
 ~~~~~~~~~~~~
@@ -443,8 +443,12 @@ A decoded DPCM block is 64 residuals of 16 bits, exactly one chunk. A DPCM
 block takes the DPCM spare chunk after its first code, and its residuals are
 collected row by row and written to the chunk through the row write
 register, one word for every 8 residual codes. When its last residual is
-decoded, the block enters the lane's lookahead queue with its tags and the
-order queue gets a lookahead entry.
+decoded, the block enters the lane's lookahead queue with its chunk, and the
+order queue gets a lookahead entry. Only a DPCM block that opens a
+macroblock (block 0) keeps its tags, in a queue of four, because the
+scheduler takes the tags of the other blocks of a macroblock from block 0.
+The lane shows the scheduler the tags at the head of that queue beside its
+oldest marked DPCM block.
 
 The back end takes a DPCM block when it accepts the block's slot. Its chunk
 then moves to the lane's residual read queue, which holds the chunks of taken
@@ -457,9 +461,11 @@ cycles that the next row's prediction allows. The chunk is freed 53 cycles
 after the take, one cycle after the read of its last row.
 
 A lane starts a block only while a staging buffer is free, the DPCM spare is
-full and fewer than 11 DPCM blocks are held (finished or in decode, and not
-yet taken by the back end). The lane does not know whether a block is a DPCM
-block before its first code, so every block start waits on all three.
+full, fewer than 11 DPCM blocks are held (finished or in decode, and not yet
+taken by the back end) and the tag queue has room. The lane does not know
+whether a block is a DPCM block before its first code, so every block start
+waits on all four. A full tag queue means that the lane is at least three
+macroblocks ahead of the back end, more than any rate needs.
 
 Held blocks and blocks being read together never exceed 12. A block is read
 for 53 cycles after its take, and in any 53 cycles the lane starts at most one
@@ -472,7 +478,8 @@ accounted for.
 
 A lane always makes progress. When a block start waits for the DPCM spare,
 every chunk is in use and the lane holds a DPCM block that the back end will
-free. A held block is taken in the lane's next turn, because every older
+free. When it waits for the tag queue or the held count, it holds DPCM blocks
+too. A held block is taken in the lane's next turn, because every older
 block of the lane is finished, and a taken block frees its chunk within 53
 cycles. The lookahead never holds more than 13 chunks and slice data keeps at
 least 18, so the landing always finds room once the reader moves on.
