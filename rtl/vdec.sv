@@ -210,7 +210,6 @@ module vdec
   logic [N_LANES-1:0][63:0] blk_rd_data;
   logic [N_LANES-1:0] blk_done;
   logic [N_LANES-1:0] dh_valid;
-  logic [N_LANES-1:0][3:0] dh_index;
   logic [N_LANES-1:0][27:0] dh_tag;
   logic [N_LANES-1:0] dh_take;
   logic [N_LANES-1:0] res_rd_en;
@@ -245,7 +244,6 @@ module vdec
       .blk_rd_data(blk_rd_data[lane]),
       .blk_done(blk_done[lane]),
       .dh_valid(dh_valid[lane]),
-      .dh_index(dh_index[lane]),
       .dh_tag(dh_tag[lane]),
       .dh_take(dh_take[lane]),
       .res_rd_en(res_rd_en[lane]),
@@ -293,7 +291,6 @@ module vdec
     .blk_rd_data(blk_rd_data),
     .blk_done(blk_done),
     .dh_valid(dh_valid),
-    .dh_index(dh_index),
     .dh_tag(dh_tag),
     .dh_take(dh_take),
     .res_rd_en(res_rd_en),

@@ -25,7 +25,6 @@ module vdec_coef_pool
   output logic [N_LANES-1:0][3:0] blk_rd_addr,
 
   input  logic [N_LANES-1:0] dh_valid,
-  input  logic [N_LANES-1:0][3:0] dh_index,
   input  logic [N_LANES-1:0][27:0] dh_tag,
   output logic [N_LANES-1:0] dh_take,
 
@@ -63,6 +62,7 @@ module vdec_coef_pool
   // its acceptance. The lane returns a residual word four cycles after the
   // read starts, and the word leaves the pool one cycle later.
   localparam int RESIDUAL_LEAD = DPCM_DELAY - 5;
+  localparam int COMMIT_TICK = 3;
 
   // count bank phases, ticks 0-7 read buffer 0 and ticks 8-15 buffer 1
   logic [3:0] tick;
@@ -203,8 +203,6 @@ module vdec_coef_pool
   // each lane's order of copied and marked blocks, and its marked block
   logic [N_LANES-1:0] order_any;
   logic [N_LANES-1:0] order_front;
-  logic [N_LANES-1:0][3:0] mark_index;
-  logic [N_LANES-1:0][TAG_W-1:0] mark_tag;
 
   vdec_mb_sched #(
     .N_LANES(N_LANES),
@@ -224,8 +222,7 @@ module vdec_coef_pool
     .order_any(order_any),
     .order_front(order_front),
     .mark_ready(mark_ready),
-    .mark_index(mark_index),
-    .mark_tag(mark_tag),
+    .mark_tag(dh_tag),
     .decide(read_decide),
     .issue(issue),
     .issue_from_pool(issue_from_pool),
@@ -417,12 +414,6 @@ module vdec_coef_pool
     end
   end
 
-  // register the marked block tags of each lane
-  always_ff @(posedge clk) begin
-    mark_index <= dh_index;
-    mark_tag <= dh_tag;
-  end
-
   // sequence reads for the main bus
   logic read_run;
   logic [3:0] read_word;
@@ -463,10 +454,13 @@ module vdec_coef_pool
   assign read_staging = read_run && !read_from_pool && !read_dpcm;
 
   // Delay each accepted DPCM block to the start of its residual stream.
-  // Blocks are accepted at least 16 cycles apart, so the streams follow one
-  // another and one counter serves all lanes.
-  logic [RESIDUAL_LEAD-1:0] lead_valid;
-  logic [RESIDUAL_LEAD-1:0][LANE_W-1:0] lead_lane;
+  // Blocks are accepted only at tick COMMIT_TICK, so one entry a slot records
+  // them, and the streams follow one another on one counter for all lanes.
+  localparam int LEAD_SLOTS = (RESIDUAL_LEAD - 1) / 16 + 1;
+  localparam int START_TICK = (COMMIT_TICK + RESIDUAL_LEAD) % 16;
+
+  logic [LEAD_SLOTS-1:0] lead_valid;
+  logic [LEAD_SLOTS-1:0][LANE_W-1:0] lead_lane;
   logic stream_start;
   logic stream_busy;
   logic [3:0] stream_count;
@@ -478,16 +472,18 @@ module vdec_coef_pool
   always_ff @(posedge clk) begin
     if (rst) begin
       lead_valid <= '0;
-    end else begin
-      lead_valid <= {lead_valid[RESIDUAL_LEAD-2:0], commit && out_dpcm};
+    end else if (tick == 4'(COMMIT_TICK)) begin
+      lead_valid <= (LEAD_SLOTS)'({lead_valid, commit && out_dpcm});
     end
   end
 
   always_ff @(posedge clk) begin
-    lead_lane <= {lead_lane[RESIDUAL_LEAD-2:0], out_lane};
+    if (tick == 4'(COMMIT_TICK)) begin
+      lead_lane <= (LEAD_SLOTS * LANE_W)'({lead_lane, out_lane});
+    end
   end
 
-  assign stream_start = lead_valid[RESIDUAL_LEAD-1];
+  assign stream_start = tick == 4'(START_TICK) && lead_valid[LEAD_SLOTS-1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -506,13 +502,13 @@ module vdec_coef_pool
 
   always_ff @(posedge clk) begin
     if (stream_start) begin
-      stream_held_lane <= lead_lane[RESIDUAL_LEAD-1];
+      stream_held_lane <= lead_lane[LEAD_SLOTS-1];
     end
   end
 
   assign stream_read = stream_start || stream_busy;
   assign stream_word = stream_start ? 4'd0 : stream_count;
-  assign stream_lane = stream_start ? lead_lane[RESIDUAL_LEAD-1] : stream_held_lane;
+  assign stream_lane = stream_start ? lead_lane[LEAD_SLOTS-1] : stream_held_lane;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -818,6 +814,8 @@ module vdec_coef_pool
     mem_enable[1] |-> mem_write[1] == !tick[3]);
   assert property (@(posedge clk) disable iff (rst)
     !(stream_start && stream_busy));
+  assert property (@(posedge clk) disable iff (rst)
+    commit |-> tick == 4'(COMMIT_TICK));
   assert property (@(posedge clk) disable iff (rst)
     !(copy_start && commit && out_from_pool));
 

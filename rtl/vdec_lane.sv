@@ -33,7 +33,6 @@ module vdec_lane
   input  logic              blk_done,
 
   output logic              dh_valid,
-  output logic [3:0]        dh_index,
   output logic [27:0]       dh_tag,
   input  logic              dh_take,
 
@@ -47,6 +46,7 @@ module vdec_lane
   localparam int DEPTH = 4;
   localparam int HELD_MAX = 11;
   localparam int LOOK_DEPTH = 16;
+  localparam int OPEN_DEPTH = 4;
   localparam int ORDER_DEPTH = 16;
   localparam int READ_DEPTH = 4;
   localparam int SLICE_CHUNKS_DPCM = 18;
@@ -115,6 +115,7 @@ module vdec_lane
   logic [8:0] head_second;
   logic [8:0] head_limit;
   logic       next_ok;
+  logic       next_hi_want;
   logic       next_hi_read;
   logic       next_lo_need;
   logic       next_lo_past;
@@ -140,37 +141,37 @@ module vdec_lane
   assign head_second = head_start + 9'd1;
   assign head_limit = rec_complete[rec_head] ? rec_end[rec_head] : wr_pos;
   assign next_ok = (rec_count != 3'd0) & ~start_q;
-  assign next_hi_read = next_ok & ~next_hi_valid & (read_q != READ_NEXT_HI) & ~feed_read & ~res_port & ~row_port;
+  assign next_hi_want = ~next_hi_valid & (read_q != READ_NEXT_HI);
+  assign next_hi_read = next_ok & next_hi_want & ~feed_read & ~res_port & ~row_port;
   assign next_lo_need = next_ok & ~next_lo_valid & (read_q != READ_NEXT_LO);
   assign next_lo_past = rec_complete[rec_head] & (head_second == rec_end[rec_head]);
-  assign next_lo_read = next_lo_need & ~next_lo_past & (head_second != head_limit) & ~feed_read & ~next_hi_read
+  assign next_lo_read = next_lo_need & ~next_lo_past & (head_second != head_limit) & ~feed_read & ~next_hi_want
                         & ~res_port & ~row_port;
   assign next_lo_push_end = next_lo_need & next_lo_past;
 
   assign read_now = feed_read | next_hi_read | next_lo_read;
 
-  // Map slice positions to chunks. Look up every candidate before the read
+  // Map slice positions to chunks. Look up both candidates before the read
   // is chosen, to keep the map off the path from the choice to the macro.
   logic [4:0] chunk_map [32];
+  logic [8:0] next_pos;
   logic [7:0] feed_addr;
-  logic [7:0] head_addr;
-  logic [7:0] second_addr;
+  logic [7:0] next_addr;
 
+  assign next_pos = next_hi_want ? head_start : head_second;
   assign feed_addr = {chunk_map[cur_rd_pos[7:3]], cur_rd_pos[2:0]};
-  assign head_addr = {chunk_map[head_start[7:3]], head_start[2:0]};
-  assign second_addr = {chunk_map[head_second[7:3]], head_second[2:0]};
+  assign next_addr = {chunk_map[next_pos[7:3]], next_pos[2:0]};
+  assign read_addr = feed_read ? feed_addr : next_addr;
 
   always_comb begin
-    if (feed_read) begin
-      read_addr = feed_addr;
+    if (feed_read)
       read_kind = READ_FEED;
-    end else if (next_hi_read) begin
-      read_addr = head_addr;
+    else if (next_hi_read)
       read_kind = READ_NEXT_HI;
-    end else begin
-      read_addr = second_addr;
-      read_kind = next_lo_read ? READ_NEXT_LO : READ_NONE;
-    end
+    else if (next_lo_read)
+      read_kind = READ_NEXT_LO;
+    else
+      read_kind = READ_NONE;
   end
 
   // land beats in cycles without another access
@@ -183,6 +184,7 @@ module vdec_lane
   logic       land_write;
   logic       land_spare_valid;
   logic [4:0] land_spare;
+  logic [4:0] land_chunk;
   logic       dpcm_mode;
   logic [7:0] land_addr;
 
@@ -193,11 +195,25 @@ module vdec_lane
   assign land_room = ~new_chunk | (land_spare_valid & ~span[5] & (~dpcm_mode | (span < 6'(SLICE_CHUNKS_DPCM))));
   assign land_ready = ~read_now & ~res_port & ~row_port & ~used[8] & land_room & (rec_count != 3'(DEPTH));
   assign land_write = land_valid & land_ready;
-  assign land_addr = {new_chunk ? land_spare : chunk_map[wr_pos[7:3]], wr_pos[2:0]};
+  assign land_addr = {new_chunk ? land_spare : land_chunk, wr_pos[2:0]};
 
   always_ff @(posedge clk) begin
     if (land_write & new_chunk)
-      chunk_map[wr_pos[7:3]] <= land_spare;
+      land_chunk <= land_spare;
+  end
+
+  for (genvar c = 0; c < 32; c++) begin : g_map
+    logic gclk;
+
+    vdec_clock_gate u_gate (
+      .clk(clk),
+      .en(land_write & new_chunk & (wr_pos[7:3] == 5'(c))),
+      .test_en(scan_en),
+      .gclk(gclk)
+    );
+
+    always_ff @(posedge gclk)
+      chunk_map[c] <= land_spare;
   end
 
   // store slices and lookahead blocks
@@ -454,13 +470,14 @@ module vdec_lane
   logic       front_look;
   logic       front_valid;
   logic       look_room;
+  logic       open_room;
   logic       dpcm_spare_valid;
   logic       dpcm_finish;
   logic       dpcm_fail;
   logic       stage_finish;
 
   assign claim_buf = busy[0];
-  assign stage_free = ~(busy[0] & busy[1]) & dpcm_spare_valid & look_room;
+  assign stage_free = ~(busy[0] & busy[1]) & dpcm_spare_valid & look_room & open_room;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -773,10 +790,24 @@ module vdec_lane
 
   // collect residual rows and write them to the block's chunk
   logic [15:0] row [7];
+  logic        residual;
+  logic        row_done;
 
-  always_ff @(posedge clk) begin
-    if (p3_valid & p3_dpcm & p3_write & (p3_raster[2:0] != 3'd7))
-      row[p3_raster[2:0]] <= p3_value;
+  assign residual = p3_valid & p3_dpcm & p3_write;
+  assign row_done = residual & (p3_raster[2:0] == 3'd7);
+
+  for (genvar c = 0; c < 7; c++) begin : g_row
+    logic gclk;
+
+    vdec_clock_gate u_gate (
+      .clk(clk),
+      .en(residual & (p3_raster[2:0] == 3'(c))),
+      .test_en(scan_en),
+      .gclk(gclk)
+    );
+
+    always_ff @(posedge gclk)
+      row[c] <= p3_value;
   end
 
   // Drop a row still waiting when its block fails, because the chunk is freed
@@ -784,43 +815,97 @@ module vdec_lane
   always_ff @(posedge clk) begin
     if (rst || dpcm_fail)
       row_pending <= 1'b0;
-    else if (p3_valid & p3_dpcm & p3_write & (p3_raster[2:0] == 3'd7))
+    else if (row_done)
       row_pending <= 1'b1;
     else if (row_port)
       row_pending <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (p3_valid & p3_dpcm & p3_write & (p3_raster[2:0] == 3'd7)) begin
-      row_data <= {p3_value, row[6], row[5], row[4], row[3], row[2], row[1], row[0]};
-      row_addr <= {look_chunk, p3_raster[5:3]};
-    end
+  logic row_gclk;
+
+  vdec_clock_gate u_row_gate (
+    .clk(clk),
+    .en(row_done),
+    .test_en(scan_en),
+    .gclk(row_gclk)
+  );
+
+  always_ff @(posedge row_gclk) begin
+    row_data <= {p3_value, row[6], row[5], row[4], row[3], row[2], row[1], row[0]};
+    row_addr <= {look_chunk, p3_raster[5:3]};
   end
 
-  // queue finished DPCM blocks with their tags
-  logic [27:0] look_tag [LOOK_DEPTH];
-  logic [3:0]  look_index [LOOK_DEPTH];
+  // queue finished DPCM blocks with their chunks
   logic [4:0]  look_place [LOOK_DEPTH];
+  logic        look_opens [LOOK_DEPTH];
   logic [4:0]  look_tail;
   logic [4:0]  look_mark;
   logic [4:0]  look_take;
-  logic [27:0] open_tag;
-  logic [3:0]  open_index;
   logic [4:0]  held;
+  logic        block_opens;
 
   always_ff @(posedge clk) begin
-    if (look_start) begin
-      open_tag <= {tag_last_mb[p3_buf], tag_msel[p3_buf], tag_qscale[p3_buf], tag_frame[p3_buf],
-                   tag_mb_y[p3_buf], tag_mb_x[p3_buf]};
-      open_index <= tag_index[p3_buf];
+    if (look_start)
+      block_opens <= tag_index[p3_buf] == 4'd0;
+  end
+
+  for (genvar e = 0; e < LOOK_DEPTH; e++) begin : g_look
+    logic gclk;
+
+    vdec_clock_gate u_gate (
+      .clk(clk),
+      .en(dpcm_finish & (look_tail[3:0] == 4'(e))),
+      .test_en(scan_en),
+      .gclk(gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      look_place[e] <= look_chunk;
+      look_opens[e] <= block_opens;
     end
   end
 
+  // Keep tags only for DPCM blocks that open a macroblock, because the pool
+  // takes the tags of every later block of the macroblock from block 0.
+  logic [27:0] open_tag [OPEN_DEPTH];
+  logic [2:0]  open_head;
+  logic [2:0]  open_tail;
+  logic        open_push;
+  logic        open_drop;
+  logic        open_pop;
+
+  assign open_push = look_start & (tag_index[p3_buf] == 4'd0);
+  assign open_drop = dpcm_fail & block_opens;
+  assign open_pop = dh_take & look_opens[look_take[3:0]];
+
+  for (genvar e = 0; e < OPEN_DEPTH; e++) begin : g_open
+    logic gclk;
+
+    vdec_clock_gate u_gate (
+      .clk(clk),
+      .en(open_push & (open_tail[1:0] == 2'(e))),
+      .test_en(scan_en),
+      .gclk(gclk)
+    );
+
+    always_ff @(posedge gclk)
+      open_tag[e] <= {tag_last_mb[p3_buf], tag_msel[p3_buf], tag_qscale[p3_buf], tag_frame[p3_buf],
+                      tag_mb_y[p3_buf], tag_mb_x[p3_buf]};
+  end
+
   always_ff @(posedge clk) begin
-    if (dpcm_finish) begin
-      look_tag[look_tail[3:0]] <= open_tag;
-      look_index[look_tail[3:0]] <= open_index;
-      look_place[look_tail[3:0]] <= look_chunk;
+    if (rst) begin
+      open_head <= 3'd0;
+      open_tail <= 3'd0;
+      open_room <= 1'b0;
+    end else begin
+      if (open_push)
+        open_tail <= open_tail + 3'd1;
+      else if (open_drop)
+        open_tail <= open_tail - 3'd1;
+      if (open_pop)
+        open_head <= open_head + 3'd1;
+      open_room <= (open_tail - open_head) < 3'(OPEN_DEPTH);
     end
   end
 
@@ -869,8 +954,7 @@ module vdec_lane
   end
 
   assign dh_valid = look_take != look_mark;
-  assign dh_index = look_index[look_take[3:0]];
-  assign dh_tag = look_tag[look_take[3:0]];
+  assign dh_tag = open_tag[open_head[1:0]];
 
   // read residual words for the back end, two per slice buffer word
   logic [2:0]  read_tail;
@@ -880,9 +964,18 @@ module vdec_lane
   logic        res_data_odd;
   logic [63:0] res_high;
 
-  always_ff @(posedge clk) begin
-    if (dh_take)
-      read_chunk[read_tail[1:0]] <= look_place[look_take[3:0]];
+  for (genvar e = 0; e < READ_DEPTH; e++) begin : g_read
+    logic gclk;
+
+    vdec_clock_gate u_gate (
+      .clk(clk),
+      .en(dh_take & (read_tail[1:0] == 2'(e))),
+      .test_en(scan_en),
+      .gclk(gclk)
+    );
+
+    always_ff @(posedge gclk)
+      read_chunk[e] <= look_place[look_take[3:0]];
   end
 
   assign res_port = res_go & ~res_word[0];
@@ -908,13 +1001,30 @@ module vdec_lane
   always_ff @(posedge clk) begin
     res_word <= res_rd_addr;
     res_data_odd <= res_word[0];
-    if (res_data_go & ~res_data_odd) begin
-      res_rd_data <= ring_rdata[63:0];
-      res_high <= ring_rdata[127:64];
-    end else if (res_data_go) begin
-      res_rd_data <= res_high;
-    end
   end
+
+  logic res_gclk;
+  logic high_gclk;
+
+  vdec_clock_gate u_res_gate (
+    .clk(clk),
+    .en(res_data_go),
+    .test_en(scan_en),
+    .gclk(res_gclk)
+  );
+
+  vdec_clock_gate u_high_gate (
+    .clk(clk),
+    .en(res_data_go & ~res_data_odd),
+    .test_en(scan_en),
+    .gclk(high_gclk)
+  );
+
+  always_ff @(posedge res_gclk)
+    res_rd_data <= res_data_odd ? res_high : ring_rdata[63:0];
+
+  always_ff @(posedge high_gclk)
+    res_high <= ring_rdata[127:64];
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -923,14 +1033,17 @@ module vdec_lane
       lane_active <= loop_busy | cur_active | (rec_count != 3'd0) | (|busy) | front_valid | (look_take != look_tail);
   end
 
-  // offer the front block
+  // Offer the front block. The pool only marks a DPCM block at the front, so
+  // its tags are shown from the lookahead queue alone, once it is marked.
   assign blk_valid = front_valid;
   assign blk_dpcm = front_look;
-  assign blk_index = front_look ? look_index[look_mark[3:0]] : tag_index[front_buf];
-  assign {blk_last_mb, blk_msel, blk_qscale, blk_frame, blk_mb_y, blk_mb_x} =
-    front_look ? look_tag[look_mark[3:0]]
-               : {tag_last_mb[front_buf], tag_msel[front_buf], tag_qscale[front_buf], tag_frame[front_buf],
-                  tag_mb_y[front_buf], tag_mb_x[front_buf]};
+  assign blk_index = tag_index[front_buf];
+  assign blk_mb_x = tag_mb_x[front_buf];
+  assign blk_mb_y = tag_mb_y[front_buf];
+  assign blk_frame = tag_frame[front_buf];
+  assign blk_qscale = tag_qscale[front_buf];
+  assign blk_msel = tag_msel[front_buf];
+  assign blk_last_mb = tag_last_mb[front_buf];
 
   // check queue limits and port sharing
   assert property (@(posedge clk) disable iff (rst) blk_done |-> blk_valid);
@@ -938,6 +1051,8 @@ module vdec_lane
   assert property (@(posedge clk) disable iff (rst) res_go |-> read_head != read_tail);
   assert property (@(posedge clk) disable iff (rst) (read_tail - read_head) <= 3'(READ_DEPTH));
   assert property (@(posedge clk) disable iff (rst) (look_tail - look_take) <= 5'(LOOK_DEPTH));
+  assert property (@(posedge clk) disable iff (rst) (open_tail - open_head) <= 3'(OPEN_DEPTH));
+  assert property (@(posedge clk) disable iff (rst) open_pop |-> open_head != open_tail);
   assert property (@(posedge clk) disable iff (rst) (order_tail - order_head) <= 5'(ORDER_DEPTH));
   assert property (@(posedge clk) disable iff (rst) look_start |-> dpcm_spare_valid);
   assert property (@(posedge clk) disable iff (rst)

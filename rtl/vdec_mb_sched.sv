@@ -21,7 +21,6 @@ module vdec_mb_sched
   input  logic [N_LANES-1:0] order_any,
   input  logic [N_LANES-1:0] order_front,
   input  logic [N_LANES-1:0] mark_ready,
-  input  logic [N_LANES-1:0][3:0] mark_index,
   input  logic [N_LANES-1:0][TAG_W-1:0] mark_tag,
 
   input  logic decide,
@@ -160,8 +159,6 @@ module vdec_mb_sched
   // check that a block from staging is the one the turn expects
   assert property (@(posedge clk) disable iff (rst)
     issue && !issue_from_pool && !issue_dpcm |-> head_index[issue_lane] == issue_index);
-  assert property (@(posedge clk) disable iff (rst)
-    issue && issue_dpcm |-> mark_index[issue_lane] == issue_index);
   assert property (@(posedge clk) disable iff (rst)
     order_any[turn_lane] || pool_count[turn_lane] == 6'd0);
 
