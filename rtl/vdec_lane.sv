@@ -466,6 +466,7 @@ module vdec_lane
   logic [1:0] busy;
   logic       cur_buf;
   logic       claim_buf;
+  logic       p3_buf;
   logic       front_buf;
   logic       front_look;
   logic       front_valid;
@@ -612,7 +613,6 @@ module vdec_lane
   logic        p3_first;
   logic        p3_full;
   logic        p3_dpcm;
-  logic        p3_buf;
   logic [5:0]  p3_raster;
   logic [15:0] p3_value;
 
