@@ -29,6 +29,12 @@ module tb_lane;
   logic [3:0]        blk_rd_addr;
   logic [63:0]       blk_rd_data;
   logic              blk_done;
+  logic              dh_valid;
+  logic [27:0]       dh_tag;
+  logic              dh_take;
+  logic              res_rd_en;
+  logic [3:0]        res_rd_addr;
+  logic [63:0]       res_rd_data;
   logic              evt_code_error;
 
   vdec_lane #(.LANE(0)) dut (
@@ -55,6 +61,12 @@ module tb_lane;
     .blk_rd_addr(blk_rd_addr),
     .blk_rd_data(blk_rd_data),
     .blk_done(blk_done),
+    .dh_valid(dh_valid),
+    .dh_tag(dh_tag),
+    .dh_take(dh_take),
+    .res_rd_en(res_rd_en),
+    .res_rd_addr(res_rd_addr),
+    .res_rd_data(res_rd_data),
     .evt_code_error(evt_code_error)
   );
 
@@ -79,6 +91,8 @@ module tb_lane;
   } beat_t;
 
   block_t expected[$];
+  block_t marked[$];
+  bit     reading = 1'b0;
   beat_t  beats[$];
   int     errors = 0;
   int     blocks_checked = 0;
@@ -344,6 +358,73 @@ module tb_lane;
   // take blocks after a random delay, words in random order
   int take_delay = 0;
 
+  // mark a DPCM block at the front, which the lane then keeps in its lookahead
+  task automatic mark_head_block(block_t want);
+    if (!want.dpcm) begin
+      $display("ERROR: block %0d (index %0d mb_x %0d) offered as DPCM, want a transform block",
+               blocks_checked, want.index, want.mb_x);
+      errors++;
+    end
+    marked.push_back(want);
+    blk_done = 1'b1;
+    @(negedge clk);
+    blk_done = 1'b0;
+    @(negedge clk);
+  endtask
+
+  // take marked DPCM blocks in order and read their residuals as the pool does
+  task automatic take_marked_block();
+    block_t want = marked.pop_front();
+    logic [63:0] word;
+    reading = 1'b1;
+    if (!dh_valid) begin
+      $display("ERROR: block %0d marked but not shown", blocks_checked);
+      errors++;
+    end
+    if (want.index == 4'd0 && dh_tag !== {want.last_mb, want.msel, want.qscale, want.frame, want.mb_y, want.mb_x}) begin
+      $display("ERROR: DPCM block 0 of mb_x %0d: tags %h, want %h", want.mb_x, dh_tag,
+               {want.last_mb, want.msel, want.qscale, want.frame, want.mb_y, want.mb_x});
+      errors++;
+    end
+    dh_take = 1'b1;
+    @(negedge clk);
+    dh_take = 1'b0;
+    repeat ((take_delay == 0) ? 0 : $urandom_range(0, 40))
+      @(negedge clk);
+    for (int n = 0; n < 19; n++) begin
+      if (n >= 3) begin
+        for (int i = 0; i < 4; i++)
+          word[16 * i +: 16] = want.coef[4 * (n - 3) + i];
+        if (res_rd_data !== word) begin
+          $display("ERROR: DPCM block (index %0d mb_x %0d) residual word %0d: %h, want %h",
+                   want.index, want.mb_x, n - 3, res_rd_data, word);
+          errors++;
+        end
+      end
+      res_rd_en = (n < 16);
+      res_rd_addr = 4'(n);
+      @(negedge clk);
+    end
+    res_rd_en = 1'b0;
+    blocks_checked++;
+    reading = 1'b0;
+  endtask
+
+  initial begin
+    dh_take = 1'b0;
+    res_rd_en = 1'b0;
+    res_rd_addr = '0;
+    forever begin
+      @(negedge clk);
+      if (!rst && marked.size() != 0 && dh_valid) begin
+        int delay = (take_delay == 0) ? 0 : $urandom_range(0, take_delay);
+        repeat (delay)
+          @(negedge clk);
+        take_marked_block();
+      end
+    end
+  end
+
   task automatic check_head_block();
     block_t want;
     int order [18];
@@ -353,6 +434,10 @@ module tb_lane;
       want = '0;
     end else begin
       want = expected.pop_front();
+    end
+    if (blk_dpcm) begin
+      mark_head_block(want);
+      return;
     end
     if ({blk_index, blk_mb_x, blk_mb_y, blk_frame, blk_qscale, blk_msel, blk_last_mb, blk_dpcm} !==
         {want.index, want.mb_x, want.mb_y, want.frame, want.qscale, want.msel, want.last_mb, want.dpcm}) begin
@@ -438,7 +523,8 @@ module tb_lane;
 
   task automatic run_until_empty(string name, int limit);
     int waited = 0;
-    while ((beats.size() != 0 || expected.size() != 0 || lane_active) && waited < limit) begin
+    while ((beats.size() != 0 || expected.size() != 0 || marked.size() != 0 || reading || lane_active)
+           && waited < limit) begin
       @(posedge clk);
       waited++;
     end
@@ -486,6 +572,20 @@ module tb_lane;
              last_code_cycle - first_code_cycle + 1, last_code_cycle - first_code_cycle + 1 - codes);
     if (last_code_cycle - first_code_cycle + 1 != codes) begin
       $display("ERROR: rate8: the lane lost cycles");
+      errors++;
+    end
+
+    // check one code a cycle on DPCM blocks, which wait in the slice buffer
+    $display("dpcm: two slices of DPCM blocks");
+    build_slice(2, 30, 62, 4, 20, 0, 64, 0, 100, 0, 0, 0);
+    build_slice(2, 40, 62, 4, 20, 0, 64, 1, 100, 0, 0, 0);
+    codes = 0;
+    first_code_cycle = -1;
+    run_until_empty("dpcm", 200000);
+    $display("dpcm: %0d codes in %0d cycles, %0d idle cycles", codes,
+             last_code_cycle - first_code_cycle + 1, last_code_cycle - first_code_cycle + 1 - codes);
+    if (last_code_cycle - first_code_cycle + 1 != codes) begin
+      $display("ERROR: dpcm: the lane lost cycles");
       errors++;
     end
 
