@@ -17,7 +17,7 @@ models=${MODELS:-"4:$offset 4:8 4:100 3:$offset 5:$offset"}
 tests=${TESTS:-"rate staggered dpcm idle tail random backpressure reset"}
 seeds=${SEEDS:-"1 2 3"}
 faults=${FAULTS:-"data tag phase bank0 bank1 collision update port overlap valid index gap inside
-  outside start word lane order release empty residual early residue hang slow@rate busy@reset"}
+  outside start word lane order release empty residual early residue take hang slow@rate busy@reset"}
 
 # build one model per lane count and offset
 for model in $models; do

@@ -39,6 +39,12 @@ module vdec_pool_tb;
   logic [N_LANES-1:0] blk_rd_en;
   logic [N_LANES-1:0] blk_done;
   logic [N_LANES-1:0][3:0] blk_rd_addr;
+  logic [N_LANES-1:0] dh_valid;
+  logic [N_LANES-1:0][27:0] dh_tag;
+  logic [N_LANES-1:0] dh_take;
+  logic [N_LANES-1:0] res_rd_en;
+  logic [3:0] res_rd_addr;
+  logic [N_LANES-1:0][63:0] res_rd_data;
   logic be_valid;
   logic be_first;
   logic [3:0] be_word;
@@ -76,6 +82,12 @@ module vdec_pool_tb;
     .blk_rd_en(blk_rd_en),
     .blk_done(blk_done),
     .blk_rd_addr(blk_rd_addr),
+    .dh_valid(dh_valid),
+    .dh_tag(dh_tag),
+    .dh_take(dh_take),
+    .res_rd_en(res_rd_en),
+    .res_rd_addr(res_rd_addr),
+    .res_rd_data(res_rd_data),
     .be_valid(be_valid),
     .be_first(be_first),
     .be_word(be_word),
@@ -161,8 +173,22 @@ module vdec_pool_tb;
     end
   endtask
 
-  // model each lane, one block every block_cycles into two staging buffers
+  // Model each lane, one block every block_cycles. A transform block waits in
+  // one of two staging buffers, a DPCM block in the lookahead, which holds 11.
+  localparam int HELD_MAX = 11;
+
   int decode_next [N_LANES];
+  int staged [N_LANES];
+  int held [N_LANES];
+  // queue marked and taken block numbers in rings of 16
+  int marked [N_LANES][16];
+  int marked_first [N_LANES];
+  int marked_count [N_LANES];
+  int taken [N_LANES][16];
+  int taken_first [N_LANES];
+  int taken_count [N_LANES];
+  logic [N_LANES-1:0][63:0] residual_early;
+  logic [N_LANES-1:0][63:0] residual_late;
   int decode_left [N_LANES];
   bit decode_busy [N_LANES];
   int finished [N_LANES];
@@ -185,8 +211,15 @@ module vdec_pool_tb;
         decode_busy[lane] = 1'b0;
         finished[lane] = 0;
         head[lane] = 0;
+        staged[lane] = 0;
+        held[lane] = 0;
+        marked_first[lane] = 0;
+        marked_count[lane] = 0;
+        taken_first[lane] = 0;
+        taken_count[lane] = 0;
         words_read[lane] = '0;
         blk_rd_data[lane] <= '0;
+        res_rd_data[lane] <= '0;
       end else begin
         // answer reads a cycle later, like the lane staging
         if (blk_rd_en[lane]) begin
@@ -203,16 +236,55 @@ module vdec_pool_tb;
           blk_rd_data[lane] <= {$urandom(), $urandom()};
         end
 
-        // release the head block
+        // answer residual reads three cycles later, like the lane's slice buffer
+        res_rd_data[lane] <= residual_late[lane];
+        residual_late[lane] = residual_early[lane];
+        residual_early[lane] = {$urandom(), $urandom()};
+        if (res_rd_en[lane]) begin
+          if (taken_count[lane] == 0) begin
+            report($sformatf("lane %0d residual read with no taken block", lane));
+          end else begin
+            residual_early[lane] = block_word(lane, taken[lane][taken_first[lane]], int'(res_rd_addr));
+            if (res_rd_addr == 4'd15) begin
+              taken_first[lane] = (taken_first[lane] + 1) % 16;
+              taken_count[lane]--;
+            end
+          end
+        end
+
+        // take the oldest marked DPCM block
+        if (dh_take[lane]) begin
+          if (marked_count[lane] == 0) begin
+            report($sformatf("lane %0d take with no marked block", lane));
+          end else begin
+            taken[lane][(taken_first[lane] + taken_count[lane]) % 16] = marked[lane][marked_first[lane]];
+            taken_count[lane]++;
+            marked_first[lane] = (marked_first[lane] + 1) % 16;
+            marked_count[lane]--;
+            held[lane]--;
+          end
+        end
+
+        // release the head block, a DPCM block by its mark
         if (blk_done[lane]) begin
           if (finished[lane] == 0) begin
             report($sformatf("lane %0d released with no finished block", lane));
+          end else if (block_is_dpcm[lane][head[lane] % MAX_BLOCKS]) begin
+            if (words_read[lane] != '0) begin
+              report($sformatf("lane %0d DPCM block %0d marked after reading words %04h",
+                               lane, head[lane], words_read[lane]));
+            end
+            marked[lane][(marked_first[lane] + marked_count[lane]) % 16] = head[lane];
+            marked_count[lane]++;
+            finished[lane]--;
+            head[lane]++;
           end else begin
             if (words_read[lane] != 16'hFFFF) begin
               report($sformatf("lane %0d block %0d released after reading words %04h",
                                lane, head[lane], words_read[lane]));
             end
             finished[lane]--;
+            staged[lane]--;
             head[lane]++;
           end
           words_read[lane] = '0;
@@ -224,12 +296,18 @@ module vdec_pool_tb;
           if (decode_left[lane] == 0) begin
             decode_busy[lane] = 1'b0;
             finished[lane]++;
+            if (!block_is_dpcm[lane][(decode_next[lane] - 1) % MAX_BLOCKS]) begin
+              staged[lane]++;
+            end
           end
         end
-        if (!decode_busy[lane] && finished[lane] < 2 && slice_open(lane, decode_next[lane])
-            && !stall_lane[lane]) begin
+        if (!decode_busy[lane] && staged[lane] < 2 && held[lane] < HELD_MAX
+            && slice_open(lane, decode_next[lane]) && !stall_lane[lane]) begin
           decode_busy[lane] = 1'b1;
           decode_left[lane] = block_cycles[lane][decode_next[lane]];
+          if (block_is_dpcm[lane][decode_next[lane] % MAX_BLOCKS]) begin
+            held[lane]++;
+          end
           decode_next[lane]++;
         end
       end
@@ -248,8 +326,20 @@ module vdec_pool_tb;
       end
       blk_msel[lane] <= mb_msel[lane][mb % MAX_MB];
       blk_last_mb[lane] <= mb_slice_last[lane][mb % MAX_MB];
-      lane_active[lane] <= head[lane] < mb_total[lane] * BLOCKS_PER_MB
-                           && cycle >= mb_slice_start[lane][mb % MAX_MB];
+      lane_active[lane] <= (head[lane] < mb_total[lane] * BLOCKS_PER_MB
+                            && cycle >= mb_slice_start[lane][mb % MAX_MB]) || marked_count[lane] != 0;
+
+      // show the tags of the oldest marked DPCM block that opens a macroblock
+      dh_valid[lane] <= marked_count[lane] != 0;
+      dh_tag[lane] <= {$urandom(), $urandom()};
+      for (int i = marked_count[lane] - 1; i >= 0; i--) begin
+        if (marked[lane][(marked_first[lane] + i) % 16] % BLOCKS_PER_MB == 0) begin
+          int opening;
+          opening = marked[lane][(marked_first[lane] + i) % 16] / BLOCKS_PER_MB;
+          dh_tag[lane] <= {mb_slice_last[lane][opening % MAX_MB], mb_msel[lane][opening % MAX_MB],
+                           6'(mb_qscale[lane][opening % MAX_MB]), 4'(opening >> 8), 8'(lane), 8'(opening)};
+        end
+      end
     end
   end
 
@@ -298,7 +388,8 @@ module vdec_pool_tb;
   logic reset_applied = 1'b0;
 
   always @(posedge clk) begin
-    if (reset_applied && (be_valid || dp_valid || blk_rd_en != '0 || blk_done != '0)) begin
+    if (reset_applied && (be_valid || dp_valid || blk_rd_en != '0 || blk_done != '0 || res_rd_en != '0
+                          || dh_take != '0)) begin
       report("pool busy while in reset");
     end
     reset_applied <= rst;
@@ -527,10 +618,18 @@ module vdec_pool_tb;
           release dut.port_read;
         end
         "overlap": begin
+          wait (dut.stream_busy);
           @(negedge clk);
-          force dut.dpcm_read = 'b11;
+          force dut.stream_start = 1'b1;
           @(negedge clk);
-          release dut.dpcm_read;
+          release dut.stream_start;
+        end
+        "take": begin
+          wait (dh_valid[0] == 1'b0);
+          @(negedge clk);
+          force dut.dh_take[0] = 1'b1;
+          @(negedge clk);
+          release dut.dh_take[0];
         end
         "valid": begin
           wait (dut.port_enable[0]);
