@@ -683,6 +683,11 @@ macros by their LEF sizes in the synthesized netlist:
    die, with 6.48 um for the ring   415.80 x 113.67 um
    ================================ ==============================
 
+The table was derived from the netlist before the DPCM lookahead. The
+lookahead raises the standard cells to 13,870 um2, which fills the same core
+to 55.0%. At 50% the core would grow to about 44,600 um2, beyond the outline
+that was frozen with the RTL.
+
 The core is at least 90 um high, so every macro stands upright and its pins,
 all on one long edge on M4, face the logic it serves. From west to east the
 macros follow the data: the four slice buffers, each followed by its lane,

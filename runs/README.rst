@@ -142,6 +142,16 @@ report lines, the cause and the fix of each.
      - 0
      - 23,931
      - signoff_second.rst
+   * - DPCM lookahead
+     - 36762f3
+     - synthesis
+     - +1
+     - 0
+     - --
+     - --
+     - --
+     - 22,126
+     - dpcm_lookahead.rst
 
 Synthesis slack is the synthesis tool's own estimate of the layout. Slack
 from the clock tree to the ECO is the layout tool's, with both corners loaded

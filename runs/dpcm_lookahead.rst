@@ -1,0 +1,113 @@
+DPCM lookahead
+==============
+
+Before the change, a DPCM block waited in its lane's staging until the back
+end reached it, and the all-DPCM bench run gave 971 samples per 1,000 cycles
+against 4,000. The change keeps decoded DPCM blocks in chunks of the lane's
+slice buffer and records each lane's block order in the pool (specification,
+sections Slice buffer, DPCM lookahead and Rates). This record covers the
+bench, rate and synthesis runs of that change. No layout was run.
+
+Lookahead starved by slice data
+-------------------------------
+
+The first version reserved only the DPCM spare chunk against the landing.
+On ``dpcm_heavy`` each lane's two slices of about 104 beats landed at once
+and took 26 of the 32 chunks, so the lanes waited for the spare chunk in
+most cycles and met their turns with a few finished blocks::
+
+   LANE2 19000 idle 0 spare 820 room 0 stage 0 data 0 go 180 held 2 free 4
+   LANE3 19000 idle 0 spare 778 room 0 stage 0 data 0 go 222 held 6 free 0
+
+(a probe of cycles per 1,000: waiting for the spare, held at the cap,
+decoding). The review of the design found the same case from the text.
+Slice data is now held to a number of chunks while the lane's current or
+previous slice has DPCM blocks. A first limit of 15 chunks came from an
+over-counted lookahead of 16 chunks. Counting held and read blocks together
+bounds the lookahead at 13 chunks, so the limit became 18.
+
+.. table:: All-DPCM rate against the limit on slice data (samples per 1,000 cycles)
+
+   ================ ========= ======= ======= ======= ======= =======
+   slice data limit bench     101-104 138-141 167-170 209-214 253-256
+   ================ ========= ======= ======= ======= ======= =======
+   none (31 chunks) 3,531     2,314   2,353   2,427   2,504   2,164
+   15 chunks        4,000     4,000   3,635   3,065   2,135   1,815
+   18 chunks (kept) 4,000     4,000   4,000   3,445   2,768   2,161
+   20 chunks        4,000     4,000   4,000   3,806   3,160   2,467
+   ================ ========= ======= ======= ======= ======= =======
+
+The bench column is the ``dpcm`` run (slices of 104 to 107 beats). The other
+columns, headed by slice length in beats, come from
+``scripts/dpcm_slice_rate.py`` run on bench builds of commit 92f23a3 with
+``SLICE_CHUNKS_DPCM`` in the lane set by hand. A limit of 20 chunks gave
+4,000 on these cases too, but it leaves the lookahead fewer chunks than the
+13 that it can need, so full rate would then depend on the phase of the
+turns. 18 chunks is the largest limit that the arithmetic supports.
+
+Cell count
+----------
+
+Synthesis of the first working version gave 97,713 cells, 24,045 more than
+before and within 2.3% of the ceiling of 100,000. Synthesis of the lane
+alone showed where they went: the per-block tags of the lookahead queue cost
+about 1,700 cells a lane, the chunk map about 900, and the rest went to enable
+multiplexers of the new registers. The fixes: tags only for DPCM blocks
+that open a macroblock (the scheduler takes the other blocks' tags from
+block 0), no tags shown for a DPCM block at the front, a residual stream
+start recorded once a 16-cycle slot in the pool instead of a 35-stage line,
+and clock gates instead of enable multiplexers on the chunk map, the row
+collector, the lookahead entries and the residual registers.
+
+.. table:: Synthesis at the slow corner, ``make synth``
+
+   ====================================== ============ ============ ============
+   figure                                 76d2dd0      9002c26      36762f3
+   ====================================== ============ ============ ============
+   cells                                  73,676       97,713       86,616
+   registers                              21,679       27,324       25,557
+   area, Liberty (um2)                    20,113.5     23,489.8     22,125.9
+   standard cells by LEF size (um2)       11,858       --           13,870
+   slack, synthesis estimate              +4 ps        +3 ps        +1 ps
+   worst path in report_checks            -71.7 ps     --           -87.1 ps
+   ====================================== ============ ============ ============
+
+The estimate is the one that synthesis builds against. ``report_checks``
+repeats the timing with longer wires and less repair. Its worst path was in
+the dequantizer before the change and is now in lane 3's code loop, from the
+bit offset to the load of the slice descriptor on a slice change::
+
+   Endpoint g_lane[3].u_lane.u_loop.desc[23]$_DFFE_PP_/D, slack -87.1295
+   Startpoint g_lane[3].u_lane.u_loop.offset[1]$_DFFE_PP_/CLK, rising edge of clk
+
+The change adds only terms driven by flip-flops to the code loop's stage-free
+input on that path. Before the change the path was not among the ten worst
+of this report, which reached down to -50.7 ps, and why it fell is not
+known.
+The code loop is the timing risk of this change, and only a layout can
+settle it.
+
+``make equiv EQUIV_NETLIST=build/synth/vdec.v`` proved the synthesized netlist
+of 36762f3 equal to the RTL (exit 0).
+
+Checks seen to fail
+-------------------
+
+- A residual stream started one cycle late in the pool (RESIDUAL_LEAD one
+  larger) stopped the ``dpcm`` run at the DPCM rebuild's alignment assertion.
+- ``make dpcm-rate`` on the bench binary from before the change reports 965
+  and fails.
+- Swapping the two halves of a residual word in the lane fails the lane unit
+  bench, and starting a second residual stream or taking an unmarked block
+  fails the pool unit bench.
+
+Not run
+-------
+
+Placement, routing and sign-off were not run on this RTL, so the layout
+figures in the README are from the design before the change. With the
+floorplan's rule of 50% starting utilization the core grows to about 44,600
+um2 and the die to about 51,600 um2, against the locked goal of 47,264 um2.
+At the frozen outline the starting utilization is 55.0%. One of the two must
+give way, and this record does not choose. The scan chains, the four-state
+reset check and the IR drop were not run either.

@@ -34,7 +34,7 @@ layout of commit `6b1f578` (run record runs/signoff_second.rst).
 | slew, capacitance, fanout | Liberty limits | met | sign-off `electrical` |
 | throughput workload | at least 3,980 samples per 1,000 cycles | 3,990 | bench `+test=workload` |
 | DPCM-heavy rate | one block per 16 cycles (4,000) | 4,000 on DPCM slices of up to 141 beats, 2,161 at 256 beats | bench `+test=dpcm`, `make dpcm-rate`; open above 136 beats |
-| cells | about 50,000 planned, ceiling 100,000 | 73,668 after synthesis | sign-off `size`, runs/sizing.rst |
+| cells | about 50,000 planned, ceiling 100,000 | 86,616 after synthesis with the DPCM lookahead (73,668 before it) | `make synth`, runs/dpcm_lookahead.rst |
 | SLVT share | at most 35% of instances | 5.2% (synthesis) | `make check` |
 | utilization at start | 50% | 50.0% (routed 59%) | floorplan, sign-off `placement` |
 | IR drop | 3% per rail | VDD 14.5%, VSS 8.7%, not met | sign-off `ir`, open |
@@ -62,6 +62,13 @@ figure and cause in `signoff/pending`:
   decoded DPCM blocks share their lane's slice buffer with the slice data
   (specification, section Rates). Slices of 256 beats of DPCM content give
   2,161 samples per 1,000 cycles.
+
+The DPCM lookahead changed the RTL after the layout above: it is simulated,
+synthesized and proved equal to its netlist, but not laid out, so the layout
+and sign-off figures in the table come from the design before it. Its
+standard cells need 13,870 um2 by LEF size instead of 11,858, which gives
+55.0% starting utilization at the frozen outline, or a die of about 51,600
+um2 at 50% (runs/dpcm_lookahead.rst).
 
 RTL freeze: the RTL is frozen at commit `f35d653`. Any later RTL change needs
 a reason from a report, a review or a failing test, given in its commit
