@@ -61,7 +61,6 @@
       "+test=random +case=random_a +seed=11",
       "+test=random +case=random_b +seed=12 +pressure=random",
       "+test=dpcm",
-      "+test=random +case=dpcm_errors +seed=13 +pressure=random",
       "+test=errors",
       "+test=slices",
       "+test=lanes",

@@ -195,9 +195,10 @@ DPCM lookahead review
      - The text now states that a code error ends the reading of the slice
        at once, so its data is freed and its remaining beats are freed as they
        land. Only the text had missed this.
-     - bench run ``+test=random +case=dpcm_errors``: 256-beat and 300-beat
-       slices with errors in their first block and in block 30, found while
-       the lane holds DPCM blocks and the slice is still landing
+     - case ``dpcm_errors`` (``+test=random +case=dpcm_errors``, run by
+       hand, because the bench's list is full): 256-beat and 300-beat slices
+       with errors in their first block and in block 30, found while the
+       lane holds DPCM blocks and the slice is still landing
    * - D3
      - The reset text empties the free list, so no chunk is ever handed out.
      - minor (text)

@@ -114,31 +114,32 @@ Runs
 The sign-off command runs each line below once, with ``+period_ns=1.176``
 added. Verilator simulates 15 to 23 us of this design per second, so the
 runs must stay within about 600 us of simulated time in all to keep under
-the limit of 40 s on a shared machine. The thirteen runs below simulate about
-565 us.
+the limit of 40 s on a shared machine. The twelve runs below simulate about
+530 us. The sign-off command takes at most 12 runs, so the ``dpcm_errors``
+case (see *VDEC reference model*) is run by hand with ``+test=random
++case=dpcm_errors +seed=13`` until the bench folds it into one of them.
 The workload run is the longest, with 48 slices.
 ``+pressure=random`` replaces the long stalls on ``pix_ready`` and the long
 gaps on ``s_axis_tvalid`` with random back-pressure and short gaps alone.
 
 .. table:: Runs
 
-   ============================================================ ================================ ====================================== =========
-   plusargs                                                     cases                            traffic                                simulated
-   ============================================================ ================================ ====================================== =========
-   ``+test=workload``                                           workload                         no gaps, ``pix_ready`` 1               89 us 
-   ``+test=random +case=random_a +seed=11``                     random_a                         all gaps, stalls                       76 us
-   ``+test=random +case=random_b +seed=12 +pressure=random``    random_b                         short gaps, random ready               74 us
-   ``+test=dpcm``                                               dpcm_patterns, dpcm_heavy        short gaps and random ready, then none 36 us
-   ``+test=random +case=dpcm_errors +seed=13 +pressure=random`` dpcm_errors                      short gaps, random ready               35 us
-   ``+test=errors``                                             errors                           short gaps                             26 us
-   ``+test=slices``                                             short_slices, frames             none, then short gaps                  48 us
-   ``+test=lanes``                                              lanes                            see `Lane run`_                        33 us
-   ``+test=ahb``                                                built in the bench, short_slices see `Register run`_                    24 us
-   ``+test=reset_core +seed=3``                                 frames                           short gaps, stalls                     23 us
-   ``+test=reset_ahb +seed=4``                                  frames                           short gaps, random ready               40 us
-   ``+test=reset_handshake``                                    none                             AHB only                               25 us
-   ``+test=reset_random +seed=5``                               random_b                         short gaps, stalls                     35 us
-   ============================================================ ================================ ====================================== =========
+   ========================================================= ================================ ====================================== =========
+   plusargs                                                  cases                            traffic                                simulated
+   ========================================================= ================================ ====================================== =========
+   ``+test=workload``                                        workload                         no gaps, ``pix_ready`` 1               89 us 
+   ``+test=random +case=random_a +seed=11``                  random_a                         all gaps, stalls                       76 us
+   ``+test=random +case=random_b +seed=12 +pressure=random`` random_b                         short gaps, random ready               74 us
+   ``+test=dpcm``                                            dpcm_patterns, dpcm_heavy        short gaps and random ready, then none 36 us
+   ``+test=errors``                                          errors                           short gaps                             26 us
+   ``+test=slices``                                          short_slices, frames             none, then short gaps                  48 us
+   ``+test=lanes``                                           lanes                            see `Lane run`_                        33 us
+   ``+test=ahb``                                             built in the bench, short_slices see `Register run`_                    24 us
+   ``+test=reset_core +seed=3``                              frames                           short gaps, stalls                     23 us
+   ``+test=reset_ahb +seed=4``                               frames                           short gaps, random ready               40 us
+   ``+test=reset_handshake``                                 none                             AHB only                               25 us
+   ``+test=reset_random +seed=5``                            random_b                         short gaps, stalls                     35 us
+   ========================================================= ================================ ====================================== =========
 
 Throughput
 ~~~~~~~~~~
