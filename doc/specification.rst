@@ -640,23 +640,25 @@ Longer DPCM slices are decoded correctly but slower, because the lookahead
 and the current and next slices then need more than the 256 words of a
 slice buffer. A slice of 256 beats of DPCM content needs up to 104 words of
 lookahead beside its own 256, so no arrangement of the eight SRAMs meets the
-rate for it. ``make dpcm-rate`` measures the all-DPCM rate on 16 slices of
-eight macroblocks for growing slice lengths. It fails when slices of up to
+rate for it. ``make dpcm-rate`` measures the rate on 16 slices of eight
+macroblocks for growing slice lengths. It fails when all-DPCM slices of up to
 136 beats give less than 3,980.
 
-.. table:: All-DPCM rate against slice length (``make dpcm-rate``)
+.. table:: DPCM rate against slice length (``make dpcm-rate``)
 
-   ================== =================================
-   slice length       samples per 1,000 cycles
-   ================== =================================
-   101 to 104 beats   4,000
-   138 to 141 beats   4,000
-   167 to 170 beats   3,445
-   209 to 214 beats   2,768
-   253 to 256 beats   2,161
-   ================== =================================
+   ========================================== ==================== ========================
+   content                                    slice length         samples per 1,000 cycles
+   ========================================== ==================== ========================
+   all DPCM                                   101 to 104 beats     4,000
+   all DPCM                                   138 to 141 beats     4,000
+   all DPCM                                   167 to 170 beats     3,445
+   all DPCM                                   209 to 214 beats     2,768
+   all DPCM                                   253 to 256 beats     2,161
+   every fourth block DPCM, the rest 64 codes 178 to 180 beats     3,449
+   every fourth block DPCM, the rest 64 codes 191 to 193 beats     3,315
+   ========================================== ==================== ========================
 
-Before the lookahead, every length gave about 965.
+Before the lookahead, every all-DPCM length gave about 965.
 
 The DPCM run of the bench prints ``FIGURE dpcm_samples_per_kcycle N`` in the
 same way as the workload, and its goal is the same 3,980.

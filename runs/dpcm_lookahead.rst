@@ -45,6 +45,17 @@ columns, headed by slice length in beats, come from
 13 that it can need, so full rate would then depend on the phase of the
 turns. 18 chunks is the largest limit that the arithmetic supports.
 
+Mixed content and long slices
+-----------------------------
+
+The limit on slice data also holds while a lane decodes transform blocks
+between DPCM blocks. Slices of dense transform blocks with every fourth block
+DPCM are 178 to 193 beats long, longer than the 136 beats that the limit
+allows at full rate, and ``make dpcm-rate`` gives 3,449 and 3,315 samples per
+1,000 cycles on them. The bench binary from before the change gives about
+1,000 on such content. Full rate for them would need a limit that follows the
+lane's share of DPCM blocks, which was not tried.
+
 Cell count
 ----------
 

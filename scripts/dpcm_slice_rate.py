@@ -16,7 +16,7 @@ FULL_RATE_BEATS = 136
 SLICES = 16
 
 
-def write_case(spread, folder):
+def write_case(spread, growth, folder):
     # Name the case "workload", because the bench's workload run measures its own case with no gaps
     case = Case("workload", 2000 + spread, 32, 8, [natural_matrix(), flat_matrix()])
     rng = case.rng
@@ -24,7 +24,11 @@ def write_case(spread, folder):
     for _ in range(SLICES):
         source = ContentSource(rng)
         while True:
-            writer = encode([source.dpcm(spread) for _ in range(96)])
+            if growth is None:
+                blocks = [source.dpcm(spread) for _ in range(96)]
+            else:
+                blocks = [source.dpcm(spread) if block % 4 == 0 else source.dense(growth) for block in range(96)]
+            writer = encode(blocks)
             if beats_needed(writer.bits) <= 256:
                 break
         sizes.append(beats_needed(writer.bits))
@@ -51,25 +55,30 @@ def main():
     parser = argparse.ArgumentParser(description="Measure the all-DPCM rate for slices of growing length.")
     parser.add_argument("binary", help="testbench binary built from design.json")
     parser.add_argument("--out", required=True, help="folder for the generated cases and the logs")
-    parser.add_argument("--spreads", default="1 2 3 5 8", help="residual spreads, one case each")
+    parser.add_argument("--spreads", default="1 2 3 5 8", help="residual spreads, one all-DPCM case each")
+    parser.add_argument("--mixed", default="0.1 0.3",
+                        help="level growths of dense transform blocks, one case each with every fourth block DPCM")
     parser.add_argument("--period", default="1.176")
     args = parser.parse_args()
 
+    cases = [(f"all DPCM, spread {word}", int(word), None) for word in args.spreads.split()]
+    cases += [(f"every fourth block DPCM, growth {word}", 1, float(word)) for word in args.mixed.split()]
     failed = False
-    for spread in (int(word) for word in args.spreads.split()):
-        folder = os.path.join(args.out, f"spread{spread}")
-        low, high = write_case(spread, folder)
+    for number, (name, spread, growth) in enumerate(cases):
+        folder = os.path.join(args.out, f"case{number}")
+        low, high = write_case(spread, growth, folder)
         rate, passed = measure(args.binary, folder, args.period)
         if rate is None or not passed:
-            print(f"dpcm_slice_rate: slices of {low} to {high} beats: FAIL, the run did not pass or gave no figure")
+            print(f"dpcm_slice_rate: {name}, slices of {low} to {high} beats: FAIL, the run did not pass or "
+                  "gave no figure")
             failed = True
             continue
         verdict = "measured"
-        if high <= FULL_RATE_BEATS:
+        if growth is None and high <= FULL_RATE_BEATS:
             verdict = "PASS" if rate >= GOAL else f"FAIL, under {GOAL}"
             failed |= rate < GOAL
-        print(f"dpcm_slice_rate: slices of {low} to {high} beats: {rate} samples per 1,000 cycles, {verdict}",
-              flush=True)
+        print(f"dpcm_slice_rate: {name}, slices of {low} to {high} beats: {rate} samples per 1,000 cycles, "
+              f"{verdict}", flush=True)
     print("dpcm_slice_rate: FAIL" if failed else "dpcm_slice_rate: PASS")
     return 1 if failed else 0
 
