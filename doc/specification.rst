@@ -404,9 +404,9 @@ While the lane has decoded a DPCM block in its current or its previous
 slice, slice data may hold at most 18 chunks (144 words), so that the
 lookahead always finds its 13 chunks (see `DPCM lookahead`_). The landing
 then takes a new chunk only while fewer than 18 are held from the release
-pointer on. The reader is then at least 18 chunks behind the landing, so it
-never waits for its own data. Otherwise slice data may hold 31 chunks (248
-words).
+pointer on. When it stops there, the reader has at least 17 chunks of landed
+data ahead of it, so it never waits for its own data. Otherwise slice data
+may hold 31 chunks (248 words).
 
 .. table:: Slice buffer port, highest priority first
 
@@ -426,9 +426,9 @@ Residual reads come at most every other cycle, so a bit reader word waits at
 most one cycle. The reader asks for a word as soon as the window takes the
 previous one, and the word arrives 3 cycles later, or 4 after a wait. The
 window cannot take the next word sooner, because a code uses at most 32 of a
-word's 128 bits, so the wait never stalls the code loop. Residual rows collect in a register of seven residuals beside the one-word
-write register, and the eighth residual completes the word in the write
-register. A row waits there at most 3 cycles for the port, so the register
+word's 128 bits, so the wait never stalls the code loop. Residual rows
+collect in a register of seven residuals beside the one-word write register,
+and the eighth residual completes the word in the write register. A row waits there at most 3 cycles for the port, so the register
 is empty well before the next row completes 8 codes later. The landing can
 find no port cycle in a window of 16 that also holds the two words of the
 next slice. Over a turn of 192 cycles in which every block of the lane is a
@@ -492,8 +492,9 @@ block (see `Code errors`_). Rows already written to the chunk are never read.
 A core reset empties the chunk map, both spares, the order, lookahead and
 residual read queues, and returns all 32 chunks to the free list, together
 with the reset of every other unit, so no block survives it. The DPCM spare
-and the landing's spare are refilled within two cycles after the reset. The slice buffer's contents are not cleared, and nothing reads a
-chunk before it is written again.
+and the landing's spare are refilled within two cycles after the reset. The
+slice buffer's contents are not cleared, and nothing reads a chunk before it
+is written again.
 
 Coefficient pool and scheduler
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -523,15 +524,15 @@ block is ready. Slots for the rest of the macroblock being served are always
 kept free, so the lane being served can never be blocked by the others. Pool
 slots are shared between lanes.
 
-A DPCM block is taken from its lane when the back end accepts its first
-word slot, and the next block of the same lane can follow in the next slot.
+A DPCM block is taken from its lane when the back end accepts it, and the
+next block of the same lane can follow in the next slot.
 The block's 16 residual words are then read from the lane's slice buffer,
 one slice buffer word every other cycle, and arrive on a separate residual
 bus of 64 bits per lane, so they never meet the lane's staging reads. They
 reach the DPCM rebuild ``DPCM_OFFSET`` (41) cycles after the block's slot,
 when the inverse DCT would write the same word. The tile buffer therefore
 keeps one writer stream, in block order. Only one residual stream runs at a
-time in the whole block, because the back end takes one block per 16 cycles.
+time in VDEC, because the back end takes one block per 16 cycles.
 
 Back end and tile buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~
