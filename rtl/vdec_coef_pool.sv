@@ -460,14 +460,14 @@ module vdec_coef_pool
   localparam int START_TICK = (COMMIT_TICK + RESIDUAL_LEAD) % 16;
 
   logic [LEAD_SLOTS-1:0] lead_valid;
-  logic [LEAD_SLOTS-1:0][LANE_W-1:0] lead_lane;
+  logic [LEAD_SLOTS-1:0][LANE_W-1:0] lead_source;
   logic stream_start;
   logic stream_busy;
   logic [3:0] stream_count;
-  logic [LANE_W-1:0] stream_held_lane;
+  logic [LANE_W-1:0] stream_held_source;
   logic stream_read;
   logic [3:0] stream_word;
-  logic [LANE_W-1:0] stream_lane;
+  logic [LANE_W-1:0] stream_source;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -479,7 +479,7 @@ module vdec_coef_pool
 
   always_ff @(posedge clk) begin
     if (tick == 4'(COMMIT_TICK)) begin
-      lead_lane <= (LEAD_SLOTS * LANE_W)'({lead_lane, out_lane});
+      lead_source <= (LEAD_SLOTS * LANE_W)'({lead_source, out_lane});
     end
   end
 
@@ -502,20 +502,20 @@ module vdec_coef_pool
 
   always_ff @(posedge clk) begin
     if (stream_start) begin
-      stream_held_lane <= lead_lane[LEAD_SLOTS-1];
+      stream_held_source <= lead_source[LEAD_SLOTS-1];
     end
   end
 
   assign stream_read = stream_start || stream_busy;
   assign stream_word = stream_start ? 4'd0 : stream_count;
-  assign stream_lane = stream_start ? lead_lane[LEAD_SLOTS-1] : stream_held_lane;
+  assign stream_source = stream_start ? lead_source[LEAD_SLOTS-1] : stream_held_source;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       res_rd_en <= '0;
     end else begin
       res_rd_en <= '0;
-      res_rd_en[stream_lane] <= stream_read;
+      res_rd_en[stream_source] <= stream_read;
     end
   end
 
@@ -784,7 +784,7 @@ module vdec_coef_pool
   // carry residual words, four cycles from the read to the lane's data
   logic [3:0] residual_valid;
   logic [3:0][3:0] residual_word;
-  logic [3:0][LANE_W-1:0] residual_lane;
+  logic [3:0][LANE_W-1:0] residual_source;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -798,10 +798,10 @@ module vdec_coef_pool
 
   always_ff @(posedge clk) begin
     residual_word <= {residual_word[2:0], stream_word};
-    residual_lane <= {residual_lane[2:0], stream_lane};
+    residual_source <= {residual_source[2:0], stream_source};
     dp_word <= residual_word[3];
     if (residual_valid[3]) begin
-      dp_data <= res_rd_data[residual_lane[3]];
+      dp_data <= res_rd_data[residual_source[3]];
     end
   end
 
