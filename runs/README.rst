@@ -152,6 +152,16 @@ report lines, the cause and the fix of each.
      - --
      - 22,126
      - dpcm_lookahead.rst
+   * - DPCM lookahead, placement
+     - 08598a0
+     - placement
+     - +34.0
+     - 0
+     - --
+     - --
+     - --
+     - 25,087
+     - dpcm_lookahead.rst
 
 Synthesis slack is the synthesis tool's own estimate of the layout. Slack
 from the clock tree to the ECO is the layout tool's, with both corners loaded

@@ -6,7 +6,7 @@ end reached it, and the all-DPCM bench run gave 971 samples per 1,000 cycles
 against 4,000. The change keeps decoded DPCM blocks in chunks of the lane's
 slice buffer and records each lane's block order in the pool (specification,
 sections Slice buffer, DPCM lookahead and Rates). This record covers the
-bench, rate and synthesis runs of that change. No layout was run.
+bench, rate, synthesis and placement runs of that change.
 
 Lookahead starved by slice data
 -------------------------------
@@ -101,6 +101,24 @@ settle it.
 ``make equiv EQUIV_NETLIST=build/synth/vdec.v`` proved the synthesized netlist
 of 36762f3 equal to the RTL (exit 0).
 
+Placement
+---------
+
+``make place`` on commit 08598a0, after the pool's residual stream registers
+were renamed so that the floorplan's grouping by lane number no longer met
+a lane 6, gave the first layout timing of the change. The layout tool's
+worst setup slack at the slow corner is +34.0 ps, in the inverse DCT, and the
+code loop's worst endpoint is +39.0 ps::
+
+   u_idct.g_pass[1].even[3][30]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1112.85 1078.89   33.96 (MET)
+   g_lane[3].u_lane.u_loop.mb[2]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1112.29 1073.30   38.99 (MET)
+
+The floorplan sized the core at 50% and so grew the die to 436.32 x 118.80 um
+(51,835 um2), against the locked goal of 47,264 um2. ``make check-floorplan``
+and ``make flow-check`` pass, ``make equiv`` proved the placed netlist equal
+to the RTL, and ``signoff run --early`` on the placed DEF passed its lock,
+placement, exceptions, constrained and sdc groups.
+
 Checks seen to fail
 -------------------
 
@@ -115,10 +133,10 @@ Checks seen to fail
 Not run
 -------
 
-Placement, routing and sign-off were not run on this RTL, so the layout
+Clock tree, routing and sign-off were not run on this RTL, so the layout
 figures in the README are from the design before the change. With the
-floorplan's rule of 50% starting utilization the core grows to about 44,600
-um2 and the die to about 51,600 um2, against the locked goal of 47,264 um2.
-At the frozen outline the starting utilization is 55.0%. One of the two must
-give way, and this record does not choose. The scan chains, the four-state
-reset check and the IR drop were not run either.
+floorplan's rule of 50% starting utilization the die grows to 51,835 um2,
+against the locked goal of 47,264 um2. At the frozen outline the starting
+utilization is 55.0%. One of the two must give way, and this record does not
+choose. The scan shift simulation and the IR drop were not run. The
+four-state reset check passed on the RTL and on the synthesized netlist.
