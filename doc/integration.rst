@@ -25,7 +25,7 @@ starting utilization (standard cells and macros over the core).
 This is the outline frozen with the RTL. The DPCM lookahead, added after the
 freeze, fills this core to 55.0% by the synthesized netlist. Whether the
 outline grows or the block is laid out at 55% is still open, so plan for a
-die of up to about 51,600 um2 until it is settled.
+die of up to 436.32 x 118.80 um (51,835 um2) until it is settled.
 
 The core is 6.48 um inside the die on every side, which holds the supply
 ring. The long edges (north and south) abut the tape-channel and audio blocks

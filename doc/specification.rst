@@ -688,7 +688,7 @@ macros by their LEF sizes in the synthesized netlist:
 
 The table was derived from the netlist before the DPCM lookahead. The
 lookahead raises the standard cells to 13,870 um2, which fills the same core
-to 55.0%. At 50% the core would grow to about 44,600 um2, beyond the outline
+to 55.0%. At 50% the die grows to 436.32 x 118.80 um, beyond the outline
 that was frozen with the RTL.
 
 The core is at least 90 um high, so every macro stands upright and its pins,

@@ -64,11 +64,11 @@ figure and cause in `signoff/pending`:
   2,161 samples per 1,000 cycles.
 
 The DPCM lookahead changed the RTL after the layout above: it is simulated,
-synthesized and proved equal to its netlist, but not laid out, so the layout
-and sign-off figures in the table come from the design before it. Its
-standard cells need 13,870 um2 by LEF size instead of 11,858, which gives
-55.0% starting utilization at the frozen outline, or a die of about 51,600
-um2 at 50% (runs/dpcm_lookahead.rst).
+synthesized, placed (+34.0 ps) and proved equal to its placed netlist, but
+not routed or signed off, so the layout and sign-off figures in the table
+come from the design before it. Its standard cells need 13,870 um2 by LEF
+size instead of 11,858, which gives 55.0% starting utilization at the frozen
+outline, or a die of 51,835 um2 at 50% (runs/dpcm_lookahead.rst).
 
 RTL freeze: the RTL is frozen at commit `f35d653`. Any later RTL change needs
 a reason from a report, a review or a failing test, given in its commit
