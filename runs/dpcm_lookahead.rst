@@ -80,11 +80,11 @@ collector, the lookahead entries and the residual registers.
    area, Liberty (um2)                    20,113.5     23,489.8     22,125.9
    standard cells by LEF size (um2)       11,858       --           13,870
    slack, synthesis estimate              +4 ps        +3 ps        +1 ps
-   worst path in report_checks            -71.7 ps     --           -87.1 ps
+   worst path in the path report          -71.7 ps     --           -87.1 ps
    ====================================== ============ ============ ============
 
-The estimate is the one that synthesis builds against. ``report_checks``
-repeats the timing with longer wires and less repair. Its worst path was in
+The estimate is the one that synthesis builds against. Its path report times
+the netlist again with longer wires and less repair. The worst path there was in
 the dequantizer before the change and is now in lane 3's code loop, from the
 bit offset to the load of the slice descriptor on a slice change::
 
@@ -93,8 +93,8 @@ bit offset to the load of the slice descriptor on a slice change::
 
 The change adds only terms driven by flip-flops to the code loop's stage-free
 input on that path. Before the change the path was not among the ten worst
-of this report, which reached down to -50.7 ps, and why it fell is not
-known.
+of this report, the tenth of which was at -50.7 ps, and why it fell is not
+known. After placement the code loop is at +39.0 ps (below).
 The code loop is the timing risk of this change, and only a layout can
 settle it.
 
