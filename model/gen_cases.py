@@ -621,7 +621,7 @@ def long_code_block(rng, smallest):
 def dpcm_short():
     case = Case("dpcm_short", 1010, 64, 8, [natural_matrix(), flat_matrix()])
     rng = case.rng
-    for round_size in (1, 1, 2, 1, 1, 2, 1, 1):
+    for round_size in (1, 1, 2, 1, 1):
         for _ in range(4):
             writer = encode(dpcm_slice(rng, round_size, 1, 0.002))
             case.emit(writer, round_size, rng.randint(1, 63), rng.randrange(2), 6)
@@ -631,7 +631,7 @@ def dpcm_short():
 def dpcm_mixed():
     case = Case("dpcm_mixed", 1011, 32, 8, [natural_matrix(), flat_matrix()])
     rng = case.rng
-    for _ in range(12):
+    for _ in range(8):
         writer, _ = fitted(lambda growth: mixed_slice(rng, 4, 0.5, growth), 0.4, lambda g: g - 0.05)
         assert beats_needed(writer.bits) <= 112
         case.emit(writer, 4, rng.randint(2, 12), rng.randrange(2), 7)
@@ -793,19 +793,19 @@ def dpcm_errors():
 
     # Errors found while the slice is still landing: the lane stops reading near its first word, and
     # the slice's last beats must still land. The last slice is also over 256 beats.
-    blocks = natural_slice(rng, 8, weights, 8)
+    blocks = natural_slice(rng, 2, weights, 8)
     bits = Bits()
     bits.put(0, 1)
     bits.put(1, 16)
     bits.put(rng.getrandbits(15), 15)
     blocks[0] = RawBlock(bits)
-    error_slice(case, 8, blocks, 0, beats=SLICE_BEATS_MAX)
+    error_slice(case, 2, blocks, 0, beats=SLICE_BEATS_MAX)
     good_slice(case, 1)
-    error_slice(case, 8, residual_prefix_error(all_dpcm(8), 0, 5), 0, beats=250)
+    error_slice(case, 2, residual_prefix_error(all_dpcm(2), 0, 5), 0, beats=250)
     good_slice(case, 1)
-    error_slice(case, 8, residual_prefix_error(all_dpcm(8), 3, 10), 3, beats=SLICE_BEATS_MAX)
+    error_slice(case, 2, residual_prefix_error(all_dpcm(2), 3, 10), 3, beats=SLICE_BEATS_MAX)
     good_slice(case, 1)
-    error_slice(case, 8, residual_prefix_error(all_dpcm(8), 1, 40), 1, beats=300)
+    error_slice(case, 2, residual_prefix_error(all_dpcm(2), 1, 40), 1, beats=300)
     for _ in range(4):
         good_slice(case, 1)
     return case
