@@ -58,9 +58,9 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=random +case=random_a +seed=11",
-      "+test=random +case=random_b +seed=12 +pressure=random",
-      "+test=dpcm",
+      "+test=random +seed=11",
+      "+test=dpcm +rate_floor=3980",
+      "+test=dpcm_mixed",
       "+test=errors",
       "+test=slices",
       "+test=lanes",

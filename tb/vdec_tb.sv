@@ -41,7 +41,6 @@ module vdec_tb;
   localparam real RESET_NS = 40.0;
   localparam real AHB_PERIOD_NS = 2.5;
   localparam int AHB_ERROR_CYCLES = 4;
-  localparam int DPCM_FLOOR = 900;
 
   // Drive a little after the falling edge and sample a little later, so that neither meets a rising edge.
   localparam real DRIVE_NS = 0.01;
@@ -50,6 +49,10 @@ module vdec_tb;
   // bench timeouts
   localparam int AHB_HANG_CYCLES = 200;
   localparam longint STALL_CYCLES = 40000;
+
+  // The stream counts as stopped by full buffers once it has been refused this long.
+  localparam int REFUSED_CYCLES = 800;
+  localparam int FULL_WAIT_LIMIT = 8000;
 
   // DUT ports
   logic clk = 1'b0;
@@ -1080,7 +1083,7 @@ module vdec_tb;
   endtask
 
   // Run one case from reset to the register check.
-  task automatic run_case(string name, int ready, int gaps, bit reset_first = 1'b1);
+  task automatic run_case(string name, int ready, int gaps, bit reset_first = 1'b1, int stall_gap = 0);
     set_phase(name);
     if (reset_first) begin
       monitor_on = 1'b0;
@@ -1094,11 +1097,75 @@ module vdec_tb;
     monitor_on = 1'b1;
     program_case(1'b0);
     note("registers programmed, stream starts");
+    stream_done = 1'b0;
     fork
       drive_stream();
     join_none
+    if (stall_gap > 0) begin
+      stall_until_full(ready, stall_gap);
+    end
     finish_case();
   endtask
+
+  // Count the cycles since the stream last moved while a beat waits to be taken.
+  int refused_run = 0;
+
+  always @(negedge clk) begin
+    #(SAMPLE_NS);
+    refused_run = (s_axis_tvalid && !s_axis_tready) ? refused_run + 1 : 0;
+  end
+
+  // The refusal must lie inside the wait, because a stream can also wait with pix_ready high.
+  task automatic wait_stream_refused(input int limit, output bit full);
+    int held;
+    held = 0;
+    while (held < limit && !stream_done && (refused_run < REFUSED_CYCLES || held < REFUSED_CYCLES)) begin
+      @(posedge clk);
+      held++;
+    end
+    full = refused_run >= REFUSED_CYCLES && held >= REFUSED_CYCLES;
+  endtask
+
+  // Hold pix_ready low until the stream stops on full slice buffers, let the output run for a
+  // while, and repeat until the stream is done. Every lane then fills its lookahead and ring.
+  int full_stalls = 0;
+
+  task automatic stall_until_full(int ready, int gap);
+    int episodes;
+    episodes = 0;
+    full_stalls = 0;
+    while (!stream_done) begin
+      longint start;
+      bit full;
+      start = cycle;
+      ready_mode = 3;
+      wait_stream_refused(FULL_WAIT_LIMIT, full);
+      episodes++;
+      full_stalls += int'(full);
+      note($sformatf("pix_ready held low for %0d cycles at stream beat %0d, stream refused for the last %0d",
+                     cycle - start, stream_pos, refused_run));
+      ready_mode = ready;
+      for (int i = 0; i < gap && !stream_done; i++) begin
+        @(posedge clk);
+      end
+    end
+    ready_mode = ready;
+    if (full_stalls == 0) begin
+      fail($sformatf("the stream never stopped on full buffers in %0d episodes of pix_ready low", episodes));
+    end
+  endtask
+
+  // Print a rate figure and hold it to +rate_floor when the run gives one.
+  function automatic void report_rate(string figure);
+    int rate;
+    int rate_floor;
+    rate = samples_per_kcycle();
+    $display("FIGURE %s %0d", figure, rate);
+    note($sformatf("%0d beats from cycle %0d to %0d", beats_taken, first_beat_cycle, last_beat_cycle));
+    if ($value$plusargs("rate_floor=%d", rate_floor) && rate < rate_floor) begin
+      fail($sformatf("%s is %0d, under the floor of %0d", figure, rate, rate_floor));
+    end
+  endfunction
 
   function automatic int samples_per_kcycle();
     longint span;
@@ -1132,15 +1199,17 @@ module vdec_tb;
   // tests
   task automatic test_workload();
     run_case("workload", 0, 0);
-    $display("FIGURE samples_per_kcycle %0d", samples_per_kcycle());
-    note($sformatf("%0d beats from cycle %0d to %0d", beats_taken, first_beat_cycle, last_beat_cycle));
+    report_rate("samples_per_kcycle");
   endtask
 
+  // Without +case, random_a takes long stalls and long gaps and random_b random pressure.
   task automatic test_random();
     string name;
     string pressure;
     if (!$value$plusargs("case=%s", name)) begin
-      name = "random_a";
+      run_case("random_a", 2, 2);
+      run_case("random_b", 1, 1);
+      return;
     end
     if (!$value$plusargs("pressure=%s", pressure)) begin
       pressure = "stalls";
@@ -1154,23 +1223,28 @@ module vdec_tb;
   endtask
 
   task automatic test_dpcm();
-    int rate;
     run_case("dpcm_patterns", 1, 1);
     run_case("dpcm_heavy", 0, 0);
-    rate = samples_per_kcycle();
-    $display("FIGURE dpcm_samples_per_kcycle %0d", rate);
-    if (rate < DPCM_FLOOR) begin
-      fail($sformatf("DPCM rate %0d samples per 1,000 cycles is under the floor of %0d", rate, DPCM_FLOOR));
-    end
+    report_rate("dpcm_samples_per_kcycle");
+  endtask
+
+  // Measure mixed content at full speed, then fill every lookahead and ring with mixed lanes.
+  task automatic test_dpcm_mixed();
+    run_case("dpcm_mixed", 0, 0);
+    report_rate("dpcm_mixed_samples_per_kcycle");
+    run_case("dpcm_lanes", 1, 0, 1'b1, 5000);
   endtask
 
   task automatic test_errors();
     run_case("errors", 0, 1);
+    run_case("dpcm_errors", 1, 1, 1'b1, 6000);
   endtask
 
   task automatic test_slices();
     run_case("short_slices", 0, 0);
     run_case("frames", 0, 1);
+    run_case("dpcm_short", 0, 0);
+    report_rate("dpcm_short_samples_per_kcycle");
   endtask
 
   // Serve each lane alone, queue slices at chosen ring positions and end slices early on code errors.
@@ -1671,6 +1745,10 @@ module vdec_tb;
     if (!$value$plusargs("case=%s", name)) begin
       name = default_case;
     end
+    start_named_reset_case(name);
+  endtask
+
+  task automatic start_named_reset_case(string name);
     load_case(name);
     if (!slice_map_valid || meta_mem[4][31:0] != 0) begin
       fail($sformatf("case %s has no exact slice map or has code errors, so resets cannot cut it", name));
@@ -1683,6 +1761,7 @@ module vdec_tb;
     quiet_tuser = 1'b1;
     monitor_on = 1'b1;
     program_case(1'b0);
+    stream_done = 1'b0;
     fork
       drive_stream();
     join_none
@@ -1713,6 +1792,7 @@ module vdec_tb;
 
   task automatic test_reset_core();
     int s;
+    bit full;
     set_phase("core reset in mid-slice");
     reset_both();
     start_reset_case("frames");
@@ -1743,6 +1823,50 @@ module vdec_tb;
     wait_pixel_busy();
     pulse_reset(1, 1'b1);
     stream_pause_at = -1;
+    check_resync_flag();
+    finish_reset_case();
+
+    // reset with every lookahead and slice buffer full of DPCM content
+    set_phase("core reset with the DPCM lookahead full");
+    monitor_on = 1'b0;
+    reset_both();
+    start_named_reset_case("dpcm_reset");
+    ready_mode = 3;
+    wait_stream_refused(FULL_WAIT_LIMIT, full);
+    if (!full) begin
+      fail($sformatf("the stream never stopped on full buffers with pix_ready low (beat %0d)", stream_pos));
+    end
+    #(period_ns * 0.37);
+    pulse_reset(1, 1'b1);
+    ready_mode = 1;
+    check_resync_flag();
+
+    // Hold the stream at a later slice start, so that slices are left to decode after the next reset.
+    set_phase("core reset in a DPCM block");
+    s = beat_slice[release_stream_pos + (stream_beats - release_stream_pos) / 2];
+    stream_pause_at = slice_start[s];
+    for (int i = 0; i < 100000 && mbs_since_core_reset < 4; i++) begin
+      @(posedge clk);
+    end
+    if (mbs_since_core_reset < 4) begin
+      fail($sformatf("only %0d macroblocks out after the core reset", mbs_since_core_reset));
+    end
+
+    // Reset in the middle of a DPCM block, in the lanes and in the back end. Offer the next slice start
+    // once the reset has passed its synchronizer, so that it waits at the port for the first cycle that
+    // the block allows.
+    wait_pixel_busy();
+    repeat (random_range(RANDOM_CONTROL, 0, 63)) @(posedge clk);
+    #(period_ns * 0.61);
+    fork
+      begin
+        wait (!rst_n);
+        repeat (4) @(posedge clk);
+        stream_pause_at = -1;
+      end
+    join_none
+    pulse_reset(1, 1'b1);
+    ready_mode = 2;
     check_resync_flag();
     finish_reset_case();
   endtask
@@ -1968,6 +2092,7 @@ module vdec_tb;
       "workload": test_workload();
       "random": test_random();
       "dpcm": test_dpcm();
+      "dpcm_mixed": test_dpcm_mixed();
       "errors": test_errors();
       "slices": test_slices();
       "lanes": test_lanes();
