@@ -112,53 +112,111 @@ Runs
 ----
 
 The sign-off command runs each line below once, with ``+period_ns=1.176``
-added. Verilator simulates 15 to 23 us of this design per second, so the
-runs must stay within about 600 us of simulated time in all to keep under
-the limit of 40 s on a shared machine. The twelve runs below simulate 582 us.
-The workload run is the longest, with 48 slices.
-``+pressure=random`` replaces the long stalls on ``pix_ready`` and the long
-gaps on ``s_axis_tvalid`` with random back-pressure and short gaps alone.
+added, and takes at most twelve runs. Verilator simulates 15 to 23 us of this
+design per second, and the runs must stay under the limit of 40 s together
+on a shared machine. The twelve runs below simulate 749 us, which took 33 s
+in the sign-off bench check at commit 54e5fef. The RTL before the DPCM lookahead decodes DPCM content at a
+quarter of the rate, so the DPCM cases take about four times as long on it
+as they will at full rate. Without ``+case``, the random run decodes
+random_a under long stalls and long gaps and then random_b under random
+back-pressure and short gaps. With ``+case`` it decodes that case alone, and
+``+pressure=random`` then selects the second kind of traffic.
 
 .. table:: Runs
 
-   ========================================================= ================================ ====================================== =========
-   plusargs                                                  cases                            traffic                                simulated
-   ========================================================= ================================ ====================================== =========
-   ``+test=workload``                                        workload                         no gaps, ``pix_ready`` 1               89 us 
-   ``+test=random +case=random_a +seed=11``                  random_a                         all gaps, stalls                       76 us
-   ``+test=random +case=random_b +seed=12 +pressure=random`` random_b                         short gaps, random ready               74 us
-   ``+test=dpcm``                                            dpcm_patterns, dpcm_heavy        short gaps and random ready, then none 89 us
-   ``+test=errors``                                          errors                           short gaps                             26 us
-   ``+test=slices``                                          short_slices, frames             none, then short gaps                  48 us
-   ``+test=lanes``                                           lanes                            see `Lane run`_                        33 us
-   ``+test=ahb``                                             built in the bench, short_slices see `Register run`_                    24 us
-   ``+test=reset_core +seed=3``                              frames                           short gaps, stalls                     23 us
-   ``+test=reset_ahb +seed=4``                               frames                           short gaps, random ready               40 us
-   ``+test=reset_handshake``                                 none                             AHB only                               25 us
-   ``+test=reset_random +seed=5``                            random_b                         short gaps, stalls                     35 us
-   ========================================================= ================================ ====================================== =========
+   ================================ ================================ ========================================== =========
+   plusargs                         cases                            traffic                                    simulated
+   ================================ ================================ ========================================== =========
+   ``+test=workload``               workload                         no gaps, ``pix_ready`` 1                   90 us
+   ``+test=random +seed=11``        random_a, random_b               all gaps and stalls, then short gaps and   149 us
+                                                                     random ready
+   ``+test=dpcm +rate_floor=3980``  dpcm_patterns, dpcm_heavy        short gaps and random ready, then none     89 us
+   ``+test=dpcm_mixed``             dpcm_mixed, dpcm_lanes           none, then held until full (see            82 us
+                                                                     `DPCM lookahead runs`_)
+   ``+test=errors``                 errors, dpcm_errors              short gaps, then short gaps with random    68 us
+                                                                     ready and held until full
+   ``+test=slices``                 short_slices, frames, dpcm_short none, then short gaps, then none           74 us
+   ``+test=lanes``                  lanes                            see `Lane run`_                            33 us
+   ``+test=ahb``                    built in the bench, short_slices see `Register run`_                        23 us
+   ``+test=reset_core +seed=3``     frames, dpcm_reset               short gaps, stalls, see `Reset runs`_      44 us
+   ``+test=reset_ahb +seed=4``      frames                           short gaps, random ready                   39 us
+   ``+test=reset_handshake``        none                             AHB only                                   24 us
+   ``+test=reset_random +seed=5``   random_b                         short gaps, stalls                         34 us
+   ================================ ================================ ========================================== =========
 
 Throughput
 ~~~~~~~~~~
 
 The workload run prints ``FIGURE samples_per_kcycle N``: four samples for each
 beat taken, per 1,000 ``clk`` cycles from the first beat to the last, both
-included. The goal of 3,980 is judged by the sign-off command from this line,
-and the run does not fail on it. The same run gives the switching activity for
-the power analysis.
+included. The goal of 3,980 is judged by the sign-off command from this line.
+The same run gives the switching activity for the power analysis.
 
-The DPCM run decodes ``dpcm_heavy`` with no gaps and ``pix_ready`` high after
-``dpcm_patterns`` and prints ``FIGURE dpcm_samples_per_kcycle N`` in the same
-way. It fails when the figure is under the specification's floor of 900.
+Three more figures are counted the same way on DPCM content, each with no
+gaps and ``pix_ready`` high. ``+rate_floor=N`` fails a run when a figure that
+it prints is under ``N``, and only the DPCM run is given a floor.
 
-.. table:: Figures measured on the RTL by the runs ``+test=workload`` and ``+test=dpcm``
+.. table:: Rate figures, measured by ``make bench`` at commit 54e5fef on the RTL before the lookahead
 
-   ============================== ======= =========
-   figure                         value   bar
-   ============================== ======= =========
-   samples_per_kcycle             3,990   3,980
-   dpcm_samples_per_kcycle        971     900
-   ============================== ======= =========
+   ================================= ========== ============ ======= =======
+   figure                            run        case         value   floor
+   ================================= ========== ============ ======= =======
+   ``samples_per_kcycle``            workload   workload     3,990   none
+   ``dpcm_samples_per_kcycle``       dpcm       dpcm_heavy   971     3,980
+   ``dpcm_mixed_samples_per_kcycle`` dpcm_mixed dpcm_mixed   1,062   none
+   ``dpcm_short_samples_per_kcycle`` slices     dpcm_short   991     none
+   ================================= ========== ============ ======= =======
+
+The DPCM run therefore fails until the lookahead is in the RTL. Note that a
+short run cannot show full rate, because the start and the drain cost a
+fixed number of cycles. The first 8 slices of the workload (64 macroblocks,
+the length of dpcm_heavy) give 3,943 on the same RTL, against 3,990 for all
+48 slices, so the fixed loss is about 176 cycles. At that loss the floor of
+3,980 needs at least 184 macroblocks, and dpcm_heavy has 64. The mixed and
+short cases are shorter still (32 and 24 macroblocks), which is why their
+figures have no floor.
+
+DPCM lookahead runs
+~~~~~~~~~~~~~~~~~~~
+
+Most DPCM runs hold ``pix_ready`` low until the stream has been refused for
+800 consecutive cycles. That happens only once the back end has stopped,
+every lane has stopped decoding at its lookahead cap or for want of a
+staging buffer, and the landing has no free chunk left. The output then runs
+under random ``pix_ready`` for a set time (5,000 cycles in dpcm_lanes, 6,000
+in dpcm_errors), and the hold repeats until the stream ends. A run fails when
+no hold ends on a refused stream. Every case is then checked beat by beat as
+in every run.
+
+.. table:: What the DPCM cases cover
+
+   =============== ====================== ==============================================================
+   case            run                    content
+   =============== ====================== ==============================================================
+   dpcm_short      slices                 24 all-DPCM macroblocks in slices of one and two macroblocks,
+                                          for the short-slice figure
+   dpcm_mixed      dpcm_mixed             slices of 4 macroblocks up to 94 beats, each block DPCM or
+                                          dense transform with equal chance, for the mixed figure
+   dpcm_lanes      dpcm_mixed             lane 0 takes back-to-back 256-beat all-DPCM slices (in the
+                                          last two, two blocks in three have codes of 23 to 25 bits),
+                                          lane 1 256-beat dense transform slices, lane 2 DPCM blocks
+                                          after transform blocks in every macroblock, and lane 3 runs
+                                          of 11 to 30 DPCM blocks between transform blocks. The first
+                                          hold starts with the stream, so lane 0's ring fills behind
+                                          its first slice while the lane holds DPCM blocks.
+   dpcm_errors     errors                 a residual prefix of 13 zeros at the first residual, at a row
+                                          start and at the last residual, after ten DPCM blocks, in a
+                                          slice of both kinds and in back-to-back slices of one lane;
+                                          slices cut right after a DPCM flag, inside a row, at a row
+                                          end and before the last residual; a slice that ends exactly
+                                          on its last residual, and the same with one more macroblock;
+                                          a long slice whose beat 256 ends inside a DPCM block that
+                                          would end within beat 257; code errors in the first blocks
+                                          of 250 to 300-beat slices, found while most of the slice has
+                                          still to land, one of them after three DPCM blocks
+   dpcm_reset      reset_core             85% DPCM blocks in slices of 60 to 101 beats, cut by two core
+                                          resets (see `Reset runs`_)
+   =============== ====================== ==============================================================
 
 Register run
 ~~~~~~~~~~~~
@@ -234,7 +292,12 @@ counters must count only what followed the last core reset.
    run               what it does
    ================= =========================================================================
    reset_core        a core reset with the stream held in mid-slice and a macroblock half out
-                     of the pixel port, then a second one with the stream held at a slice start
+                     of the pixel port, then a second one with the stream held at a slice start;
+                     then, on dpcm_reset, a core reset once the stream has been refused for 800
+                     cycles with ``pix_ready`` low (every lookahead, staging buffer and ring
+                     full), and a second one 0 to 63 cycles after a macroblock is 17 beats out,
+                     so inside a DPCM block in the lanes and in the back end, with the next
+                     slice start offered from the fourth cycle of the reset on
    reset_ahb         six AHB resets at random times into traffic, with a background loop of
                      register reads and refused writes; decoding goes on and the final
                      registers match ``meta.hex``
@@ -322,8 +385,10 @@ Checks seen to fail
 
 Every check of the bench has failed at least once on a bad input, either on a
 mutant of the sign-off run or on a copy of the bench, kept outside the
-repository, whose own expectation is corrupted by a plusarg. The three checks
-below are those that no ordinary mutant had reached.
+repository, whose own expectation is corrupted by a plusarg. The first rows
+below are checks that no ordinary mutant had reached. The rest show the
+checks that came with the DPCM runs, where a case copy was run from a folder
+outside the repository in place of ``tests/cases``.
 
 .. table:: Failures shown on purpose
 
@@ -344,6 +409,22 @@ below are those that no ordinary mutant had reached.
    AHB hang watchdog      mutant inverting the core reset         ``AHB access to 0x440 hangs with hreadyout 0``
                           synchronizer's output,
                           ``+test=reset_handshake``
+   rate floor             the RTL before the lookahead,           ``dpcm_samples_per_kcycle is 971, under the
+                          ``+test=dpcm +rate_floor=3980``         floor of 3980``
+   rate floor             ``+test=workload +rate_floor=4001``     ``samples_per_kcycle is 3990, under the floor of
+                                                                  4001``
+   held until full        a dpcm_reset of 12 slices that fits the ``the stream never stopped on full buffers with
+                          buffers whole, ``+test=reset_core``     pix_ready low (beat 911)``
+   held until full        a bench that started the holds before   ``the stream never stopped on full buffers in 0
+                          the stream driver had started,          episodes of pix_ready low``
+                          ``+test=dpcm_mixed``
+   pixel data             dpcm_lanes with bit 0 of one beat of    ``macroblock frame 8 mb_y 0 mb_x 40 beat 77
+                          ``expect.hex`` inverted,                (component 1 block 0 row 6 half 1): got
+                          ``+test=dpcm_mixed``                    1230b110f0ab, expected 1230b110f0aa``
+   registers at the end   dpcm_errors with ``CODE_ERRORS`` 17 in  ``CODE_ERRORS (0x020) reads 0x00000012,
+                          ``meta.hex``, ``+test=errors``          expected 0x00000011``
+   case files             one digit of dpcm_reset's               ``dpcm_reset ... expect.hex differs``, then
+                          ``expect.hex`` changed, ``make cases``  ``FAIL``
    ====================== ======================================= =================================================
 
 The same copy with no ``+corrupt`` plusarg passes ``+test=slices``.
@@ -371,7 +452,15 @@ What is not checked
   from ``meta.hex`` as the model computes them.
 - The random tags of a slice that a core reset leaves to start on a payload
   beat, as described above.
-- Throughput under back-pressure, and the latency of any path.
+- Throughput under back-pressure, and the latency of any path, including the
+  8 cycles that a DPCM row may take from its lane to the tile buffer.
+- The DPCM content figures against the goal, apart from the DPCM run's floor,
+  which its length cannot reach (see `Throughput`_).
+- Which buffer is full when the stream is refused. The bench sees only the
+  refusal, so it cannot tell that a lookahead reached its cap of 11 blocks.
+- The order and timing of slice buffer accesses in a lane, such as the
+  landing cycles left in 16 cycles at a slice change. Only their effect on the
+  samples and on the rate shows at the ports.
 - A run of the RTL from a random start state. The assertions inside the RTL
   are disabled by the synchronized reset only, which is itself random for
   the first two cycles, so such a run can stop at the first clock edge
