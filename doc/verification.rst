@@ -334,9 +334,11 @@ which no input reaches.
    mutants caught, control logic  19 of 20       14 of 20
    ============================== ============== ==========
 
-The coverage figures were measured before the ``lanes`` run was added and
-have not been measured again. Four mutants of the draw were caught only once
-the bench gained the stimulus below.
+The sign-off command measures coverage and mutants only when every run
+passes, so the DPCM run's floor stops both on the RTL before the lookahead.
+The figures above were measured at commit c7da9a1 on a copy of the repository
+whose run list gives the DPCM run no floor. Four mutants of the draw were
+caught only once the bench gained the stimulus below.
 
 .. table:: Mutants caught by targeted stimulus
 
