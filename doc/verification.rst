@@ -425,6 +425,9 @@ outside the repository in place of ``tests/cases``.
                           ``+test=dpcm_mixed``                    1230b110f0ab, expected 1230b110f0aa``
    registers at the end   dpcm_errors with ``CODE_ERRORS`` 17 in  ``CODE_ERRORS (0x020) reads 0x00000012,
                           ``meta.hex``, ``+test=errors``          expected 0x00000011``
+   output after a reset   dpcm_reset with qscale 0 in every       ``only 2 macroblocks out after the core reset``
+                          header from beat 1,000,
+                          ``+test=reset_core +seed=3``
    case files             one digit of dpcm_reset's               ``dpcm_reset ... expect.hex differs``, then
                           ``expect.hex`` changed, ``make cases``  ``FAIL``
    ====================== ======================================= =================================================
