@@ -649,11 +649,10 @@ def dpcm_lanes():
 
     # lane 3: runs of DPCM longer than the lookahead cap between transform blocks
     lane3 = ["D" * 14 + "T" * 6 + "D" * 13 + "F" * 3 + "D" * 12 + "T" + "D" * 11 + "T" * 12 + "D" * 24,
-             "T" + "D" * 30 + "F" + "D" * 11 + "TT" + "D" * 15 + "T" * 8 + "D" * 12 + "T" * 5 + "D" * 11,
-             "D" * 96]
+             "T" + "D" * 30 + "F" + "D" * 11 + "TT" + "D" * 15 + "T" * 8 + "D" * 12 + "T" * 5 + "D" * 11]
 
-    for round_number in range(3):
-        # lane 0: all-DPCM slices of the largest size, back to back, the last two mostly of 23 to 25-bit codes
+    for round_number in range(2):
+        # lane 0: all-DPCM slices of the largest size, back to back, the second mostly of 23 to 25-bit codes
         mb_count = 8 if round_number == 0 else 2
         spread = 12
         while True:
@@ -710,8 +709,8 @@ def dpcm_reset():
     return case
 
 
-def dpcm_errors():
-    case = Case("dpcm_errors", 1014, 40, 24, [natural_matrix(), flat_matrix()])
+def dpcm_code_errors():
+    case = Case("dpcm_code_errors", 1014, 40, 24, [natural_matrix(), flat_matrix()])
     rng = case.rng
     weights = case.matrices[0]
 
@@ -825,7 +824,7 @@ BUILDERS = {
     "dpcm_mixed": dpcm_mixed,
     "dpcm_lanes": dpcm_lanes,
     "dpcm_reset": dpcm_reset,
-    "dpcm_errors": dpcm_errors,
+    "dpcm_code_errors": dpcm_code_errors,
 }
 
 

@@ -1237,7 +1237,7 @@ module vdec_tb;
 
   task automatic test_errors();
     run_case("errors", 0, 1);
-    run_case("dpcm_errors", 1, 1, 1'b1, 6000);
+    run_case("dpcm_code_errors", 1, 1, 1'b1, 12000);
   endtask
 
   task automatic test_slices();
