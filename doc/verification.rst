@@ -113,36 +113,36 @@ Runs
 
 The sign-off command runs each line below once, with ``+period_ns=1.176``
 added, and takes at most twelve runs. Verilator simulates 15 to 23 us of this
-design per second, and the runs must stay under the limit of 40 s together
-on a shared machine. The twelve runs below simulate 749 us, which took 33 s
-in the sign-off bench check at commit 54e5fef. The RTL before the DPCM lookahead decodes DPCM content at a
-quarter of the rate, so the DPCM cases take about four times as long on it
-as they will at full rate. Without ``+case``, the random run decodes
-random_a under long stalls and long gaps and then random_b under random
-back-pressure and short gaps. With ``+case`` it decodes that case alone, and
+design per second, and the runs must stay under the limit of 40 s together on
+a shared machine. With the bench of commit 34d3232 the twelve runs below
+simulate 731 us on the RTL before the DPCM lookahead, which decodes DPCM
+content at a quarter of the rate, and 625 us on the RTL of the lookahead
+change (commit 36762f3). Without ``+case``, the random run decodes random_a
+under long stalls and long gaps and then random_b under random back-pressure
+and short gaps. With ``+case`` it decodes that case alone, and
 ``+pressure=random`` then selects the second kind of traffic.
 
-.. table:: Runs
+.. table:: Runs, with the time simulated on the RTL before the lookahead
 
-   ================================ ================================ ========================================== =========
-   plusargs                         cases                            traffic                                    simulated
-   ================================ ================================ ========================================== =========
-   ``+test=workload``               workload                         no gaps, ``pix_ready`` 1                   90 us
-   ``+test=random +seed=11``        random_a, random_b               all gaps and stalls, then short gaps and   149 us
-                                                                     random ready
-   ``+test=dpcm +rate_floor=3980``  dpcm_patterns, dpcm_heavy        short gaps and random ready, then none     89 us
-   ``+test=dpcm_mixed``             dpcm_mixed, dpcm_lanes           none, then held until full (see            82 us
-                                                                     `DPCM lookahead runs`_)
-   ``+test=errors``                 errors, dpcm_errors              short gaps, then short gaps with random    68 us
-                                                                     ready and held until full
-   ``+test=slices``                 short_slices, frames, dpcm_short none, then short gaps, then none           74 us
-   ``+test=lanes``                  lanes                            see `Lane run`_                            33 us
-   ``+test=ahb``                    built in the bench, short_slices see `Register run`_                        23 us
-   ``+test=reset_core +seed=3``     frames, dpcm_reset               short gaps, stalls, see `Reset runs`_      44 us
-   ``+test=reset_ahb +seed=4``      frames                           short gaps, random ready                   39 us
-   ``+test=reset_handshake``        none                             AHB only                                   24 us
-   ``+test=reset_random +seed=5``   random_b                         short gaps, stalls                         34 us
-   ================================ ================================ ========================================== =========
+   ================================ ================================== ========================================== =========
+   plusargs                         cases                              traffic                                    simulated
+   ================================ ================================== ========================================== =========
+   ``+test=workload``               workload                           no gaps, ``pix_ready`` 1                   90 us
+   ``+test=random +seed=11``        random_a, random_b                 all gaps and stalls, then short gaps and   149 us
+                                                                       random ready
+   ``+test=dpcm +rate_floor=3980``  dpcm_patterns, dpcm_heavy          short gaps and random ready, then none     89 us
+   ``+test=dpcm_mixed``             dpcm_mixed, dpcm_lanes             none, then held until full (see            67 us
+                                                                       `DPCM lookahead runs`_)
+   ``+test=errors``                 errors, dpcm_code_errors           short gaps, then short gaps with random    66 us
+                                                                       ready and held until full
+   ``+test=slices``                 short_slices, frames, dpcm_short   none, then short gaps, then none           73 us
+   ``+test=lanes``                  lanes                              see `Lane run`_                            33 us
+   ``+test=ahb``                    built in the bench, short_slices   see `Register run`_                        23 us
+   ``+test=reset_core +seed=3``     frames, dpcm_reset                 short gaps, stalls, see `Reset runs`_      44 us
+   ``+test=reset_ahb +seed=4``      frames                             short gaps, random ready                   39 us
+   ``+test=reset_handshake``        none                               AHB only                                   24 us
+   ``+test=reset_random +seed=5``   random_b                           short gaps, stalls                         34 us
+   ================================ ================================== ========================================== =========
 
 Throughput
 ~~~~~~~~~~
@@ -154,27 +154,23 @@ The same run gives the switching activity for the power analysis.
 
 Three more figures are counted the same way on DPCM content, each with no
 gaps and ``pix_ready`` high. ``+rate_floor=N`` fails a run when a figure that
-it prints is under ``N``, and only the DPCM run is given a floor.
+it prints is under ``N``. Only the DPCM run is given a floor, the goal of
+3,980, so that the other two runs keep their checks of the samples visible
+on an RTL that misses the rate.
 
-.. table:: Rate figures, measured by ``make bench`` at commit 54e5fef on the RTL before the lookahead
+.. table:: Rate figures from ``scripts/run_bench.py`` with the bench of commit 34d3232, on the RTL before the lookahead (before) and on that of commit 36762f3 (after)
 
-   ================================= ========== ============ ======= =======
-   figure                            run        case         value   floor
-   ================================= ========== ============ ======= =======
-   ``samples_per_kcycle``            workload   workload     3,990   none
-   ``dpcm_samples_per_kcycle``       dpcm       dpcm_heavy   971     3,980
-   ``dpcm_mixed_samples_per_kcycle`` dpcm_mixed dpcm_mixed   1,062   none
-   ``dpcm_short_samples_per_kcycle`` slices     dpcm_short   991     none
-   ================================= ========== ============ ======= =======
+   ================================= ========== ============ ======= ======= =======
+   figure                            run        case         before  after   floor
+   ================================= ========== ============ ======= ======= =======
+   ``samples_per_kcycle``            workload   workload     3,990   3,990   none
+   ``dpcm_samples_per_kcycle``       dpcm       dpcm_heavy   971     4,000   3,980
+   ``dpcm_mixed_samples_per_kcycle`` dpcm_mixed dpcm_mixed   1,062   4,000   none
+   ``dpcm_short_samples_per_kcycle`` slices     dpcm_short   991     4,000   none
+   ================================= ========== ============ ======= ======= =======
 
-The DPCM run therefore fails until the lookahead is in the RTL. Note that a
-short run cannot show full rate, because the start and the drain cost a
-fixed number of cycles. The first 8 slices of the workload (64 macroblocks,
-the length of dpcm_heavy) give 3,943 on the same RTL, against 3,990 for all
-48 slices, so the fixed loss is about 176 cycles. At that loss the floor of
-3,980 needs at least 184 macroblocks, and dpcm_heavy has 64. The mixed and
-short cases are shorter still (32 and 24 macroblocks), which is why their
-figures have no floor.
+The DPCM run therefore fails on the RTL before the lookahead, and passes on
+the RTL of the change.
 
 DPCM lookahead runs
 ~~~~~~~~~~~~~~~~~~~
@@ -183,40 +179,40 @@ Most DPCM runs hold ``pix_ready`` low until the stream has been refused for
 800 consecutive cycles. That happens only once the back end has stopped,
 every lane has stopped decoding at its lookahead cap or for want of a
 staging buffer, and the landing has no free chunk left. The output then runs
-under random ``pix_ready`` for a set time (5,000 cycles in dpcm_lanes, 6,000
-in dpcm_errors), and the hold repeats until the stream ends. A run fails when
-no hold ends on a refused stream. Every case is then checked beat by beat as
-in every run.
+under random ``pix_ready`` for a set time (5,000 cycles in dpcm_lanes, 12,000
+in dpcm_code_errors), and the hold repeats until the stream ends. A run
+fails when no hold ends on a refused stream. Every case is then checked beat
+by beat as in every run.
 
 .. table:: What the DPCM cases cover
 
-   =============== ====================== ==============================================================
-   case            run                    content
-   =============== ====================== ==============================================================
-   dpcm_short      slices                 24 all-DPCM macroblocks in slices of one and two macroblocks,
-                                          for the short-slice figure
-   dpcm_mixed      dpcm_mixed             slices of 4 macroblocks up to 94 beats, each block DPCM or
-                                          dense transform with equal chance, for the mixed figure
-   dpcm_lanes      dpcm_mixed             lane 0 takes back-to-back 256-beat all-DPCM slices (in the
-                                          last two, two blocks in three have codes of 23 to 25 bits),
-                                          lane 1 256-beat dense transform slices, lane 2 DPCM blocks
-                                          after transform blocks in every macroblock, and lane 3 runs
-                                          of 11 to 30 DPCM blocks between transform blocks. The first
-                                          hold starts with the stream, so lane 0's ring fills behind
-                                          its first slice while the lane holds DPCM blocks.
-   dpcm_errors     errors                 a residual prefix of 13 zeros at the first residual, at a row
-                                          start and at the last residual, after ten DPCM blocks, in a
-                                          slice of both kinds and in back-to-back slices of one lane;
-                                          slices cut right after a DPCM flag, inside a row, at a row
-                                          end and before the last residual; a slice that ends exactly
-                                          on its last residual, and the same with one more macroblock;
-                                          a long slice whose beat 256 ends inside a DPCM block that
-                                          would end within beat 257; code errors in the first blocks
-                                          of 250 to 300-beat slices, found while most of the slice has
-                                          still to land, one of them after three DPCM blocks
-   dpcm_reset      reset_core             85% DPCM blocks in slices of 60 to 101 beats, cut by two core
-                                          resets (see `Reset runs`_)
-   =============== ====================== ==============================================================
+   ================ ========== ==============================================================
+   case             run        content
+   ================ ========== ==============================================================
+   dpcm_short       slices     24 all-DPCM macroblocks in slices of one and two macroblocks,
+                               for the short-slice figure
+   dpcm_mixed       dpcm_mixed slices of 4 macroblocks up to 94 beats, each block DPCM or
+                               dense transform with equal chance, for the mixed figure
+   dpcm_lanes       dpcm_mixed lane 0 takes two back-to-back 256-beat all-DPCM slices (in the
+                               second, two blocks in three have codes of 23 to 25 bits),
+                               lane 1 256-beat dense transform slices, lane 2 DPCM blocks
+                               after transform blocks in every macroblock, and lane 3 runs
+                               of 11 to 30 DPCM blocks between transform blocks. The first
+                               hold starts with the stream, so lane 0's ring fills behind
+                               its first slice while the lane holds DPCM blocks.
+   dpcm_code_errors errors     a residual prefix of 13 zeros at the first residual, at a row
+                               start and at the last residual, after ten DPCM blocks, in a
+                               slice of both kinds and in back-to-back slices of one lane;
+                               slices cut right after a DPCM flag, inside a row, at a row
+                               end and before the last residual; a slice that ends exactly
+                               on its last residual, and the same with one more macroblock;
+                               a long slice whose beat 256 ends inside a DPCM block that
+                               would end within beat 257; code errors in the first blocks
+                               of 250 to 300-beat slices, found while most of the slice has
+                               still to land, one of them after three DPCM blocks
+   dpcm_reset       reset_core 85% DPCM blocks in slices of 60 to 101 beats, cut by two core
+                               resets (see `Reset runs`_)
+   ================ ========== ==============================================================
 
 Register run
 ~~~~~~~~~~~~
@@ -423,8 +419,8 @@ outside the repository in place of ``tests/cases``.
    pixel data             dpcm_lanes with bit 0 of one beat of    ``macroblock frame 8 mb_y 0 mb_x 40 beat 77
                           ``expect.hex`` inverted,                (component 1 block 0 row 6 half 1): got
                           ``+test=dpcm_mixed``                    1230b110f0ab, expected 1230b110f0aa``
-   registers at the end   dpcm_errors with ``CODE_ERRORS`` 17 in  ``CODE_ERRORS (0x020) reads 0x00000012,
-                          ``meta.hex``, ``+test=errors``          expected 0x00000011``
+   registers at the end   dpcm_code_errors with ``CODE_ERRORS``   ``CODE_ERRORS (0x020) reads 0x00000012,
+                          17 in ``meta.hex``, ``+test=errors``    expected 0x00000011``
    output after a reset   dpcm_reset with qscale 0 in every       ``only 2 macroblocks out after the core reset``
                           header from beat 1,000,
                           ``+test=reset_core +seed=3``
@@ -459,8 +455,7 @@ What is not checked
   beat, as described above.
 - Throughput under back-pressure, and the latency of any path, including the
   8 cycles that a DPCM row may take from its lane to the tile buffer.
-- The DPCM content figures against the goal, apart from the DPCM run's floor,
-  which its length cannot reach (see `Throughput`_).
+- The mixed and short DPCM figures against the goal. They are printed only.
 - Which buffer is full when the stream is refused. The bench sees only the
   refusal, so it cannot tell that a lookahead reached its cap of 11 blocks.
 - The order and timing of slice buffer accesses in a lane, such as the
