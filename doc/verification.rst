@@ -421,6 +421,9 @@ outside the repository in place of ``tests/cases``.
                           ``+test=dpcm_mixed``                    1230b110f0ab, expected 1230b110f0aa``
    registers at the end   dpcm_code_errors with ``CODE_ERRORS``   ``CODE_ERRORS (0x020) reads 0x00000012,
                           17 in ``meta.hex``, ``+test=errors``    expected 0x00000011``
+   progress between holds copy of the bench that leaves           ``no progress for 40000 cycles between holds,
+                          ``pix_ready`` low after each hold,      stream at beat 770 of 1435``
+                          ``+test=dpcm_mixed``
    output after a reset   dpcm_reset with qscale 0 in every       ``only 2 macroblocks out after the core reset``
                           header from beat 1,000,
                           ``+test=reset_core +seed=3``

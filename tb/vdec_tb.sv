@@ -1148,6 +1148,13 @@ module vdec_tb;
       for (int i = 0; i < gap && !stream_done; i++) begin
         @(posedge clk);
       end
+
+      // A deadlock must end the holds, so that the missing macroblocks are reported.
+      if (cycle - last_progress_cycle > STALL_CYCLES) begin
+        fail($sformatf("no progress for %0d cycles between holds, stream at beat %0d of %0d", STALL_CYCLES,
+                       stream_pos, stream_beats));
+        break;
+      end
     end
     ready_mode = ready;
     if (full_stalls == 0) begin
