@@ -333,8 +333,12 @@ which no input reaches.
 The sign-off command measures coverage and mutants only when every run
 passes, so the DPCM run's floor stops both on the RTL before the lookahead.
 The figures above were measured at commit c7da9a1 on a copy of the repository
-whose run list gives the DPCM run no floor. Four mutants of the draw were
-caught only once the bench gained the stimulus below.
+whose run list gives the DPCM run no floor. On a copy with the RTL of the
+lookahead change (commit 36762f3) and the bench of commit 51d77d8 every run
+passes with the floor, coverage is 99.7% of lines and 99.8% of branches, and
+the bench catches 26 of 30 and 18 of 20 mutants, because that RTL draws other
+mutants. Four mutants of the draw on the RTL before the lookahead were caught
+only once the bench gained the stimulus below.
 
 .. table:: Mutants caught by targeted stimulus
 
