@@ -600,7 +600,8 @@ def mixed_slice(rng, mb_count, dpcm_share, growth):
 
 
 def pattern_slice(rng, kinds, weights, qscale):
-    """One block for each letter: D for DPCM, T for natural transform content, F for dense."""
+    """One block for each letter: D for DPCM, T for natural transform content, F for dense and
+    S for a DC code alone."""
     source = ContentSource(rng)
     blocks = []
     for kind in kinds:
@@ -608,6 +609,8 @@ def pattern_slice(rng, kinds, weights, qscale):
             blocks.append(source.dpcm(rng.choice((1, 2, 6)), 0.01))
         elif kind == "F":
             blocks.append(source.dense(0.3))
+        elif kind == "S":
+            blocks.append(source.transform(source.prediction + rng.randint(-30, 30), []))
         else:
             blocks.append(source.natural(weights, qscale, smooth=rng.choice((4, 30))))
     return blocks
@@ -679,13 +682,13 @@ def dpcm_lanes():
         writer = fill_beats(rng, blocks, SLICE_BEATS_MAX)
         case.emit(writer, 8, rng.randint(2, 10), rng.randrange(2), 8, beats=SLICE_BEATS_MAX)
 
-        # lane 2
+        # Lane 2 runs far ahead in the second round, because only block 0 of each macroblock is DPCM.
         qscale = rng.randint(4, 20)
         msel = rng.randrange(2)
-        kinds = "".join(lane2[(4 * round_number + mb) % len(lane2)] for mb in range(4))
+        kinds = "".join(lane2) if round_number == 0 else "DSSSSSSSSSSS" * 8
         writer = encode(pattern_slice(rng, kinds, case.matrices[msel], qscale))
         assert beats_needed(writer.bits) <= SLICE_BEATS_MAX
-        case.emit(writer, 4, qscale, msel, 8)
+        case.emit(writer, 8, qscale, msel, 8)
 
         # lane 3
         qscale = rng.randint(4, 20)
