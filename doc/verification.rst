@@ -114,9 +114,9 @@ Runs
 The sign-off command runs each line below once, with ``+period_ns=1.176``
 added, and takes at most twelve runs. Verilator simulates 15 to 23 us of this
 design per second, and the runs must stay under the limit of 40 s together on
-a shared machine. With the bench of commit 34d3232 the twelve runs below
-simulate 731 us on the RTL before the DPCM lookahead, which decodes DPCM
-content at a quarter of the rate, and 625 us on the RTL of the lookahead
+a shared machine. With the bench of commit d866cdf the twelve runs below
+simulate 735 us on the RTL before the DPCM lookahead, which decodes DPCM
+content at a quarter of the rate, and 629 us on the RTL of the lookahead
 change (commit 36762f3). Without ``+case``, the random run decodes random_a
 under long stalls and long gaps and then random_b under random back-pressure
 and short gaps. With ``+case`` it decodes that case alone, and
@@ -131,7 +131,7 @@ and short gaps. With ``+case`` it decodes that case alone, and
    ``+test=random +seed=11``        random_a, random_b                 all gaps and stalls, then short gaps and   149 us
                                                                        random ready
    ``+test=dpcm +rate_floor=3980``  dpcm_patterns, dpcm_heavy          short gaps and random ready, then none     89 us
-   ``+test=dpcm_mixed``             dpcm_mixed, dpcm_lanes             none, then held until full (see            67 us
+   ``+test=dpcm_mixed``             dpcm_mixed, dpcm_lanes             none, then held until full (see            71 us
                                                                        `DPCM lookahead runs`_)
    ``+test=errors``                 errors, dpcm_code_errors           short gaps, then short gaps with random    66 us
                                                                        ready and held until full
@@ -196,8 +196,10 @@ by beat as in every run.
    dpcm_lanes       dpcm_mixed lane 0 takes two back-to-back 256-beat all-DPCM slices (in the
                                second, two blocks in three have codes of 23 to 25 bits),
                                lane 1 256-beat dense transform slices, lane 2 DPCM blocks
-                               after transform blocks in every macroblock, and lane 3 runs
-                               of 11 to 30 DPCM blocks between transform blocks. The first
+                               after transform blocks in every macroblock and then a DPCM
+                               block 0 with DC-only transform blocks, so that the lane runs
+                               several macroblocks ahead, and lane 3 runs of 11 to 30 DPCM
+                               blocks between transform blocks. The first
                                hold starts with the stream, so lane 0's ring fills behind
                                its first slice while the lane holds DPCM blocks.
    dpcm_code_errors errors     a residual prefix of 13 zeros at the first residual, at a row
