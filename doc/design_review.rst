@@ -132,8 +132,12 @@ Second review
      - DPCM content runs at about a third of the required rate.
      - serious
      - As R6, no fix: the requirements route DPCM blocks around the
-       coefficient buffers. The rate is stated and measured, and the miss
-       stands in the open items.
+       coefficient buffers. A lookahead in the slice buffers was designed,
+       reviewed (seven faults, fixed in its text), built and measured, and
+       not adopted: it reached full rate only for DPCM slices up to 136 beats
+       and would fill the frozen core to 55%. The rate is stated and
+       measured, and the miss stands in the open items; the run record "DPCM
+       lookahead" gives the attempt and its review.
      - bench run ``dpcm`` (971 samples per 1,000 cycles)
    * - S4
      - Macroblocks of two frames interleave at the pixel port with nothing to

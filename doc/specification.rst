@@ -450,7 +450,12 @@ one more block and then stops, so the back end runs at that lane's rate for the
 rest of the macroblock. With every block a DPCM block of 64 residual codes the
 rate falls to about one block per 64 cycles, 1 sample per cycle. The DPCM run
 of the bench prints ``FIGURE dpcm_samples_per_kcycle N``; the specification's
-floor for that run is 900 samples per 1,000 cycles.
+floor for that run is 900 samples per 1,000 cycles. This misses the
+requirements' rate, which has no exception for DPCM content. Holding decoded
+DPCM blocks ahead of their turn in spare chunks of the slice buffers was tried:
+it reaches full rate only for DPCM slices up to 136 beats, because a lane's
+256 words cannot hold the lookahead beside a long current and next slice, and
+its registers would fill the frozen core to 55%, so it was not adopted.
 
 Floorplan
 ---------

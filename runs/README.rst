@@ -172,6 +172,26 @@ report lines, the cause and the fix of each.
      - 0
      - 23,894
      - signoff_third.rst
+   * - DPCM lookahead (not adopted)
+     - 36762f3
+     - synthesis
+     - +1
+     - 0
+     - --
+     - --
+     - --
+     - 22,126
+     - dpcm_lookahead.rst
+   * - DPCM lookahead, placement (not adopted)
+     - 08598a0
+     - placement
+     - +34.0
+     - 0
+     - --
+     - --
+     - --
+     - 25,087
+     - dpcm_lookahead.rst
 
 Synthesis slack is the synthesis tool's own estimate of the layout. Slack
 from the clock tree to the ECO is the layout tool's, with both corners loaded
