@@ -44,7 +44,7 @@ bounds the lookahead at 13 chunks, so the limit became 18.
 
 The bench column is the ``dpcm`` run (slices of 104 to 107 beats). The other
 columns, headed by slice length in beats, come from
-``scripts/dpcm_slice_rate.py`` run on bench builds of commit 92f23a3 with
+``scripts/dpcm_slice_rate.py`` (in the change's commits, not on main) run on bench builds of commit 92f23a3 with
 ``SLICE_CHUNKS_DPCM`` in the lane set by hand. A limit of 20 chunks gave
 4,000 on these cases too, but it leaves the lookahead fewer chunks than the
 13 that it can need, so full rate would then depend on the phase of the
@@ -56,7 +56,7 @@ Mixed content and long slices
 The limit on slice data also holds while a lane decodes transform blocks
 between DPCM blocks. Slices of dense transform blocks with every fourth block
 DPCM are 178 to 193 beats long, longer than the 136 beats that the limit
-allows at full rate, and ``make dpcm-rate`` gives 3,449 and 3,315 samples per
+allows at full rate, and the change's ``make dpcm-rate`` gives 3,449 and 3,315 samples per
 1,000 cycles on them. The bench binary from before the change gives about
 1,000 on such content. Full rate for them would need a limit that follows the
 lane's share of DPCM blocks, which was not tried.
