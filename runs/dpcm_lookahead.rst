@@ -44,7 +44,7 @@ bounds the lookahead at 13 chunks, so the limit became 18.
 
 The bench column is the ``dpcm`` run (slices of 104 to 107 beats). The other
 columns, headed by slice length in beats, come from
-``scripts/dpcm_slice_rate.py`` (in the change's commits, not on main) run on bench builds of commit 92f23a3 with
+``scripts/dpcm_slice_rate.py`` (kept only in the change's commits) run on bench builds of commit 92f23a3 with
 ``SLICE_CHUNKS_DPCM`` in the lane set by hand. A limit of 20 chunks gave
 4,000 on these cases too, but it leaves the lookahead fewer chunks than the
 13 that it can need, so full rate would then depend on the phase of the
