@@ -13,6 +13,7 @@ LANES ?= 4
 FUNC_SDC := constraints/vdec_func.sdc
 SIGNOFF_CONFIG := signoff/vdec.toml
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 RTL_FILES = $(shell scripts/design_info.py $(DESIGN) files)
 
 SYNTH_DIR := $(BUILD)/synth
@@ -177,7 +178,7 @@ signoff:
 	$(MAKE) synth
 	$(MAKE) $(FINAL_DEF) gds views layout-picture
 	$(MAKE) check equiv check-feed-points check-feed-points-selftest
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) dft-check SCAN_NETLIST=$(BUILD)/layout/final.v
 	$(MAKE) check-clock-tree
 	$(MAKE) exception-endpoints
