@@ -593,13 +593,28 @@ You can redraw both grid pictures with ``make supply-pictures``
 stops if a feed point lies on no strap under a pad of its net, and writes
 the commit that drew them under the legend.
 
-The layout tool's own analysis of the routed database, with these feed
-points and the sign-off run's instance powers, gives 7.6 mV on ``VDD``
-(1.09%) and 5.4 mV on ``VSS``. Fed along every M9 strap instead of at the
-bumps, it gives 4.2 and 3.8 mV, which is the share of the stacks and rails;
-the rest, 3.4 and 1.6 mV, is the bump and mesh share. The worst points sit at
-clock buffers, whose current a rail carries to the nearest stack. The grid
-trials and the sign-off figures are recorded with the runs.
+The sign-off run of the final grid reads 4.85 mV on ``VDD`` (0.69%) and
+5.23 mV on ``VSS`` (0.75%). The layout tool's own analysis of the same
+routed database (``make ir-estimate``) splits the ``VDD`` figure into its
+parts by feeding the grid in three ways:
+
+.. table:: ``VDD`` drop by part, layout tool's estimate of the routed design
+
+   ==================================== ============ ==============
+   part                                 M9 only      final mesh
+   ==================================== ============ ==============
+   bump to the straps and along M9      26.1 mV      2.4 mV
+   sideways to the logic strips         43.8 mV      0.6 mV
+   via stacks and rails                 8.2 mV       2.9 mV
+   total at the bump feed points        78.1 mV      5.9 mV
+   ==================================== ============ ==============
+
+The first two parts are the difference between feeding at the bumps and
+feeding along the whole length of the straps under the bumps, and between
+that and feeding every M9 strap along its length. The stacks take about
+0.1 mV of the last part (about 10 uA through 11 ohm each), and the rails the
+rest, worst at clock buffers, whose current a rail carries to the nearest
+stack. The grid trials and the sign-off figures are recorded with the runs.
 
 .. figure:: ir_drop.png
    :width: 100%

@@ -86,7 +86,9 @@ set failures 0
 set points [bump_feed_points $block failures]
 
 # To split the drop into its parts, feed instead every top strap along its
-# whole length, which leaves only the drop below the straps
+# whole length, which leaves only the drop below the straps, or with
+# IR_DENSE_FED only the straps under a bump, which leaves out the drop along
+# them
 if {[info exists ::env(IR_DENSE)] && $::env(IR_DENSE) ne ""} {
   set core [$block getCoreArea]
   set step $::env(IR_DENSE)
@@ -98,6 +100,17 @@ if {[info exists ::env(IR_DENSE)] && $::env(IR_DENSE) ne ""} {
           continue
         }
         set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        if {[info exists ::env(IR_DENSE_FED)] && $::env(IR_DENSE_FED) ne ""} {
+          set fed 0
+          foreach point [dict get $points $net_name] {
+            if {abs([lindex $point 1] - $x) < 0.01} {
+              set fed 1
+            }
+          }
+          if {!$fed} {
+            continue
+          }
+        }
         for {set y [expr {[$core yMin] / double($dbu)}]} {$y <= [$core yMax] / double($dbu)} {set y [expr {$y + $step}]} {
           lappend dense [list $bump_layer $x $y]
         }

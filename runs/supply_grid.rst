@@ -18,30 +18,34 @@ routing it, and the last one by the sign-off command.
 Splitting the drop
 ------------------
 
-The estimate can feed every M9 strap along its whole length instead of at
-the bumps (``IR_DENSE``), which leaves only the drop below the straps:
+The estimate can feed the grid along the whole length of the M9 straps
+under the bumps (``IR_DENSE`` with ``IR_DENSE_FED``), which removes the
+drop from the bump along those straps, or along every M9 strap
+(``IR_DENSE``), which leaves only the drop below the straps:
 
 .. list-table:: Drop on ``VDD`` by part, routed design, layout tool's estimate
    :header-rows: 1
 
    * - grid
      - at the bumps
+     - fed along the straps under bumps
      - fed along every M9 strap
-     - bump, M9 and sideways share
-   * - M9 only (second sign-off)
+   * - M9 only (second sign-off, 6b1f578)
      - 78.1 mV
+     - 52.0 mV
      - 8.2 mV
-     - 69.9 mV
-   * - M8/M9 mesh, M9 at 5 um (G3, 4fde5e2)
-     - 7.6 mV
-     - 4.2 mV
-     - 3.4 mV
+   * - M8/M9 mesh, four-cut stacks (56baf0a)
+     - 5.9 mV
+     - 3.5 mV
+     - 2.9 mV
 
-So nine tenths of the old drop lay above the via stacks, in getting current
-sideways from the M9 straps under a bump to the strips between macro columns.
-The estimate read 11.2% where sign-off read 14.5% on the old grid, and 1.09%
-where sign-off read 0.80% on the final one, so it served to rank grids, not
-to sign off.
+On the old grid 26.1 mV lay between the bump and the straps under it, 43.8 mV
+in getting current sideways from those straps to the strips between macro
+columns over the rails, and 8.2 mV in the stacks and rails. The estimate read
+11.2% where sign-off read 14.5% on the old grid, and 0.85% where sign-off read
+0.69% on the final one, so it served to rank grids, not to sign off. The
+final grid's rows use the instance powers of the third sign-off run, the old
+grid's those of the second.
 
 Trials
 ------
