@@ -1,16 +1,16 @@
 name,figure,value
 vdec,bench_dpcm_samples_per_kcycle,971
 vdec,bench_samples_per_kcycle,3990
-vdec,cell_area_um2,15503.9
+vdec,cell_area_um2,15466.6
 vdec,core_area_um2,40570
 vdec,die_area_um2,47264
 vdec,excepted_endpoints,4496
 vdec,exceptions,16
-vdec,hold_slack_ns,0.015322
+vdec,hold_slack_ns,0.015108
 vdec,max_delays_ns,11.176
 vdec,period_ns,1.176
-vdec,power_mw,74.8057
-vdec,setup_slack_ns,0.029081
+vdec,power_mw,75.412
+vdec,setup_slack_ns,0.039941
 vdec,synth_cells,73668
 vdec,timed_endpoints,89548
-vdec,wire_length_um,590124
+vdec,wire_length_um,598509

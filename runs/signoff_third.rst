@@ -54,3 +54,24 @@ at 971 samples per 1,000 cycles (``bench_dpcm_samples_per_kcycle``), listed as
 pending. The project's own scan, reset, clock-tree and exception scripts were
 not run on this layout; they run on the final one. This run was not made
 with ``--record``.
+
+Final run
+---------
+
+``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` on a clean checkout of
+commit ``9ce7f56`` (the same flow and RTL, with documents and the stage
+hashes changed) rebuilt synthesis, the layout, the GDS and the views, and
+gave the same figures to the last digit::
+
+   figures: bench_samples_per_kcycle=3990 bench_dpcm_samples_per_kcycle=971 synth_cells=73668
+     die_area_um2=47264 core_area_um2=40570 cell_area_um2=15467 power_mw=75.412
+     setup_slack_ns=0.039941 hold_slack_ns=0.015108 exceptions=16 excepted_endpoints=4496
+   SIGNOFF PASS vdec: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The own scripts that ``make signoff`` runs after it all passed: the feed
+points and their self-test, the scan flush of all nine chains on the routed
+netlist, the four-state reset check on the RTL and the synthesized netlist,
+the clock tree at every corner and mode (skew 37.2 ps at SS, 22.5 ps at FF in
+``func``; worst clock slew 46.4 ps against 60), and the exception count
+(16 exceptions, 4,496 endpoints, matching sign-off). ``runs/signoff.csv``
+holds this run's figures.

@@ -10,57 +10,66 @@ feeds one back end (dequantizer, inverse DCT, DPCM rebuild), which writes two
 its own 400 MHz clock reaches the registers and weight matrices. The block is
 hardened flat as one level, `vdec`, with eight SRAM macros.
 
-![Routed layout](doc/layout.png)
+![Standard cells by unit group, SRAMs named](doc/layout_units.png)
 
-The picture shows the routed design of commit `6b1f578` (`make
-layout-picture`): west to east the four slice buffers, each followed by its
-lane, the stacked coefficient buffers, the back end and the stacked tile
-buffers, with the pixel output at the east edge.
+The picture shows the routed design of commit `9ce7f56` (`make
+layout-picture`), its standard cells coloured by unit group: west to east the
+four slice buffers with their lanes, the stacked coefficient buffers and the
+pool, the back end and the stacked tile buffers, with the pixel output at the
+east edge. The routed wiring of the same run is in `doc/layout.png` (copied from
+`build/layout/routed.png`), the supply grid and its
+IR-drop map in `doc/supply_grid.png` and `doc/ir_drop.png`.
 
 ## Targets and results
 
-The design is not signed off: the last whole sign-off run passed 27 checks
-and failed the IR drop alone (SIGNOFF FAIL before the open items were
-listed), and the open items stand in `signoff/pending`. Figures
-marked "sign-off" come from `signoff run signoff/vdec.toml` on the routed
-layout of commit `6b1f578` (run record runs/signoff_second.rst).
+The design is signed off on every check of the sign-off command: `make
+signoff` on a clean checkout of commit `9ce7f56` gave SIGNOFF PASS for `vdec`
+(run record runs/signoff_third.rst, figures in runs/signoff.csv), and the
+project's own scripts passed. One target of the specification is not met and
+stands in `signoff/pending`: the DPCM rate (below). Figures marked
+"sign-off" come from that run.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup | 1.176 ns at SS, 0.63 V, 100 C, 5% OCV, 35 ps | +29.1 ps | sign-off `slack` |
-| hold | SS and FF, 10 ps | +15.3 ps at FF | sign-off `slack` |
-| AHB clock and scan shift | 2.5 ns; 10 ns in shift | met, shift setup slack +7.7 ns | sign-off `slack` |
+| core clock, setup | 1.176 ns at SS, 0.63 V, 100 C, 5% OCV, 35 ps | +39.9 ps | sign-off `slack` |
+| hold | SS and FF, 10 ps | +15.1 ps at FF, +40.2 ps at SS | sign-off `slack` |
+| AHB clock and scan shift | 2.5 ns; 10 ns in shift | met | sign-off `slack` |
 | port budgets | 530, 470 and 1,250 ps | met | sign-off `sdc`, `slack` |
 | slew, capacitance, fanout | Liberty limits | met | sign-off `electrical` |
 | throughput workload | at least 3,980 samples per 1,000 cycles | 3,990 | bench `+test=workload` |
-| DPCM-heavy rate | one block per 16 cycles (4,000) | 971; the specification's floor is 900 | bench `+test=dpcm`, open |
+| DPCM-heavy rate | one block per 16 cycles (4,000) | 971, not met; the specification's floor is 900 | bench `+test=dpcm`, open |
 | cells | about 50,000 planned, ceiling 100,000 | 73,668 after synthesis | sign-off `size`, runs/sizing.rst |
 | SLVT share | at most 35% of instances | 5.2% (synthesis) | `make check` |
 | utilization at start | 50% | 50.0% (routed 59%) | floorplan, sign-off `placement` |
-| IR drop | 3% per rail | VDD 14.5%, VSS 8.7%, not met | sign-off `ir`, open |
+| die area | at most 47,264 um2 (outline at RTL freeze) | 47,264 um2 | sign-off `goals` |
+| IR drop | 3% per rail | VDD 0.69%, VSS 0.75% | sign-off `ir` |
+| power, workload | (for IR drop) | 75.4 mW at TT, SRAMs at the specification's figures | sign-off `power`, estimate |
 | DRC, LVS | no error class beyond a stock block's | DRC pass, LVS pass | sign-off `drc`, `lvs` |
 | coverage | 90% of lines and branches | 99.6% of lines, 99.8% of branches | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off `mutants` |
 | equivalence | final netlist equal to the RTL | proved | sign-off `equiv`, `rtl` |
-| clock skew | own limit 60 ps | 35 ps at SS, 23 ps at FF | `make check-clock-tree` |
+| clock skew | own limit 60 ps | 37.2 ps at SS, 22.5 ps at FF | `make check-clock-tree` |
 | scan | full scan, 9 chains | 8 chains of 2,698 to 2,699 on clk, 1 of 92 on ahb_clk, all flush | `make dft-check` |
 
-Flat timing across a hierarchy does not apply: VDEC is one level.
+Flat timing across a hierarchy does not apply: VDEC is one level. Power and
+IR drop rest on the SRAMs' typical-only models and the specification's
+macro powers, so they are estimates.
 
 ## Status
 
 Closed: the specification, the reference model, the RTL of every unit, the
 self-checking testbench, the constraints of both modes, synthesis, the
-floorplan, scan, the clock tree, routing with its ECO stage, the GDS and the
-hand-off views, and every sign-off check but the IR drop. Open, each with its
+floorplan, scan, the supply mesh, the clock tree, routing with its ECO stage,
+the GDS and the hand-off views, and every sign-off check. Open, with its
 figure and cause in `signoff/pending`:
 
-- The static IR drop exceeds 3% in the logic strips beside the SRAM columns,
-  because no supply layer crosses a macro column horizontally (run record
-  runs/signoff_first.rst).
-- DPCM content runs at about a quarter of the block rate, because DPCM blocks
-  bypass the coefficient buffers and wait in their lane's staging
-  (specification, section Rates).
+- DPCM content runs at 971 samples per 1,000 cycles against 4,000, because
+  DPCM blocks bypass the coefficient buffers and wait in their lane's staging
+  (specification, section Rates). A lookahead in the slice buffers was
+  designed, reviewed, built and measured, and not adopted: it reached full
+  rate only for DPCM slices up to 136 beats and would fill the frozen core to
+  55% (run record runs/dpcm_lookahead.rst). The design is not signed off on
+  this item.
 
 RTL freeze: the RTL is frozen at commit `f35d653`. Any later RTL change needs
 a reason from a report, a review or a failing test, given in its commit
@@ -80,7 +89,8 @@ synthesizes, places, checks the placed design and the floorplan, proves the
 placed netlist equal to the RTL and runs the early sign-off on the placed
 DEF. `make signoff` rebuilds every stage from a clean checkout to GDS and the
 hand-off views (`make gds views`), runs the whole sign-off and then the own
-checks: scan flush, four-state reset, clock skew, insertion and slew.
+checks: IR feed points, scan flush, four-state reset, clock skew, insertion
+and slew, and the timing-exception count.
 
 The project needs the sign-off command `signoff`, which is the project's
 sign-off (only SIGNOFF PASS is signed off), the ASAP7 platform of
