@@ -577,7 +577,7 @@ cuts closer than the rules allow.
    The supply grid of the routed layout: M9 straps by net over the M8 mesh,
    the SRAMs outlined, the 16 um bump pads and the feed points of the
    ``[power]`` table, with the detail window marked in green. Drawn at
-   commit ``7e9dcb9``.
+   commit ``ba455a5`` from the final layout.
 
 .. figure:: supply_grid_detail.png
    :width: 100%
@@ -586,7 +586,7 @@ cuts closer than the rules allow.
    A 12 x 4 um window of logic at (50, 50) um, magnified 25 times. Each M8
    strap lies over a rail of its own net, and a via stack joins the rail to
    every M9 strap of that net that it crosses. Each via level is drawn as
-   the outline of its cuts. Drawn at commit ``7e9dcb9``.
+   the outline of its cuts. Drawn at commit ``ba455a5``.
 
 You can redraw both grid pictures with ``make supply-pictures``
 (``flow/picture_grid.py``), which reads the routed DEF and the feed points,
@@ -621,11 +621,12 @@ stack. The grid trials and the sign-off figures are recorded with the runs.
    :alt: Static IR drop of VDD and VSS over the die, worst drop in each
          2 x 2 um bin, with the SRAMs outlined and the worst points marked
 
-   Static IR drop of sign-off run ``so-ir-g3``, the worst drop in each
-   2 x 2 um bin on one colour scale for both rails. The worst points are
-   5.6 mV on ``VDD`` at a clock buffer near the east edge and 4.3 mV on
-   ``VSS`` at the north-east corner of the slice buffer of lane 1. Drawn
-   at commit ``7e9dcb9``.
+   Static IR drop of the final sign-off run (``make signoff`` on a clean
+   checkout of commit ``9ce7f56``, run folder ``vdec``), the worst drop in
+   each 2 x 2 um bin on one colour scale for both rails. The worst points
+   are 4.85 mV on ``VDD`` at a clock buffer near the east edge and 5.23 mV
+   on ``VSS`` at the north-east corner of the slice buffer of lane 3. Drawn
+   at commit ``ba455a5``.
 
 The IR-drop map is also drawn by ``make supply-pictures``
 (``flow/picture_ir.py``), from the voltage maps of the sign-off run in
