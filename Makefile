@@ -21,6 +21,7 @@ SYNTH_SDC := $(SYNTH_DIR)/vdec.sdc
 
 include tools/tools.mk
 include flow/layout.mk
+include eco/eco.mk
 
 PLACED_DB ?= $(BUILD)/layout/2_place.odb
 PLACED_DEF ?= $(BUILD)/layout/2_place.def
@@ -180,6 +181,9 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 	$(MAKE) dft-check SCAN_NETLIST=$(BUILD)/layout/final.v
 	$(MAKE) check-clock-tree
+	rm -rf $(ECO_DIR)
+	$(MAKE) eco eco-check eco-gds eco-views
+	$(MAKE) eco-signoff
 
 clean:
 	rm -rf $(SYNTH_DIR) $(BUILD)/sizing $(BUILD)/layout $(EQUIV_DIR) $(BUILD)/check $(BUILD)/bench $(BUILD)/signoff

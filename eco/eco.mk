@@ -1,0 +1,121 @@
+# Kit-update ECO targets
+
+ECO_DIR := $(BUILD)/eco
+KIT_VIEWS := $(ECO_DIR)/platform
+ECO_LAYOUT := $(ECO_DIR)/layout
+FROZEN_LAYOUT := $(BUILD)/layout
+KIT_PLATFORM := $(FLOW_HOME)/platforms/asap7
+ECO_SIGNOFF_CONFIG := signoff/vdec_eco.toml
+ECO_SIGNOFF_OUT ?= $(ECO_DIR)/signoff
+ECO_STAGE_FILES := eco/kit_eco.tcl flow/settings.tcl flow/setup.tcl flow/report.tcl
+ECO_MACRO_LEFS := $(KIT_PLATFORM)/lef/fakeram_256x128.lef $(KIT_PLATFORM)/lef/fakeram_256x64.lef
+
+.PHONY: kit-views eco eco-views eco-gds eco-check eco-check-selftest eco-signoff handoff
+
+# Changed kit views, generated from the installed kit
+kit-views: $(KIT_VIEWS)/banned_cells.txt
+
+$(KIT_VIEWS)/banned_cells.txt $(KIT_VIEWS)/replacements.tcl &: eco/kit_views.py
+	python3 eco/kit_views.py --kit $(KIT_PLATFORM) --out $(KIT_VIEWS)
+
+# ECO stages on the frozen database, functional mode first, then shift mode
+ECO_ENV = KIT_VIEWS=$(KIT_VIEWS) ECO_DIR=$(ECO_LAYOUT) LAYOUT_DIR=$(ECO_LAYOUT) PLATFORM_DIR=$(KIT_PLATFORM)
+
+define eco_stage
+	@mkdir -p $(ECO_LAYOUT)
+	@echo "eco: $(1) stage started, log in $(ECO_LAYOUT)/$(1).log"
+	@$(ECO_ENV) ECO_MODE=$(1) ECO_INPUT=$(2) ECO_SDC=$(3) $(4) $(PNR) eco/kit_eco.tcl > $(ECO_LAYOUT)/$(1).log 2>&1 || \
+	  { tail -n 30 $(ECO_LAYOUT)/$(1).log; echo "eco: $(1) stage failed"; exit 1; }
+	@grep -h "^eco:" $(ECO_LAYOUT)/$(1).log
+endef
+
+$(ECO_LAYOUT)/func.def: $(FROZEN_LAYOUT)/5_final.def $(KIT_VIEWS)/banned_cells.txt $(ECO_STAGE_FILES) constraints/vdec_func.sdc
+	$(call eco_stage,func,$(FROZEN_LAYOUT)/5_final.odb,constraints/vdec_func.sdc,)
+
+$(ECO_LAYOUT)/5_final.def: $(ECO_LAYOUT)/func.def constraints/vdec_shift.sdc
+	$(call eco_stage,shift,$(ECO_LAYOUT)/func.odb,constraints/vdec_shift.sdc,ECO_FINAL=1)
+
+$(ECO_LAYOUT)/5_final.odb $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v: $(ECO_LAYOUT)/5_final.def
+
+# Feed points and the cells that the frozen-design check may find changed
+$(ECO_LAYOUT)/ir_feed_points.log: $(ECO_LAYOUT)/5_final.def scripts/ir_feed_points.tcl
+	CHECK_DEF=$(ECO_LAYOUT)/final.def $(VIEWER) -no_init -exit scripts/ir_feed_points.tcl > $@.part 2>&1 \
+	  || { tail -20 $@.part; exit 1; }
+	mv $@.part $@
+
+$(ECO_LAYOUT)/signoff.toml: $(ECO_LAYOUT)/5_final.def $(ECO_LAYOUT)/ir_feed_points.log eco/frozen_except.py
+	python3 eco/frozen_except.py --changes $(ECO_LAYOUT)/func_changes.txt $(ECO_LAYOUT)/shift_changes.txt \
+	  --feed-points $(ECO_LAYOUT)/ir_feed_points.log --out $@
+
+eco: $(ECO_LAYOUT)/5_final.def $(ECO_LAYOUT)/signoff.toml
+
+# GDS of the ECO database
+eco-gds: $(ECO_LAYOUT)/final.gds
+
+$(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/5_final.def flow/gds.py
+	$(KLAYOUT) -zz -r flow/gds.py -rd design_def=$(ECO_LAYOUT)/final.def -rd out=$@ -rd top=vdec \
+	  -rd platform=$(KIT_PLATFORM) -rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" \
+	  -rd allow_empty='fakeram_.*' > $(ECO_LAYOUT)/gds.log 2>&1 || { tail -20 $(ECO_LAYOUT)/gds.log; exit 1; }
+	@grep "^gds:" $(ECO_LAYOUT)/gds.log
+
+# Hand-off views of the ECO database, from the changed kit views
+ECO_VIEWS := $(ECO_LAYOUT)/views
+ECO_VIEW_ENV = LAYOUT_DIR=$(ECO_LAYOUT) PLATFORM_DIR=$(KIT_VIEWS) NETLIST=$(SYNTH_DIR)/vdec.v SDC=$(SYNTH_DIR)/vdec.sdc
+
+eco-views: $(ECO_VIEWS)/vdec.lef $(ECO_LAYOUT)/final.v \
+  $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/vdec_$(corner).lib $(ECO_VIEWS)/vdec_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(ECO_VIEWS)/vdec_$(mode).sdc)
+
+$(ECO_VIEWS)/vdec.lef: $(ECO_LAYOUT)/5_final.def flow/views.tcl
+	@mkdir -p $(@D)
+	$(ECO_VIEW_ENV) VIEW=abstract $(PNR) flow/views.tcl > $(ECO_VIEWS)/abstract.log 2>&1 \
+	  || { tail -20 $(ECO_VIEWS)/abstract.log; exit 1; }
+
+$(ECO_VIEWS)/vdec_func_model.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(ECO_VIEWS)/vdec_%.lib $(ECO_VIEWS)/vdec_%.spef &: $(ECO_LAYOUT)/5_final.def $(ECO_VIEWS)/vdec_func_model.sdc flow/views.tcl
+	$(ECO_VIEW_ENV) VIEW=corner VIEW_CORNER=$* VIEW_SDC=$(ECO_VIEWS)/vdec_func_model.sdc \
+	  $(PNR) flow/views.tcl > $(ECO_VIEWS)/corner_$*.log 2>&1 || { tail -20 $(ECO_VIEWS)/corner_$*.log; exit 1; }
+
+$(ECO_VIEWS)/vdec_%.sdc: $(ECO_LAYOUT)/5_final.def constraints/vdec_%.sdc flow/views.tcl
+	@mkdir -p $(@D)
+	$(ECO_VIEW_ENV) VIEW=mode VIEW_MODE=$* VIEW_SDC=constraints/vdec_$*.sdc \
+	  $(PNR) flow/views.tcl > $(ECO_VIEWS)/mode_$*.log 2>&1 || { tail -20 $(ECO_VIEWS)/mode_$*.log; exit 1; }
+
+# GDS and views of both databases
+handoff: gds views eco-gds eco-views
+
+# Own checks: no banned instance, macros, die, core rows and pins unchanged
+ECO_CHECK = python3 eco/check_eco.py --banned $(KIT_VIEWS)/banned_cells.txt --lef $(ECO_MACRO_LEFS)
+
+eco-check: $(ECO_LAYOUT)/5_final.def $(FROZEN_LAYOUT)/5_final.def $(KIT_VIEWS)/banned_cells.txt
+	$(ECO_CHECK) --frozen $(FROZEN_LAYOUT)/final.def --eco $(ECO_LAYOUT)/final.def
+
+# The frozen database must fail the banned-cell check, and copies of the ECO
+# database with a macro, a pin or the die moved must fail their checks
+ECO_SELFTEST := $(ECO_DIR)/selftest
+
+define eco_must_fail
+	if $(ECO_CHECK) --frozen $(FROZEN_LAYOUT)/final.def --eco $(1) --only $(2) > $(ECO_SELFTEST)/$(2).log 2>&1; then \
+	  cat $(ECO_SELFTEST)/$(2).log; echo "eco-check-selftest: FAIL, $(3) passed the $(2) check"; exit 1; \
+	fi; \
+	grep -m 3 "FAIL $(2):" $(ECO_SELFTEST)/$(2).log || { cat $(ECO_SELFTEST)/$(2).log; exit 1; }; \
+	echo "eco-check-selftest: PASS, $(3) failed the $(2) check"
+endef
+
+eco-check-selftest: $(ECO_LAYOUT)/5_final.def $(FROZEN_LAYOUT)/5_final.def $(KIT_VIEWS)/banned_cells.txt
+	@mkdir -p $(ECO_SELFTEST)
+	@$(call eco_must_fail,$(FROZEN_LAYOUT)/final.def,banned,the frozen database)
+	$(ECO_CHECK) --frozen $(FROZEN_LAYOUT)/final.def --eco $(ECO_LAYOUT)/final.def --plant macro --out $(ECO_SELFTEST)/macro.def
+	@$(call eco_must_fail,$(ECO_SELFTEST)/macro.def,macros,a moved macro)
+	$(ECO_CHECK) --frozen $(FROZEN_LAYOUT)/final.def --eco $(ECO_LAYOUT)/final.def --plant pin --out $(ECO_SELFTEST)/pin.def
+	@$(call eco_must_fail,$(ECO_SELFTEST)/pin.def,outline,a moved pin)
+	$(ECO_CHECK) --frozen $(FROZEN_LAYOUT)/final.def --eco $(ECO_LAYOUT)/final.def --plant die --out $(ECO_SELFTEST)/die.def
+	@$(call eco_must_fail,$(ECO_SELFTEST)/die.def,outline,a wider die)
+	rm -f $(ECO_SELFTEST)/*.def
+
+# Whole sign-off of the ECO database
+eco-signoff: eco eco-gds
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT)
