@@ -513,3 +513,79 @@ Clocks and modes
 10 ps for hold. Every crossing between the clocks is a synchronizer or data
 held stable under a synchronized handshake; the handshake data paths are
 bounded to one ``clk`` period.
+
+Kit update
+----------
+
+A kit release after sign-off bans two groups of standard cells and raises the
+wire capacitance of M1 to M4 by 10%. The frozen database takes both changes
+in an ECO, and the ECO database must meet the same targets. Every figure
+below is derived from the installed kit's Liberty by ``eco/kit_views.py``,
+which lists the banned cells in ``build/eco/platform/banned_cells.txt``.
+
+Banned cells
+~~~~~~~~~~~~
+
+A cell is banned when its drive is xp33 (``INVxp33``, ``NAND2xp33``), or when
+it is an AOI or OAI cell with a three-input stack.
+
+An AOI or OAI cell is one inverting stage whose networks hold devices both in
+series and in parallel. NAND, NOR and inverter cells are not, and neither are
+the non-inverting AO and OA cells, which are a separate family ending in an
+inverter. The compound cells ``A2O1A1I``, ``A2O1A1O1I`` and ``O2A1O1I`` are
+AOI and OAI cells under this rule.
+
+"Three-input stack" has two readings: a group of three inputs (``AOI31``,
+``OAI33``), or three devices in series in either the pull-down or the pull-up
+network. The wider reading is taken, so a cell is banned when either holds.
+It adds the cells with three or more input groups (``AOI211``, ``AOI221``,
+``OAI222``), whose complementary network places one device of each group in
+series. The rule is applied to the Liberty function, not to the cell name.
+The complement of the output function is the pull-down network's function,
+and the longest of its prime implicants is the number of devices in series
+in that network. The longest prime implicant of its dual gives the same for
+the pull-up network. A cell is banned when either number is 3 or more.
+
+The rule bans 41 kinds of cell in each of the LVT, RVT and SLVT flavours,
+123 cells in all. Synthesis and the layout already bar the fractional drives,
+so the banned instances of the frozen design are AOI and OAI cells of drive
+x1.
+
+Each banned instance is replaced as follows:
+
+1. An allowed cell with the same pins and function, in the same flavour,
+   takes its place. A cell of the same width is preferred, then the smallest
+   drive (``INVxp33`` becomes ``INVxp67``, ``NAND2xp33`` becomes
+   ``NAND2xp5``).
+2. Where the kit has no such cell, the function is rebuilt from cells with at
+   most two devices in series: ``AND2`` or ``OR2`` for wide groups, ``AO21``,
+   ``AO22``, ``OA21``, ``OA22``, ``OR2`` or ``AND2`` to join groups, and
+   ``AOI21``, ``AOI22``, ``OAI21``, ``OAI22``, ``NOR2`` or ``NAND2`` as the
+   last stage. ``AOI211`` becomes ``OR2`` into ``AOI21``, and ``AOI221``
+   becomes ``AO21`` into ``AOI21``. The generator proves each such network
+   equal to the banned cell over every input combination.
+
+The rebuilt networks avoid the non-inverting AO and OA cells with three-input
+groups as well, so that no replacement carries a three-device stack. Note that
+the frozen design holds 20,026 AO and OA instances whose first stage has a
+three-device stack (``AO32x1`` 9,026, ``OA332x1`` 4,248, ``AO332x1`` 2,120 and
+others). They are outside the ban as written. If the release is meant to cover
+them, the design needs a new synthesis with those cells barred, because an
+ECO of that size is a new netlist.
+
+Wire capacitance
+~~~~~~~~~~~~~~~~
+
+The capacitance of M1 to M4 is raised by 10% in two places, so that the ECO's
+own timing and the sign-off extraction see the same change:
+
+* the layout tool's layer values, the ``set_layer_rc -capacitance`` of M1 to
+  M4 in the kit's ``setRC.tcl``, scaled by 1.1;
+* the extraction rules, the coupling and fringe columns of every M1 to M4
+  table of the kit's ``rcx_patterns.rules``, scaled by 1.1.
+
+Resistance is unchanged. The kit's layer value for M1 is 1e-10 pF/um, so only
+the extraction rules carry M1's capacitance. The average wire values of the
+kit (``set_wire_rc``) are left as they are, because the ECO times the routed
+design from extracted parasitics and uses the averages only for the few new
+nets between repair and routing.
