@@ -10,13 +10,21 @@ ECO_SIGNOFF_OUT ?= $(ECO_DIR)/signoff
 ECO_STAGE_FILES := eco/kit_eco.tcl flow/settings.tcl flow/setup.tcl flow/report.tcl
 ECO_MACRO_LEFS := $(KIT_PLATFORM)/lef/fakeram_256x128.lef $(KIT_PLATFORM)/lef/fakeram_256x64.lef
 
-.PHONY: kit-views eco eco-views eco-gds eco-check eco-check-selftest eco-signoff handoff
+.PHONY: kit-views eco eco-equiv eco-views eco-gds eco-clock-check eco-check eco-check-selftest eco-signoff handoff
 
 # Changed kit views, generated from the installed kit
 kit-views: $(KIT_VIEWS)/banned_cells.txt
 
-$(KIT_VIEWS)/banned_cells.txt $(KIT_VIEWS)/replacements.tcl &: eco/kit_views.py
+$(KIT_VIEWS)/banned_cells.txt $(KIT_VIEWS)/replacements.tcl $(KIT_VIEWS)/replacements.json &: eco/kit_views.py
 	python3 eco/kit_views.py --kit $(KIT_PLATFORM) --out $(KIT_VIEWS)
+
+# The synthesized netlist with the same replacements, the reference of the
+# sign-off's netlist checks, because the updated Liberty lacks the banned cells
+ECO_SYNTH_NETLIST := $(ECO_DIR)/synth/vdec.v
+
+$(ECO_SYNTH_NETLIST): $(SYNTH_NETLIST) $(KIT_VIEWS)/replacements.json eco/patch_netlist.py
+	@mkdir -p $(@D)
+	python3 eco/patch_netlist.py $(SYNTH_NETLIST) --replacements $(KIT_VIEWS)/replacements.json --out $@
 
 # ECO stages on the frozen database, functional mode first, then shift mode
 ECO_ENV = KIT_VIEWS=$(KIT_VIEWS) ECO_DIR=$(ECO_LAYOUT) LAYOUT_DIR=$(ECO_LAYOUT) PLATFORM_DIR=$(KIT_PLATFORM)
@@ -33,6 +41,7 @@ $(ECO_LAYOUT)/func.def: $(FROZEN_LAYOUT)/5_final.def $(KIT_VIEWS)/banned_cells.t
 	$(call eco_stage,func,$(FROZEN_LAYOUT)/5_final.odb,constraints/vdec_func.sdc,)
 
 $(ECO_LAYOUT)/5_final.def: $(ECO_LAYOUT)/func.def constraints/vdec_shift.sdc
+	rm -rf $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/views $(ECO_LAYOUT)/clock_check
 	$(call eco_stage,shift,$(ECO_LAYOUT)/func.odb,constraints/vdec_shift.sdc,ECO_FINAL=1)
 
 $(ECO_LAYOUT)/5_final.odb $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.v: $(ECO_LAYOUT)/5_final.def
@@ -47,42 +56,26 @@ $(ECO_LAYOUT)/signoff.toml: $(ECO_LAYOUT)/5_final.def $(ECO_LAYOUT)/ir_feed_poin
 	python3 eco/frozen_except.py --changes $(ECO_LAYOUT)/func_changes.txt $(ECO_LAYOUT)/shift_changes.txt \
 	  --feed-points $(ECO_LAYOUT)/ir_feed_points.log --out $@
 
-eco: $(ECO_LAYOUT)/5_final.def $(ECO_LAYOUT)/signoff.toml
+eco: $(ECO_LAYOUT)/5_final.def $(ECO_LAYOUT)/signoff.toml $(ECO_SYNTH_NETLIST)
 
-# GDS of the ECO database
-eco-gds: $(ECO_LAYOUT)/final.gds
+# Equivalence of the ECO netlist with the RTL, by the project's own proof
+eco-equiv: $(ECO_LAYOUT)/5_final.def
+	$(MAKE) equiv EQUIV_NETLIST=$(ECO_LAYOUT)/final.v EQUIV_DIR=$(ECO_DIR)/equiv
 
-$(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/5_final.def flow/gds.py
-	$(KLAYOUT) -zz -r flow/gds.py -rd design_def=$(ECO_LAYOUT)/final.def -rd out=$@ -rd top=vdec \
-	  -rd platform=$(KIT_PLATFORM) -rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" \
-	  -rd allow_empty='fakeram_.*' > $(ECO_LAYOUT)/gds.log 2>&1 || { tail -20 $(ECO_LAYOUT)/gds.log; exit 1; }
-	@grep "^gds:" $(ECO_LAYOUT)/gds.log
+# GDS, hand-off views and clock-tree checks of the ECO database, by the
+# frozen design's own rules. The ECO database is marked old, so that make
+# never tries to rebuild it from the earlier stages, and a new ECO run
+# removes what was written from the last one.
+ECO_REUSE = $(MAKE) --no-print-directory -o $(ECO_LAYOUT)/5_final.def LAYOUT_DIR=$(ECO_LAYOUT) PLATFORM_DIR=$(KIT_VIEWS)
 
-# Hand-off views of the ECO database, from the changed kit views
-ECO_VIEWS := $(ECO_LAYOUT)/views
-ECO_VIEW_ENV = LAYOUT_DIR=$(ECO_LAYOUT) PLATFORM_DIR=$(KIT_VIEWS) NETLIST=$(SYNTH_DIR)/vdec.v SDC=$(SYNTH_DIR)/vdec.sdc
+eco-gds: $(ECO_LAYOUT)/5_final.def
+	$(ECO_REUSE) gds
 
-eco-views: $(ECO_VIEWS)/vdec.lef $(ECO_LAYOUT)/final.v \
-  $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/vdec_$(corner).lib $(ECO_VIEWS)/vdec_$(corner).spef) \
-  $(foreach mode,$(VIEW_MODES),$(ECO_VIEWS)/vdec_$(mode).sdc)
+eco-views: $(ECO_LAYOUT)/5_final.def
+	$(ECO_REUSE) views
 
-$(ECO_VIEWS)/vdec.lef: $(ECO_LAYOUT)/5_final.def flow/views.tcl
-	@mkdir -p $(@D)
-	$(ECO_VIEW_ENV) VIEW=abstract $(PNR) flow/views.tcl > $(ECO_VIEWS)/abstract.log 2>&1 \
-	  || { tail -20 $(ECO_VIEWS)/abstract.log; exit 1; }
-
-$(ECO_VIEWS)/vdec_func_model.sdc: $(FUNC_SDC)
-	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
-
-$(ECO_VIEWS)/vdec_%.lib $(ECO_VIEWS)/vdec_%.spef &: $(ECO_LAYOUT)/5_final.def $(ECO_VIEWS)/vdec_func_model.sdc flow/views.tcl
-	$(ECO_VIEW_ENV) VIEW=corner VIEW_CORNER=$* VIEW_SDC=$(ECO_VIEWS)/vdec_func_model.sdc \
-	  $(PNR) flow/views.tcl > $(ECO_VIEWS)/corner_$*.log 2>&1 || { tail -20 $(ECO_VIEWS)/corner_$*.log; exit 1; }
-
-$(ECO_VIEWS)/vdec_%.sdc: $(ECO_LAYOUT)/5_final.def constraints/vdec_%.sdc flow/views.tcl
-	@mkdir -p $(@D)
-	$(ECO_VIEW_ENV) VIEW=mode VIEW_MODE=$* VIEW_SDC=constraints/vdec_$*.sdc \
-	  $(PNR) flow/views.tcl > $(ECO_VIEWS)/mode_$*.log 2>&1 || { tail -20 $(ECO_VIEWS)/mode_$*.log; exit 1; }
+eco-clock-check: $(ECO_LAYOUT)/5_final.def
+	$(ECO_REUSE) check-clock-tree
 
 # GDS and views of both databases
 handoff: gds views eco-gds eco-views

@@ -4,6 +4,7 @@
 import argparse
 import gzip
 import itertools
+import json
 import re
 import sys
 from pathlib import Path
@@ -398,6 +399,8 @@ def main():
             else:
                 steps = " ".join("{" + cell + " {" + " ".join(f"{pin} {net}" for pin, net in pins.items()) + "}}" for cell, pins in plan)
                 handle.write(f"dict set kit_replacements {name} {{split {{{steps}}}}}\n")
+    with open(out / "replacements.json", "w") as handle:
+        json.dump({name: {"kind": kind, "plan": plan} for name, (kind, plan) in plans.items()}, handle, indent=1)
     say(f"planned {sum(kind == 'swap' for kind, _ in plans.values())} swaps and "
         f"{sum(kind == 'split' for kind, _ in plans.values())} splits")
 
