@@ -182,7 +182,7 @@ signoff:
 	$(MAKE) dft-check SCAN_NETLIST=$(BUILD)/layout/final.v
 	$(MAKE) check-clock-tree
 	rm -rf $(ECO_DIR)
-	$(MAKE) eco eco-check eco-gds eco-views
+	$(MAKE) eco eco-check eco-equiv eco-gds eco-views eco-clock-check
 	$(MAKE) eco-signoff
 
 clean:

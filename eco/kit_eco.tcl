@@ -82,6 +82,7 @@ proc repair_slew {} {
   }
 }
 
+# Count the corners that miss the setup or hold aim, and slew as one more
 proc corners_missing {} {
   set violations [slew_violations]
   set missing [expr {$violations > 0}]
@@ -104,6 +105,7 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $banned_insts] banned instances"
 
+# Put a new cell on the old cell's origin, free to be legalized
 proc place_beside {name x y orient} {
   set inst [$::block findInst $name]
   $inst setOrient $orient
@@ -141,7 +143,7 @@ proc replace_banned {inst} {
   set orient [$inst getOrient]
   delete_instance $name
 
-  # Build the equivalent, its inner nets named after the old cell
+  # Build the equivalent, its inner nets numbered like its cells
   set index [incr ::added]
   set step 0
   set cells {}
