@@ -10,13 +10,18 @@ ECO_SIGNOFF_OUT ?= $(ECO_DIR)/signoff
 ECO_STAGE_FILES := eco/kit_eco.tcl flow/settings.tcl flow/setup.tcl flow/report.tcl
 ECO_MACRO_LEFS := $(KIT_PLATFORM)/lef/fakeram_256x128.lef $(KIT_PLATFORM)/lef/fakeram_256x64.lef
 
-.PHONY: kit-views eco eco-equiv eco-views eco-gds eco-clock-check eco-check eco-check-selftest eco-signoff handoff
+.PHONY: kit-views kit-views-selftest eco eco-equiv eco-views eco-gds eco-clock-check eco-check eco-check-selftest eco-signoff handoff
 
 # Changed kit views, generated from the installed kit
 kit-views: $(KIT_VIEWS)/banned_cells.txt
 
 $(KIT_VIEWS)/banned_cells.txt $(KIT_VIEWS)/replacements.tcl $(KIT_VIEWS)/replacements.json &: eco/kit_views.py
 	python3 eco/kit_views.py --kit $(KIT_PLATFORM) --out $(KIT_VIEWS)
+
+# Known cells must keep their class, and a wrong equivalent must fail the
+# generator's proof
+kit-views-selftest:
+	python3 eco/kit_views.py --kit $(KIT_PLATFORM) --out $(ECO_DIR)/selftest/kit --selftest
 
 # The synthesized netlist with the same replacements, the reference of the
 # sign-off's netlist checks, because the updated Liberty lacks the banned cells
