@@ -22,6 +22,7 @@ SYNTH_SDC := $(SYNTH_DIR)/vdec.sdc
 
 include tools/tools.mk
 include flow/layout.mk
+include eco/eco.mk
 
 PLACED_DB ?= $(BUILD)/layout/2_place.odb
 PLACED_DEF ?= $(BUILD)/layout/2_place.def
@@ -182,6 +183,9 @@ signoff:
 	$(MAKE) dft-check SCAN_NETLIST=$(BUILD)/layout/final.v
 	$(MAKE) check-clock-tree
 	$(MAKE) exception-endpoints
+	rm -rf $(ECO_DIR)
+	$(MAKE) eco eco-check eco-equiv eco-gds eco-views eco-clock-check
+	$(MAKE) eco-signoff
 
 clean:
 	rm -rf $(SYNTH_DIR) $(BUILD)/sizing $(BUILD)/layout $(EQUIV_DIR) $(BUILD)/check $(BUILD)/bench $(BUILD)/signoff
