@@ -116,4 +116,4 @@ eco-check-selftest: $(ECO_LAYOUT)/5_final.def $(FROZEN_LAYOUT)/5_final.def $(KIT
 
 # Whole sign-off of the ECO database
 eco-signoff: eco eco-gds
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT)
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
