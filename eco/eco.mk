@@ -70,8 +70,10 @@ eco-equiv: $(ECO_LAYOUT)/5_final.def
 # GDS, hand-off views and clock-tree checks of the ECO database, by the
 # frozen design's own rules. The ECO database is marked old, so that make
 # never tries to rebuild it from the earlier stages, and a new ECO run
-# removes what was written from the last one.
-ECO_REUSE = $(MAKE) --no-print-directory -o $(ECO_LAYOUT)/5_final.def LAYOUT_DIR=$(ECO_LAYOUT) PLATFORM_DIR=$(KIT_VIEWS)
+# removes what was written from the last one. The platform folder is given
+# with its full path, because the GDS merge reads LEF files relative to the
+# DEF's folder and drops the vias of any it cannot find, with warnings only.
+ECO_REUSE = $(MAKE) --no-print-directory -o $(ECO_LAYOUT)/5_final.def LAYOUT_DIR=$(ECO_LAYOUT) PLATFORM_DIR=$(abspath $(KIT_VIEWS))
 
 eco-gds: $(ECO_LAYOUT)/5_final.def
 	$(ECO_REUSE) gds
