@@ -70,11 +70,17 @@ eco-equiv: $(ECO_LAYOUT)/5_final.def
 # GDS, hand-off views and clock-tree checks of the ECO database, by the
 # frozen design's own rules. The ECO database is marked old, so that make
 # never tries to rebuild it from the earlier stages, and a new ECO run
-# removes what was written from the last one.
-ECO_REUSE = $(MAKE) --no-print-directory -o $(ECO_LAYOUT)/5_final.def LAYOUT_DIR=$(ECO_LAYOUT) PLATFORM_DIR=$(KIT_VIEWS)
+# removes what was written from the last one. The platform path must be
+# absolute, because the GDS merge finds the LEF files from the DEF's folder
+# and only warns when it misses them.
+ECO_REUSE = $(MAKE) --no-print-directory -o $(ECO_LAYOUT)/5_final.def LAYOUT_DIR=$(ECO_LAYOUT) \
+  PLATFORM_DIR=$(abspath $(KIT_VIEWS))
 
 eco-gds: $(ECO_LAYOUT)/5_final.def
 	$(ECO_REUSE) gds
+	@if grep -q "not found in LEF" $(ECO_LAYOUT)/gds.log; then \
+	  rm -f $(ECO_LAYOUT)/final.gds; echo "eco-gds: FAIL, the GDS merge missed LEF cells, see $(ECO_LAYOUT)/gds.log"; exit 1; \
+	fi
 
 eco-views: $(ECO_LAYOUT)/5_final.def
 	$(ECO_REUSE) views
