@@ -122,3 +122,56 @@ functional constraints without their ``set_driving_cell`` lines, because a
 driving cell on the clock port would be counted into every arc. The SRAMs
 have a typical view only, so every figure that passes through them is an
 estimate.
+
+Kit-update ECO database
+-----------------------
+
+After sign-off a kit release banned every xp33 cell and every AOI or OAI cell
+with a three-input stack, and raised the capacitance of M1 to M4 by 10% (the
+*VDEC specification*, section Kit update). ``make eco`` applies both to the
+frozen routed database and writes the ECO database into ``build/eco/layout``.
+Take the ECO database for any SoC built with the updated kit, and the frozen
+database only where the SoC still uses the old kit.
+
+The two databases have the same die, core rows, pins, macro places and clock
+tree, so the outline, the pin sides and the supply feed points above hold for
+both. They differ in these ways:
+
+* Each banned instance is rebuilt from allowed cells (``AOI211`` as ``OR2``
+  into ``AOI21``, ``AOI221`` as ``AO21`` into ``AOI21``). The new cells are
+  named ``kit_eco_N_M``.
+* Cells on paths that missed the ECO's setup aim at the higher capacitance
+  are resized in place or moved a few sites. No clock-tree cell, macro or
+  pin is touched.
+* Its timing views are computed with the updated Liberty, which lacks the
+  banned cells, and with extraction rules whose M1 to M4 capacitance is 10%
+  higher. Use these views only with the updated kit at the top.
+
+``make handoff`` writes the views of both databases:
+
+.. table:: Hand-off views of each database
+
+   ======================== ============================== ==================================
+   view                     frozen database                ECO database
+   ======================== ============================== ==================================
+   GDS                      ``build/layout/final.gds``     ``build/eco/layout/final.gds``
+   netlist                  ``build/layout/final.v``       ``build/eco/layout/final.v``
+   LEF abstract             ``build/layout/views/vdec.lef``    ``build/eco/layout/views/vdec.lef``
+   Liberty per corner       ``.../views/vdec_slow.lib`` etc.   the same names under ``build/eco``
+   SPEF per corner          ``.../views/vdec_slow.spef`` etc.  the same names under ``build/eco``
+   SDC per mode             ``.../views/vdec_func.sdc``,       the same names under ``build/eco``
+                            ``vdec_shift.sdc``
+   ======================== ============================== ==================================
+
+The views of both databases are written by the same scripts, one layout-tool
+session per corner. The SDC views are written by the layout tool from the
+mode's constraints after the clocks are propagated, so they hold the port
+delays as numbers and need no file of any tool's installation. The file
+``vdec_func_model.sdc`` beside them is only the input of the Liberty views and
+is not handed off.
+
+On the ECO database the clock tree is the frozen one, and with the raised
+capacitance ``make eco-clock-check`` reads an insertion delay (commit ``821ec59``) of 392 ps at SS
+and 248 ps at FF, a skew of 34.7 ps at SS and 22.9 ps at FF, and a worst
+clock-pin slew of 47.5 ps against 60 ps. These figures are provisional, from
+a development copy of the frozen database.
