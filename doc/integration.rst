@@ -149,19 +149,30 @@ both. They differ in these ways:
 
 ``make handoff`` writes the views of both databases:
 
-.. table:: Hand-off views of each database
+.. list-table:: Hand-off views of each database
+   :header-rows: 1
 
-   ======================== ============================== ==================================
-   view                     frozen database                ECO database
-   ======================== ============================== ==================================
-   GDS                      ``build/layout/final.gds``     ``build/eco/layout/final.gds``
-   netlist                  ``build/layout/final.v``       ``build/eco/layout/final.v``
-   LEF abstract             ``build/layout/views/vdec.lef``    ``build/eco/layout/views/vdec.lef``
-   Liberty per corner       ``.../views/vdec_slow.lib`` etc.   the same names under ``build/eco``
-   SPEF per corner          ``.../views/vdec_slow.spef`` etc.  the same names under ``build/eco``
-   SDC per mode             ``.../views/vdec_func.sdc``,       the same names under ``build/eco``
-                            ``vdec_shift.sdc``
-   ======================== ============================== ==================================
+   * - view
+     - frozen database
+     - ECO database
+   * - GDS
+     - ``build/layout/final.gds``
+     - ``build/eco/layout/final.gds``
+   * - netlist
+     - ``build/layout/final.v``
+     - ``build/eco/layout/final.v``
+   * - LEF abstract
+     - ``build/layout/views/vdec.lef``
+     - ``build/eco/layout/views/vdec.lef``
+   * - Liberty per corner
+     - ``build/layout/views/vdec_slow.lib``, ``_typical``, ``_fast``
+     - the same names under ``build/eco/layout/views``
+   * - SPEF per corner
+     - ``build/layout/views/vdec_slow.spef``, ``_typical``, ``_fast``
+     - the same names under ``build/eco/layout/views``
+   * - SDC per mode
+     - ``build/layout/views/vdec_func.sdc``, ``vdec_shift.sdc``
+     - the same names under ``build/eco/layout/views``
 
 The views of both databases are written by the same scripts, one layout-tool
 session per corner. The SDC views are written by the layout tool from the
@@ -171,7 +182,8 @@ delays as numbers and need no file of any tool's installation. The file
 is not handed off.
 
 On the ECO database the clock tree is the frozen one, and with the raised
-capacitance ``make eco-clock-check`` reads an insertion delay (commit ``821ec59``) of 392 ps at SS
-and 248 ps at FF, a skew of 34.7 ps at SS and 22.9 ps at FF, and a worst
-clock-pin slew of 47.5 ps against 60 ps. These figures are provisional, from
-a development copy of the frozen database.
+capacitance ``make eco-clock-check`` reads an insertion delay of 405.6 ps at
+SS and 256.3 ps at FF, a skew of 37.7 ps at SS and 22.6 ps at FF, and a worst
+clock-pin slew of 47.9 ps against 60 ps, on the ECO database of the final
+runs. The figures before and after the kit update are in the note *Kit
+update: before and after*.

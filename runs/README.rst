@@ -192,6 +192,36 @@ report lines, the cause and the fix of each.
      - --
      - 25,087
      - dpcm_lookahead.rst
+   * - final frozen run, make signoff --record
+     - 9ce7f56
+     - sign-off
+     - +39.9
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 23,894
+     - signoff_third.rst
+   * - kit-update ECO, development copy, third sign-off
+     - e3df057
+     - sign-off
+     - +27.5
+     - 0
+     - +15.6
+     - 0
+     - GDS broken
+     - 23,932
+     - kit_update_eco.rst
+   * - kit-update ECO on the final frozen database
+     - fc42674
+     - sign-off
+     - +37.3
+     - 0
+     - +15.3
+     - 0
+     - 0
+     - 23,895
+     - kit_update_eco.rst
 
 Synthesis slack is the synthesis tool's own estimate of the layout. Slack
 from the clock tree to the ECO is the layout tool's, with both corners loaded

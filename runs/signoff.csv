@@ -14,3 +14,20 @@ vdec,setup_slack_ns,0.039941
 vdec,synth_cells,73668
 vdec,timed_endpoints,89548
 vdec,wire_length_um,598509
+vdec_eco,bench_dpcm_samples_per_kcycle,971
+vdec_eco,bench_samples_per_kcycle,3990
+vdec_eco,cell_area_um2,15467.7
+vdec_eco,core_area_um2,40570
+vdec_eco,die_area_um2,47264
+vdec_eco,eco_added_share,0.000808097
+vdec_eco,eco_moved_share,0
+vdec_eco,excepted_endpoints,4496
+vdec_eco,exceptions,16
+vdec_eco,hold_slack_ns,0.015259
+vdec_eco,max_delays_ns,11.176
+vdec_eco,period_ns,1.176
+vdec_eco,power_mw,75.6785
+vdec_eco,setup_slack_ns,0.037293
+vdec_eco,synth_cells,73706
+vdec_eco,timed_endpoints,89548
+vdec_eco,wire_length_um,598555

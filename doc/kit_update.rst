@@ -1,0 +1,93 @@
+Kit update: before and after
+============================
+
+The kit update bans every xp33 cell and every AOI or OAI cell with a
+three-input stack, and raises the wire capacitance of M1 to M4 by 10% (the
+VDEC specification, section Kit update). ``make eco`` applies it to the
+routed frozen database: it replaces each banned instance, times the result
+with the raised capacitance at SS and FF in both modes, and repairs only what
+misses the layout stage's aims of 15 ps of setup and hold slack.
+
+Results
+-------
+
+Both columns come from whole sign-off runs on a clean checkout:
+
+* frozen database, old kit: ``make signoff SIGNOFF_FLAGS=--record`` at commit
+  ``9ce7f56`` (``signoff run signoff/vdec.toml``), repeated under
+  ``--release`` at commit ``118b24a`` with the same figures;
+* ECO database, new kit: ``make eco`` on that frozen database at commit
+  ``9311401``, its GDS merged again at ``118b24a``, and ``signoff run
+  signoff/vdec_eco.toml --record`` at commit ``fc42674``.
+
+.. table:: Before and after the kit update
+
+   ============================== ================ ================
+   figure                         frozen, old kit  ECO, new kit
+   ============================== ================ ================
+   setup WNS at SS, func          +39.9 ps         +37.3 ps
+   setup TNS at SS                0                0
+   hold WNS at SS                 +40.2 ps         +40.4 ps
+   hold WNS at FF                 +15.1 ps         +15.3 ps
+   IR drop, VDD (estimate)        0.69% (4.85 mV)  0.70% (4.88 mV)
+   IR drop, VSS (estimate)        0.75% (5.23 mV)  0.75% (5.25 mV)
+   power at TT (estimate)         75.4 mW          75.7 mW
+   wire capacitance, extracted    91.3 pF          98.0 pF
+   placed cells                   98,958           98,998
+   logic cells (synthesis count)  73,493           73,531
+   cell area                      15,467 um2       15,468 um2
+   banned instances               40               0
+   verdict                        SIGNOFF PASS     SIGNOFF PASS
+   ============================== ================ ================
+
+Setup slack is positive at every corner and mode, so TNS is zero. The IR drop
+and the power rest on the SRAMs' typical-only Liberty and the specification's
+macro powers, so they are estimates. The banned instances are counted by
+``make eco-check-selftest`` on the frozen database and ``make eco-check`` on
+the ECO database.
+
+The raised capacitance alone took 3.1 ps of setup slack at SS in the layout
+tool's timing (35.3 ps before, 32.2 ps on the frozen database with the new
+rules), and sign-off reads 2.6 ps less. Every path still met the 15 ps aim
+after the banned cells were replaced, so the ECO resized one cell and added
+no buffer.
+
+.. table:: Cells changed by the ECO (sign-off ``frozen`` check)
+
+   ================================= ======
+   change                            cells
+   ================================= ======
+   banned instances removed          40
+   cells added (two for each)        80
+   start cells resized               1
+   start cells moved                 0
+   ================================= ======
+
+The die, core rows, pins, macro places and clock tree are unchanged, which
+``make eco-check`` and the sign-off ``frozen`` check both confirm. The ECO's
+own targets, at most 1% of the placed cells added and 1% of the start cells
+moved, read 0.08% and 0.
+
+Banned cells
+------------
+
+``eco/kit_views.py`` derives the list from the installed kit's Liberty and
+writes it to ``build/eco/platform/banned_cells.txt``. These 41 kinds are
+banned in each of the LVT, RVT and SLVT flavours:
+
+* drive xp33 (9 kinds): ``AOI21xp33``, ``AOI22xp33``, ``INVxp33``,
+  ``NAND2xp33``, ``NAND3xp33``, ``NOR2xp33``, ``NOR3xp33``, ``OAI21xp33``,
+  ``OAI22xp33``, swapped for the same function at drive xp5 or xp67 (at x1
+  for ``NAND3`` and ``NOR3``);
+* AOI and OAI cells with a three-input stack (32 kinds): ``A2O1A1Ixp33``,
+  ``A2O1A1O1Ixp25``, ``AOI211x1``, ``AOI211xp5``, ``AOI221x1``,
+  ``AOI221xp5``, ``AOI222xp33``, ``AOI311xp33``, ``AOI31xp33``,
+  ``AOI31xp67``, ``AOI321xp33``, ``AOI322xp5``, ``AOI32xp33``,
+  ``AOI331xp33``, ``AOI332xp33``, ``AOI333xp33``, ``AOI33xp33``,
+  ``O2A1O1Ixp33``, ``O2A1O1Ixp5``, ``OAI211xp5``, ``OAI221xp5``,
+  ``OAI222xp33``, ``OAI311xp33``, ``OAI31xp33``, ``OAI31xp67``,
+  ``OAI321xp33``, ``OAI322xp33``, ``OAI32xp33``, ``OAI331xp33``,
+  ``OAI332xp33``, ``OAI333xp33``, ``OAI33xp33``, rebuilt from allowed cells.
+
+Of these, the frozen design holds only ``AOI211x1`` (38 instances) and
+``AOI221x1`` (2).

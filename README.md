@@ -22,46 +22,57 @@ IR-drop map in `doc/supply_grid.png` and `doc/ir_drop.png`.
 
 ## Targets and results
 
-The design is signed off on every check of the sign-off command: `make
-signoff` on a clean checkout of commit `9ce7f56` gave SIGNOFF PASS for `vdec`
-(run record runs/signoff_third.rst, figures in runs/signoff.csv), and the
-project's own scripts passed. One target of the specification is not met and
-stands in `signoff/pending`: the DPCM rate (below). Figures marked
-"sign-off" come from that run.
+The block has two databases: the frozen one, built from the RTL by the flow,
+and the kit-update ECO database, which `make eco` derives from it for the
+kit release that bans xp33 cells and AOI/OAI cells with a three-input stack
+and raises the M1 to M4 capacitance by 10%. Both are signed off by the
+sign-off command: the frozen one by `make signoff SIGNOFF_FLAGS=--record` on
+a clean checkout of commit `9ce7f56` (SIGNOFF PASS for `vdec`, run record
+runs/signoff_third.rst), the ECO one by `signoff run signoff/vdec_eco.toml
+--record` on that database at commit `fc42674` (SIGNOFF PASS for `vdec_eco`,
+run record runs/kit_update_eco.rst). Both runs' figures are in
+runs/signoff.csv, and the project's own scripts passed on both databases.
+One target of the specification is not met and stands in `signoff/pending`:
+the DPCM rate (below).
 
-| target | specification | measured | source |
-|---|---|---|---|
-| core clock, setup | 1.176 ns at SS, 0.63 V, 100 C, 5% OCV, 35 ps | +39.9 ps | sign-off `slack` |
-| hold | SS and FF, 10 ps | +15.1 ps at FF, +40.2 ps at SS | sign-off `slack` |
-| AHB clock and scan shift | 2.5 ns; 10 ns in shift | met | sign-off `slack` |
-| port budgets | 530, 470 and 1,250 ps | met | sign-off `sdc`, `slack` |
-| slew, capacitance, fanout | Liberty limits | met | sign-off `electrical` |
-| throughput workload | at least 3,980 samples per 1,000 cycles | 3,990 | bench `+test=workload` |
-| DPCM-heavy rate | one block per 16 cycles (4,000) | 971, not met; the specification's floor is 900 | bench `+test=dpcm`, open |
-| cells | about 50,000 planned, ceiling 100,000 | 73,668 after synthesis | sign-off `size`, runs/sizing.rst |
-| SLVT share | at most 35% of instances | 5.2% (synthesis) | `make check` |
-| utilization at start | 50% | 50.0% (routed 59%) | floorplan, sign-off `placement` |
-| die area | at most 47,264 um2 (outline at RTL freeze) | 47,264 um2 | sign-off `goals` |
-| IR drop | 3% per rail | VDD 0.69%, VSS 0.75% | sign-off `ir` |
-| power, workload | (for IR drop) | 75.4 mW at TT, SRAMs at the specification's figures | sign-off `power`, estimate |
-| DRC, LVS | no error class beyond a stock block's | DRC pass, LVS pass | sign-off `drc`, `lvs` |
-| coverage | 90% of lines and branches | 99.6% of lines, 99.8% of branches | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off `mutants` |
-| equivalence | final netlist equal to the RTL | proved | sign-off `equiv`, `rtl` |
-| clock skew | own limit 60 ps | 37.2 ps at SS, 22.5 ps at FF | `make check-clock-tree` |
-| scan | full scan, 9 chains | 8 chains of 2,698 to 2,699 on clk, 1 of 92 on ahb_clk, all flush | `make dft-check` |
+| target | specification | frozen, `9ce7f56` | ECO, `fc42674` | source |
+|---|---|---|---|---|
+| core clock, setup | 1.176 ns at SS, 0.63 V, 100 C, 5% OCV, 35 ps | +39.9 ps, TNS 0 | +37.3 ps, TNS 0 | sign-off `slack` |
+| hold | SS and FF, 10 ps | +15.1 ps at FF, +40.2 ps at SS | +15.3 ps at FF, +40.4 ps at SS | sign-off `slack` |
+| AHB clock and scan shift | 2.5 ns; 10 ns in shift | met | met | sign-off `slack` |
+| port budgets | 530, 470 and 1,250 ps | met | met | sign-off `sdc`, `slack` |
+| slew, capacitance, fanout | Liberty limits | met | met | sign-off `electrical` |
+| throughput workload | at least 3,980 samples per 1,000 cycles | 3,990 | 3,990 | bench `+test=workload` |
+| DPCM-heavy rate | one block per 16 cycles (4,000) | 971, not met | 971, not met | bench `+test=dpcm`, open |
+| cells | about 50,000 planned, ceiling 100,000 | 73,668 after synthesis, 98,958 placed | 73,706, 98,998 placed | sign-off `size` |
+| SLVT share | at most 35% of instances | 5.2% (synthesis) | -- | `make check` |
+| utilization at start | 50% | 50.0% (routed 59%) | unchanged | floorplan, sign-off `placement` |
+| die area | at most 47,264 um2 (outline at RTL freeze) | 47,264 um2 | 47,264 um2 | sign-off `goals` |
+| IR drop | 3% per rail | VDD 0.69%, VSS 0.75% | VDD 0.70%, VSS 0.75% | sign-off `ir`, estimate |
+| power, workload | (for IR drop) | 75.4 mW at TT | 75.7 mW at TT | sign-off `power`, estimate |
+| DRC, LVS | no error class beyond a stock block's | pass | pass | sign-off `drc`, `lvs` |
+| coverage | 90% of lines and branches | 99.6% of lines, 99.8% of branches | same | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | same | sign-off `mutants` |
+| equivalence | final netlist equal to the RTL | proved | proved | sign-off `equiv`, `rtl` |
+| banned cells | none after the kit update | 40 (before the update) | 0 | `make eco-check` |
+| outline, pins, macros | unchanged by the ECO | -- | unchanged | `make eco-check`, sign-off `frozen` |
+| clock skew | own limit 60 ps | 37.2 ps at SS, 22.5 ps at FF | 37.7 ps at SS, 22.6 ps at FF | `make check-clock-tree`, `eco-clock-check` |
+| scan | full scan, 9 chains | 8 chains of 2,698 to 2,699 on clk, 1 of 92 on ahb_clk, all flush | chains unchanged, not flushed | `make dft-check` |
 
 Flat timing across a hierarchy does not apply: VDEC is one level. Power and
 IR drop rest on the SRAMs' typical-only models and the specification's
-macro powers, so they are estimates.
+macro powers, so they are estimates. The note *Kit update: before and after*
+(doc/kit_update.rst) gives the ECO's figures in full, and the integration
+notes say which database to take.
 
 ## Status
 
 Closed: the specification, the reference model, the RTL of every unit, the
 self-checking testbench, the constraints of both modes, synthesis, the
 floorplan, scan, the supply mesh, the clock tree, routing with its ECO stage,
-the GDS and the hand-off views, and every sign-off check. Open, with its
-figure and cause in `signoff/pending`:
+the GDS and the hand-off views of both databases, the kit-update ECO, and
+every sign-off check of both. Open, with its figure and cause in
+`signoff/pending`:
 
 - DPCM content runs at 971 samples per 1,000 cycles against 4,000, because
   DPCM blocks bypass the coefficient buffers and wait in their lane's staging
@@ -90,7 +101,11 @@ placed netlist equal to the RTL and runs the early sign-off on the placed
 DEF. `make signoff` rebuilds every stage from a clean checkout to GDS and the
 hand-off views (`make gds views`), runs the whole sign-off and then the own
 checks: IR feed points, scan flush, four-state reset, clock skew, insertion
-and slew, and the timing-exception count.
+and slew, and the timing-exception count. It then applies the kit-update ECO
+to the new database (`make eco`), checks it (no banned cell, macros, die,
+core rows and pins unchanged, equivalence, clock tree), writes its GDS and
+views, and runs its sign-off, `signoff/vdec_eco.toml`. `make handoff` writes
+the GDS and views of both databases.
 
 The project needs the sign-off command `signoff`, which is the project's
 sign-off (only SIGNOFF PASS is signed off), the ASAP7 platform of
@@ -108,9 +123,10 @@ with their versions and the steps each one runs, are described in
 | model/ | reference decoder, stream encoder, case generator and self-check |
 | tests/ | generated test streams and expected output, scan and reset check benches |
 | constraints/ | SDC of the `func` and `shift` modes |
-| flow/ | floorplan, power grid, scan, placement, clock tree, routing, ECO, GDS and views |
+| flow/ | floorplan, power grid, scan, placement, clock tree, routing, ECO, GDS, views and pictures |
+| eco/ | kit-update ECO: generator of the updated kit views, ECO stages, netlist patch, checks |
 | tools/ | tool include, synthesis script, equivalence job, tool notes |
-| signoff/ | sign-off configuration, locked limits, open items |
+| signoff/ | sign-off configurations of both databases, locked limits, open items |
 | scripts/ | own checks |
-| doc/ | specification, interface, integration notes, design review, verification, model |
+| doc/ | specification, interface, integration notes, design review, verification, model, kit-update note |
 | runs/ | table of runs and run records |
