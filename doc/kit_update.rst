@@ -40,7 +40,9 @@ Both columns come from whole sign-off runs on a clean checkout:
    verdict                        SIGNOFF PASS     SIGNOFF PASS
    ============================== ================ ================
 
-Setup slack is positive at every corner and mode, so TNS is zero. The IR drop
+Both databases also passed ``signoff run --release`` (commits ``118b24a``
+and ``fc42674``). Setup slack is positive at every corner and mode, so TNS is
+zero. The IR drop
 and the power rest on the SRAMs' typical-only Liberty and the specification's
 macro powers, so they are estimates. The banned instances are counted by
 ``make eco-check-selftest`` on the frozen database and ``make eco-check`` on

@@ -163,6 +163,10 @@ signoff/vdec_eco.toml --record`` at ``fc42674`` then passed::
    ============================ ===================== =====================
 
 The rows of ``vdec_eco`` in ``runs/signoff.csv`` are this run's figures.
+``signoff run signoff/vdec_eco.toml --release`` on the same database at the
+same commit then compared them with the record and passed::
+
+   SIGNOFF PASS vdec_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
 Not checked: the ECO's hand-off views against a top level, and a scan flush
 of the ECO netlist (the ECO touched no flip-flop and no chain, and the

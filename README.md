@@ -82,6 +82,12 @@ every sign-off check of both. Open, with its figure and cause in
   55% (run record runs/dpcm_lookahead.rst). The design is not signed off on
   this item.
 
+Release 1.0: both databases passed the sign-off command's release bars,
+`signoff run signoff/vdec.toml --release` at commit `118b24a` (28 checks) and
+`signoff run signoff/vdec_eco.toml --release` at commit `fc42674` (29
+checks). Which database to take, and the views of each, are in the
+integration notes.
+
 RTL freeze: the RTL is frozen at commit `f35d653`. Any later RTL change needs
 a reason from a report, a review or a failing test, given in its commit
 message. The outline that the 50% starting utilization gives is a die of
