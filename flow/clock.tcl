@@ -226,3 +226,31 @@ proc buffer_gate_output {block gate} {
   [$buffer findITerm Y] connect $buffered_net
   return $buffer
 }
+
+# Take out the root buffer that the tree builder puts behind each tap, so
+# that the tap drives the tree's first level itself: the tap is a trunk
+# buffer and needs no second stage. Returns how many were taken out.
+proc remove_tap_roots {block tap_nets} {
+  set removed 0
+  foreach tap_net $tap_nets {
+    set loads [lmap iterm [$tap_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set root [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$root getMaster] getName]]} {
+      continue
+    }
+    set root_net [[$root findITerm Y] getNet]
+    foreach iterm [$root_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $tap_net
+      }
+    }
+    odb::dbInst_destroy $root
+    odb::dbNet_destroy $root_net
+    incr removed
+  }
+  return $removed
+}

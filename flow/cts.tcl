@@ -84,14 +84,6 @@ clock_tree_synthesis -clk_nets $tree_nets \
   -sink_clustering_size $clock_cluster_size -apply_ndr none {*}$clock_tree_options
 report_cts
 
-# Hang each SRAM clock pin on the register tree
-set buffers [leaf_buffers $block]
-foreach pin $sram_pins {
-  set copy [hang_on_leaf $block $buffers $pin]
-  puts "cts: [[$pin getInst] getName] clocked by [$copy getName]"
-}
-detailed_placement
-
 # Buffer the clock gates whose registers lie far apart, judged by the worst
 # slew at their registers at the slow corner
 estimate_parasitics -placement
@@ -110,6 +102,25 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts: $buffered clock gates buffered at their registers"
+detailed_placement
+
+# Build the tree again, so that it balances the gate buffers' delay
+if {$buffered > 0} {
+  clock_tree_synthesis -clk_nets $tree_nets \
+    -root_buf $clock_buffer -buf_list $clock_buffers \
+    -sink_clustering_size $clock_cluster_size -apply_ndr none {*}$clock_tree_options
+  report_cts
+}
+
+# Let each tap drive its tree's first level
+puts "cts: [remove_tap_roots $block $tap_nets] tap root buffers taken out"
+
+# Hang each SRAM clock pin on the register tree
+set buffers [leaf_buffers $block]
+foreach pin $sram_pins {
+  set copy [hang_on_leaf $block $buffers $pin]
+  puts "cts: [[$pin getInst] getName] clocked by [$copy getName]"
+}
 detailed_placement
 
 # Keep the trunk as built
