@@ -895,9 +895,15 @@ third of the new die's instances carry a power of that table, scaled to its
 total, so these figures are rough estimates.
 
 The core clock enters at the west pin and runs as a trunk along the core's
-centre line to eight taps, below which the leaves are built. The SRAM clock
-pins hang on the register tree, so that the macros are clocked with the
-flip-flops that talk to them.
+centre line to eight taps, below which the leaves are built. Each tap drives
+the first level of its leaf tree itself, with no root buffer of its own. A
+clock gate whose registers lie far apart drives them through a buffer at
+their centre, and the leaf trees are built once these buffers stand, so that
+their delay is balanced with the rest. The SRAM clock pins hang on the
+register tree, so that the macros are clocked with the flip-flops that talk
+to them. The tree's own limits are 60 ps of skew, 450 ps of insertion delay
+and 60 ps of slew at every pin of the tree, at each corner in both modes
+(``make check-clock-tree``).
 
 Clocks and modes
 ----------------

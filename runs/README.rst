@@ -282,6 +282,16 @@ report lines, the cause and the fix of each.
      - 0
      - 38,095
      - dpcm_store.rst
+   * - clock tree rebuilt after the gate buffers, taps drive the first level
+     - e3c852a
+     - routed
+     - +20.0
+     - 0
+     - +15.2
+     - 1 track
+     - 0
+     - 38,116
+     - clock_tree.rst
 
 Synthesis slack is the synthesis tool's own estimate of the layout. Slack
 from the clock tree to the ECO is the layout tool's, with both corners loaded

@@ -90,6 +90,72 @@ trees add four more levels. With 5% derate each way, the part of the tree
 that two registers do not share costs at most 2 x 5% of 425 ps, about 43 ps
 on a setup check, which stays within the timing of the placement.
 
+Release 1.1 die
+---------------
+
+On the 516.24 um die of release 1.1 (commit ``44c991e``) the same tree missed
+the limits once routed: 476.1 ps of insertion and 67.7 ps of skew at SS. The
+store had taken the core clock to 48,592 sinks, 34,816 of them behind 2,560
+clock gates. Reading the clock paths of the routed layout at SS with its
+extracted parasitics showed three causes:
+
+* the 383 registers behind the 26 buffered gates were the latest sinks
+  (452 to 476 ps). The buffers were put in after the tree was built, so the
+  tree builder never counted their 33 ps, while it did count the gates'
+  own delay: the other gated registers arrived at 408 to 459 ps;
+* the trunk reached its taps at 272 to 281 ps, through 465 um of wire and
+  eight buffers on the way to the farthest tap, which is the straight way
+  from the west pin to the east end of the core;
+* below each tap the tree builder put a root buffer of its own (29 ps)
+  ahead of the tree's first level, which a trunk buffer can drive itself.
+
+The trials below each start from the release 1.1 placement and run the tree
+stage alone; the figures are ``scripts/check_clock_tree.tcl``'s way of
+counting (registers and SRAM clock pins, arrival midway between early and
+late), at SS in functional mode on wires estimated from the placement, taken
+by a probe script over the register clock pins. On the release layout that
+estimate read 485.2 and 417.7 ps, against 476.1 and 408.4 ps once routed and
+extracted.
+
+.. table:: Tree trials on the release 1.1 placement, SS, estimated wires
+
+   ================================================ ========== ========= =====
+   trial                                            insertion  earliest  skew
+   ================================================ ========== ========= =====
+   release 1.1 tree                                 485.2 ps   417.7 ps  67.5
+   A: tree built again after the gate buffers       463.7 ps   417.5 ps  46.2
+   A and trunk pieces up to 130 um                  445.8 ps   398.8 ps  47.0
+   A, 130 um pieces and 16 taps                     461.5 ps   415.0 ps  46.5
+   A, 130 um pieces and a ``BUFx24`` trunk          464.8 ps   434.9 ps  29.9
+   A and 4 taps                                     460.6 ps   436.4 ps  24.2
+   A, 4 taps and clusters of 30                     465.3 ps   428.0 ps  37.3
+   A and no root buffer behind the taps (kept)      436.1 ps   392.2 ps  43.9
+   ================================================ ========== ========= =====
+
+Three of them were routed and checked by ``make check-clock-tree``:
+
+.. table:: Routed trials, ``make check-clock-tree`` at SS
+
+   ================================================ ========== ======= ===============
+   trial                                            insertion  skew    worst slew
+   ================================================ ========== ======= ===============
+   A                                                459.3 ps   47.1    56.6 ps
+   A and trunk pieces up to 130 um                  451.6 ps   58.0    89.8 ps, 4 pins
+                                                                       of the trunk
+   A and no root buffer behind the taps (kept)      427.4 ps   46.8    55.1 ps
+   ================================================ ========== ======= ===============
+
+Longer trunk pieces saved only 10 ps once routed and broke the slew limit at
+four trunk inputs, so the trunk keeps its 100 um pieces. The number of taps
+moved the insertion delay by 3 ps at most either way: fewer taps save a
+trunk level and give deeper leaf trees. The kept tree, in the layout of the
+clock tree commit, passes the check in both modes at every corner: insertion
+427.4 ps, skew 46.8 ps and worst slew 55.1 ps at SS; 329.5 ps, 34.4 ps and
+43.1 ps at TT; 275.4 ps, 28.5 ps and 39.6 ps at FF. Its latest sink is a
+tile buffer's SRAM clock pin and its earliest a lane 1 staging register.
+The layout's own timing after the ECO rounds is +20.0 ps of setup at SS and
++15.2 ps of hold at FF (+19.3 and +15.1 ps on the release 1.1 tree).
+
 Not checked
 -----------
 
