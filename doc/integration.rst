@@ -7,6 +7,25 @@ place it, connect it and time it at the top. The ports and registers are
 described in the *VDEC interface*, and the function in the *VDEC
 specification*.
 
+Changes from release 1.1
+------------------------
+
+Release 1.1.1 rebuilds the clock tree of release 1.1 so that it meets the
+project's own limits (insertion delay, skew and slew), and runs both
+databases through sign-off from one checkout. The frozen database is signed
+off; the ECO database's sign-off failed two checks, a gate-level time-out and
+a missing entry of its configuration, so it is not signed off in this
+release (README, Status). The RTL, the synthesized netlist, the die, the core,
+the pins and the constraints are release 1.1's: the floorplan is the same,
+and the LEF abstract is equal to release 1.1's line for line. The routed
+netlist, the GDS, and the Liberty and SPEF views change, because the
+layout from the clock tree on is new: the mean clock arrival at the port
+registers moves from 444.6 to 414.6 ps at SS.
+
+Redo at the top: the GDS merge, and the top's timing with the new Liberty
+and SPEF views of both databases. Placement, pin routes and the supply
+feeds of release 1.1 stay valid.
+
 Changes from release 1.0
 ------------------------
 
@@ -110,13 +129,13 @@ scan test.
 
 The core clock enters at the west pin and runs as a trunk along the centre
 of the core, with the leaves and the SRAM clock pins on one register tree.
-In the release 1.1 run (commit ``44c991e``) the insertion delay of ``clk``
-is 408.4 to 476.1 ps at SS, a skew of 67.7 ps (``make check-clock-tree``,
-extracted parasitics), over the project's own limits of 450 and 60 ps, and
-the sign-off command puts the mean arrival at the port registers at 444.6 ps
-with a port skew of 26.0 ps. The other corners were not measured by the own
-check. Use the Liberty views below for
-the exact arcs.
+In the release 1.1.1 run (commit ``b22eff9``) the insertion delay of ``clk``
+is 380.6 to 427.4 ps at SS, a skew of 46.8 ps, with 55.1 ps of worst slew at
+a clock pin (``make check-clock-tree``, extracted parasitics), within the
+project's own limits of 450, 60 and 60 ps; at TT it is 295.1 to 329.5 ps and
+at FF 246.9 to 275.4 ps. The sign-off command puts the mean arrival at the
+port registers at 414.6 ps at SS, with a port skew of 25.9 ps. Use the
+Liberty views below for the exact arcs.
 
 Port timing
 -----------
@@ -235,9 +254,9 @@ delays as numbers and need no file of any tool's installation. The file
 ``vdec_func_model.sdc`` beside them is only the input of the Liberty views and
 is not handed off.
 
-On the ECO database the clock tree is the frozen one, and with the raised
-capacitance ``make eco-clock-check`` reads an insertion delay of 477.5 ps and
-a skew of 68.3 ps at SS, over the project's own limits as on the frozen
-database, and a worst clock-pin slew of 57.7 ps against 60 ps, in the
-release 1.1 run of commit ``44c991e``. The figures before and after the kit update are in the note *Kit
-update: before and after*.
+On the ECO database the clock tree is the frozen one. With the raised
+capacitance ``make eco-clock-check`` reads an insertion delay of 427.9 ps, a
+skew of 46.5 ps and a worst clock-pin slew of 55.9 ps at SS, within the
+project's own limits of 450, 60 and 60 ps, in the release 1.1.1 run of
+commit ``b22eff9``. The figures before and after the kit update are in the
+note *Kit update: before and after*.

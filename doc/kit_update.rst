@@ -8,6 +8,52 @@ routed frozen database: it replaces each banned instance, times the result
 with the raised capacitance at SS and FF in both modes, and repairs only what
 misses the layout stage's aims of 15 ps of setup and hold slack.
 
+Release 1.1.1
+-------------
+
+Release 1.1.1 (release 1.1 with a rebuilt clock tree) applied the ECO to
+its frozen database in one run: ``make signoff SIGNOFF_FLAGS=--record`` on a
+clean checkout of commit ``b22eff9`` (run record release_1_1_1.rst), whose
+ECO sign-off step was repeated once on the same build after the machine's
+out-of-memory killer had ended it. 42 banned instances were replaced by 84
+allowed cells and 2 cells were resized; none was moved. No banned instance,
+macro move, outline or pin change remains (``make eco-check``), the ECO
+netlist is proved equal to the RTL, its 9 scan chains flush, and its clock
+tree meets the project's own limits (``make eco-clock-check``: 427.9 ps of
+insertion, 46.5 ps of skew at SS).
+
+.. table:: Before and after the kit update, release 1.1.1 (sign-off)
+
+   ============================== ================ ================
+   figure                         frozen, old kit  ECO, new kit
+   ============================== ================ ================
+   setup at SS, func              +31.0 ps         +28.7 ps
+   hold at SS                     +38.7 ps         +39.8 ps
+   hold at FF                     +14.3 ps         +14.5 ps
+   IR drop, VDD (estimate)        0.70% (4.92 mV)  0.70% (4.93 mV)
+   IR drop, VSS (estimate)        0.92% (6.41 mV)  0.92% (6.44 mV)
+   power at TT (estimate)         81.5 mW          81.8 mW
+   cells of the netlist           106,791          106,829
+   placed cells                   172,028          172,070
+   banned instances               42               0
+   clock tree insertion, SS       427.4 ps         427.9 ps
+   clock tree skew, SS            46.8 ps          46.5 ps
+   verdict                        SIGNOFF PASS     SIGNOFF FAIL
+   ============================== ================ ================
+
+The ECO database's sign-off failed two checks, neither on a figure of the
+table: ``gatesim`` on one of 24 items (``reset_handshake`` gave no verdict
+within 20 minutes while the machine was short of memory) and ``sdc`` on one
+of 21 (the ECO configuration lacked the shift-mode budget of ``scan_en``,
+added in commit ``16220ce``). It is not signed off; the run record gives the
+details.
+
+The layout tool, with the new kit on both, read +12.2 ps of setup at SS on
+the frozen database and +16.5 ps after the ECO, and +15.4 ps of hold at FF
+and +40.4 ps at SS on both. IR drop and power rest on the SRAMs'
+typical-only Liberty and the specification's macro powers, so they are
+estimates.
+
 Release 1.1
 -----------
 

@@ -827,8 +827,11 @@ cuts closer than the rules allow.
 
    The supply grid of the routed layout: M9 straps by net over the M8 mesh,
    the SRAMs outlined, the 16 um bump pads and the feed points of the
-   ``[power]`` table, with the detail window marked in green. Drawn at
-   commit ``ba455a5`` from the final layout.
+   ``[power]`` table, with the detail window marked in green. Drawn by
+   ``make supply-pictures`` from the final layout of the release 1.1.1 run
+   (commit ``b22eff9``; the picture reads ``b22eff9-dirty`` because that
+   run had already rewritten ``doc/layout_units.png`` and
+   ``runs/signoff.csv`` in its checkout).
 
 .. figure:: supply_grid_detail.png
    :width: 100%
@@ -837,7 +840,7 @@ cuts closer than the rules allow.
    A 12 x 4 um window of logic at (50, 50) um, magnified 25 times. Each M8
    strap lies over a rail of its own net, and a via stack joins the rail to
    every M9 strap of that net that it crosses. Each via level is drawn as
-   the outline of its cuts. Drawn at commit ``ba455a5``.
+   the outline of its cuts. Drawn in the same run as the grid above.
 
 You can redraw both grid pictures with ``make supply-pictures``
 (``flow/picture_grid.py``), which reads the routed DEF and the feed points,
@@ -872,27 +875,27 @@ stack. The grid trials and the sign-off figures are recorded with the runs.
    :alt: Static IR drop of VDD and VSS over the die, worst drop in each
          2 x 2 um bin, with the SRAMs outlined and the worst points marked
 
-   Static IR drop of the final sign-off run (``make signoff`` on a clean
-   checkout of commit ``9ce7f56``, run folder ``vdec``), the worst drop in
-   each 2 x 2 um bin on one colour scale for both rails. The worst points
-   are 4.85 mV on ``VDD`` at a clock buffer near the east edge and 5.23 mV
-   on ``VSS`` at the north-east corner of the slice buffer of lane 3. Drawn
-   at commit ``ba455a5``.
+   Static IR drop of the release 1.1.1 sign-off run (``make signoff`` on a
+   clean checkout of commit ``b22eff9``, run folder ``vdec``), the worst
+   drop in each 2 x 2 um bin on one colour scale for both rails. The worst
+   points are 4.92 mV (0.70%) on ``VDD`` at (108.7, 105.0) um, beside the
+   SRAM clock buffer of lane 2's slice buffer, and 6.41 mV (0.92%) on
+   ``VSS`` at (75.9, 105.3) um, beside that of lane 1. Drawn by ``make
+   supply-pictures`` in that run's checkout (the picture reads
+   ``b22eff9-dirty``, for the reason given above).
 
 The IR-drop map is also drawn by ``make supply-pictures``
 (``flow/picture_ir.py``), from the voltage maps of the sign-off run in
 ``IR_MAP_DIR``, and its caption names that run and the commit that drew it.
 
-The drop figures and the pictures of this section are those of release 1.0,
-whose die was 415.80 x 113.67 um. The 4:1 die has the same 8 x 2 bumps a
-rail, each pad over four ``VDD`` or three ``VSS`` straps, and its feed points
-are generated afresh, but sign-off has not measured its IR drop yet. With
-the instance powers of release 1.0's sign-off, ``make ir-estimate`` reads
-10.2 mV (1.46%) on ``VDD`` and 6.2 mV (0.89%) on ``VSS`` on the routed 4:1
-die of commit ``e2c3f1b``, against 5.9 mV and 6.1 mV on release 1.0's die.
-The worst ``VDD`` point is a clock buffer 21 um from the east edge. Only a
-third of the new die's instances carry a power of that table, scaled to its
-total, so these figures are rough estimates.
+The table above and the grid trials are those of release 1.0, whose die was
+415.80 x 113.67 um. The 4:1 die has the same 8 x 2 bumps a rail, each pad
+over four ``VDD`` or three ``VSS`` straps, with feed points generated afresh
+for it, and the pictures of this section are drawn from it. The sign-off run
+of release 1.1.1 (commit ``b22eff9``) reads 4.92 mV (0.70%) on ``VDD`` and
+6.41 mV (0.92%) on ``VSS`` with 81.5 mW on the workload at TT; release 1.0's
+die read 4.85 mV and 5.23 mV. The breakdown in the table was not measured
+again on the 4:1 die.
 
 The core clock enters at the west pin and runs as a trunk along the core's
 centre line to eight taps, below which the leaves are built. Each tap drives
@@ -1018,9 +1021,10 @@ its ``-from``, ``-through`` and ``-to`` lists select, for the check that it
 changes (setup for ``set_max_delay``, hold for ``set_false_path -hold``),
 taken before the path exceptions are applied. For a case analysis it is the
 number of endpoints in the fanout of the held port. The counts and these
-slacks come from ``make exception-endpoints`` in the release run of commit
-``44c991e``, timed at SS with that layout's extracted parasitics. At SS the
-three bounds are met with at least 167.3 ps in ``func`` and 6,020.9 ps in
+slacks come from ``make exception-endpoints`` in the release 1.1.1 run of
+commit ``b22eff9``, timed at SS with that layout's extracted parasitics; the
+release 1.1 run of commit ``44c991e`` gave the same counts. At SS the three
+bounds are met with at least 142.5 ps in ``func`` and 6,034.4 ps in
 ``shift``.
 
 Because ``scan_en`` is timed against both clocks in ``shift``, the two
