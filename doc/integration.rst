@@ -12,10 +12,9 @@ Changes from release 1.1
 
 Release 1.1.1 rebuilds the clock tree of release 1.1 so that it meets the
 project's own limits (insertion delay, skew and slew), and runs both
-databases through sign-off from one checkout. The frozen database is signed
-off; the ECO database's sign-off failed two checks, a gate-level time-out and
-a missing entry of its configuration, so it is not signed off in this
-release (README, Status). The RTL, the synthesized netlist, the die, the core,
+databases through sign-off from one checkout (commit ``fa8387d``, tag
+``v1.1.1``). Both the frozen and the ECO database are signed off (README,
+Status). The RTL, the synthesized netlist, the die, the core,
 the pins and the constraints are release 1.1's: the floorplan is the same,
 and the LEF abstract is equal to release 1.1's line for line. The routed
 netlist, the GDS, and the Liberty and SPEF views change, because the
@@ -129,7 +128,7 @@ scan test.
 
 The core clock enters at the west pin and runs as a trunk along the centre
 of the core, with the leaves and the SRAM clock pins on one register tree.
-In the release 1.1.1 run (commit ``b22eff9``) the insertion delay of ``clk``
+In the release 1.1.1 record run (commit ``fa8387d``) the insertion delay of ``clk``
 is 380.6 to 427.4 ps at SS, a skew of 46.8 ps, with 55.1 ps of worst slew at
 a clock pin (``make check-clock-tree``, extracted parasitics), within the
 project's own limits of 450, 60 and 60 ps; at TT it is 295.1 to 329.5 ps and
@@ -257,6 +256,6 @@ is not handed off.
 On the ECO database the clock tree is the frozen one. With the raised
 capacitance ``make eco-clock-check`` reads an insertion delay of 427.9 ps, a
 skew of 46.5 ps and a worst clock-pin slew of 55.9 ps at SS, within the
-project's own limits of 450, 60 and 60 ps, in the release 1.1.1 run of
-commit ``b22eff9``. The figures before and after the kit update are in the
+project's own limits of 450, 60 and 60 ps, in the release 1.1.1 record run of
+commit ``fa8387d``. The figures before and after the kit update are in the
 note *Kit update: before and after*.

@@ -13,9 +13,10 @@ Release 1.1.1
 
 Release 1.1.1 (release 1.1 with a rebuilt clock tree) applied the ECO to
 its frozen database in one run: ``make signoff SIGNOFF_FLAGS=--record`` on a
-clean checkout of commit ``b22eff9`` (run record release_1_1_1.rst), whose
-ECO sign-off step was repeated once on the same build after the machine's
-out-of-memory killer had ended it. 42 banned instances were replaced by 84
+clean checkout of commit ``fa8387d`` (tag ``v1.1.1``; run record
+release_1_1_1.rst, section Record run), in which every step passed. An
+earlier run of the same command at commit ``b22eff9`` gave the same figures.
+42 banned instances were replaced by 84
 allowed cells and 2 cells were resized; none was moved. No banned instance,
 macro move, outline or pin change remains (``make eco-check``), the ECO
 netlist is proved equal to the RTL, its 9 scan chains flush, and its clock
@@ -38,15 +39,16 @@ insertion, 46.5 ps of skew at SS).
    banned instances               42               0
    clock tree insertion, SS       427.4 ps         427.9 ps
    clock tree skew, SS            46.8 ps          46.5 ps
-   verdict                        SIGNOFF PASS     SIGNOFF FAIL
+   verdict                        SIGNOFF PASS     SIGNOFF PASS
    ============================== ================ ================
 
-The ECO database's sign-off failed two checks, neither on a figure of the
-table: ``gatesim`` on one of 24 items (``reset_handshake`` gave no verdict
-within 20 minutes while the machine was short of memory) and ``sdc`` on one
-of 21 (the ECO configuration lacked the shift-mode budget of ``scan_en``,
-added in commit ``16220ce``). It is not signed off; the run record gives the
-details.
+Both databases are signed off in the record run: 27 checks passed on the
+frozen one and 28 on the ECO one. In the earlier run at commit ``b22eff9``
+the ECO database's sign-off had failed two checks, neither on a figure of
+the table: ``gatesim`` on one of 24 items (``reset_handshake`` gave no
+verdict within 20 minutes while the machine was short of memory) and
+``sdc`` on one of 21 (the ECO configuration lacked the shift-mode budget of
+``scan_en``, added in commit ``16220ce``). Both passed in the record run.
 
 The layout tool, with the new kit on both, read +12.2 ps of setup at SS on
 the frozen database and +16.5 ps after the ECO, and +15.4 ps of hold at FF

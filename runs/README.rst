@@ -292,7 +292,7 @@ report lines, the cause and the fix of each.
      - 0
      - 38,116
      - clock_tree.rst
-   * - release 1.1.1, make signoff --record, frozen database
+   * - release 1.1.1 first run, make signoff --record, frozen database
      - b22eff9
      - sign-off
      - +31.0
@@ -302,8 +302,28 @@ report lines, the cause and the fix of each.
      - 0
      - 37,887
      - release_1_1_1.rst
-   * - release 1.1.1, ECO database sign-off (SIGNOFF FAIL: gatesim time-out, sdc entry)
+   * - release 1.1.1 first run, ECO database sign-off (SIGNOFF FAIL: gatesim time-out, sdc entry)
      - b22eff9
+     - sign-off
+     - +28.7
+     - 0
+     - +14.5
+     - 0
+     - 0
+     - 37,888
+     - release_1_1_1.rst
+   * - release 1.1.1 record run, make signoff --record, frozen database
+     - fa8387d
+     - sign-off
+     - +31.0
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 37,887
+     - release_1_1_1.rst
+   * - release 1.1.1 record run, ECO database sign-off (SIGNOFF PASS)
+     - fa8387d
      - sign-off
      - +28.7
      - 0

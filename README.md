@@ -14,12 +14,12 @@ as one level, `vdec`, with eight SRAM macros.
 
 ![Standard cells by unit group, SRAMs named](doc/layout_units.png)
 
-The picture shows the routed design of commit `b22eff9` (`make
-layout-picture` in the release 1.1.1 run), its standard cells coloured by
-unit group: west to east the four slice buffers with their lanes, the
+The picture shows the routed design of commit `fa8387d` (`make
+layout-picture` in the release 1.1.1 record run), its standard cells coloured
+by unit group: west to east the four slice buffers with their lanes, the
 staging buffers (south) and the back end (north), the pool and the stacked
 coefficient buffers, the DPCM store and the stacked tile buffers, with the
-pixel output at the east edge. The routed wiring of the same run is in
+pixel output at the east edge. The routed wiring of the same layout is in
 `doc/layout.png` (copied from `build/layout/routed.png`).
 
 ## Targets and results
@@ -29,17 +29,19 @@ and the kit-update ECO database, which `make eco` derives from it for the
 kit release that bans xp33 cells and AOI/OAI cells with a three-input stack
 and raises the M1 to M4 capacitance by 10%. Both columns come from one run,
 `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=14` on a clean checkout of
-commit `b22eff9` (release 1.1.1, run record runs/release_1_1_1.rst), which
-rebuilt the frozen database, ran `signoff/vdec.toml` and the own scripts,
-applied the ECO, checked it and ran `signoff/vdec_eco.toml`. The release
-bars (`signoff run ... --release`) ran on the same build afterwards.
+commit `fa8387d` (release 1.1.1, tag `v1.1.1`, run record
+runs/release_1_1_1.rst), which rebuilt the frozen database, ran
+`signoff/vdec.toml` and the own scripts, applied the ECO, checked it and ran
+`signoff/vdec_eco.toml`; every step passed. The release bars (`signoff run
+... --release`) ran on the same build afterwards, one configuration at a
+time (Status).
 
 | target | specification | frozen database | ECO database | source |
 |---|---|---|---|---|
 | core clock, setup | 1.176 ns at SS, 0.63 V, 100 C, 5% OCV, 35 ps | +31.0 ps, TNS 0 | +28.7 ps, TNS 0 | sign-off `slack` |
 | hold | SS and FF, 10 ps | +14.3 ps at FF, +38.7 ps at SS | +14.5 ps at FF, +39.8 ps at SS | sign-off `slack` |
 | AHB clock and scan shift | 2.5 ns; 10 ns in shift, `scan_en` timed | met (shift setup +5.97 ns at SS) | met (shift setup +5.93 ns at SS) | sign-off `slack` |
-| port budgets and port skew | 530, 470 and 1,250 ps | met, port skew 25.9 ps at SS | port skew 26.2 ps at SS (`clocks` passed); `sdc` failed: no `scan_en` budget in the ECO configuration (fixed in `16220ce`) | sign-off `sdc`, `clocks` |
+| port budgets and port skew | 530, 470 and 1,250 ps | met, port skew 25.9 ps at SS | met, port skew 26.2 ps at SS | sign-off `sdc`, `clocks` |
 | slew, capacitance, fanout | Liberty limits | met | met | sign-off `electrical` |
 | throughput workload | at least 3,980 samples per 1,000 cycles | 3,990 | 3,990 | bench `+test=workload` |
 | DPCM rate | at least 3,980 on the `dpcm` run | 3,987 | 3,987 | bench `+test=dpcm`, sign-off `goals` |
@@ -53,7 +55,7 @@ bars (`signoff run ... --release`) ran on the same build afterwards.
 | coverage | 90% of lines and branches | 99.6% of lines, 99.7% of branches | 99.6% of lines, 99.7% of branches | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | sign-off `mutants` |
 | equivalence | final netlist equal to the RTL | proved | proved | sign-off `equiv`, `rtl`; `make eco-equiv` |
-| gate-level simulation | the bench on the final netlist | pass, 24 of 24 | failed, 23 of 24: `reset_handshake` gave no verdict in 20 minutes (time-out, see Status) | sign-off `gatesim` |
+| gate-level simulation | the bench on the final netlist | pass, 24 of 24 | pass, 24 of 24 | sign-off `gatesim` |
 | banned cells | none after the kit update | 42 (before the update) | 0 | `make eco-check` |
 | outline, pins, macros | unchanged by the ECO | -- | unchanged | `make eco-check` |
 | clock tree | own limits: skew 60 ps, insertion 450 ps, slew 60 ps | skew 46.8 ps, insertion 427.4 ps, slew 55.1 ps at SS | skew 46.5 ps, insertion 427.9 ps, slew 55.9 ps at SS | `make check-clock-tree`, `eco-clock-check` |
@@ -77,31 +79,31 @@ specification's floorplan section derives; the RTL has not changed since.
 The store is adopted: the `dpcm` run gives 3,987 and `make dpcm-rate` 3,987
 to 4,000 samples per 1,000 cycles against 3,980.
 
-Signed off: the frozen database, SIGNOFF PASS for `vdec` (27 checks passed) in
-the run named above, with every own script passing (check, equivalence,
-feed points, scan flush and four-state reset, clock tree at every corner in
-both modes, exception count, DPCM rate, unit benches).
+Signed off: both databases, in the record run named above. The frozen
+database gives SIGNOFF PASS for `vdec` (27 checks passed), with every own
+script passing (check, equivalence, feed points, scan flush and four-state
+reset, clock tree at every corner in both modes, exception count, DPCM rate,
+unit benches). The ECO database gives SIGNOFF PASS for `vdec_eco` (28 checks
+passed), after `make eco-check` (no banned instance, macros, outline and
+pins unchanged, all 9 chains flush), `make eco-equiv` and `make
+eco-clock-check` passed. The two checks that failed on the ECO database in
+the first run of this release at commit `b22eff9`, a gate-level time-out
+under memory pressure and a missing `scan_en` budget in its configuration,
+both passed here.
 
-Not signed off: the ECO database. Its ECO was applied and checked in the
-same run (`make eco-check`: no banned instance, macros, outline and pins
-unchanged, all 9 chains flush; `make eco-equiv` proved; `make
-eco-clock-check` within the own limits). Its sign-off step was killed by the
-machine's out-of-memory killer while a release-bar run and `make
-supply-pictures` ran beside it, and was run again on the same build
-(`make eco-signoff`), where it ended SIGNOFF FAIL: 26 checks passed, with every figure within its target (table above), and two failed. `gatesim` failed one of 24 items, `final/test=reset_handshake`, with no verdict after 20 minutes: a time-out while the machine was short of memory, where the frozen database's gate-level runs took about 140 s in all. A run of the `gatesim` check alone on the same build was started afterwards and had not ended when this release was recorded, so it is not known yet whether the item passes on a quiet machine. `sdc` failed one of 21 items, `input_delay/shift: scan_en`, because `signoff/vdec_eco.toml` lacked the shift-mode budget of `scan_en` that `signoff/vdec.toml` has; commit `16220ce` adds it, and it has not been run through sign-off again. The ECO database is therefore not signed off in this release, and both failures stay open until a sign-off run of `signoff/vdec_eco.toml` passes.
+Release bars: in the record run a `--release` run of `signoff/vdec.toml`,
+started beside the own scripts, passed every check up to `power` and was
+killed by the machine's out-of-memory killer once the ECO sign-off had
+started beside it. The release-bar runs of both configurations are run one
+after the other on the record run's build after `make signoff` ended; their
+results stand in the run record runs/release_1_1_1.rst, section Release
+bars, and until that section gives a verdict, no release-bar run of this
+release has ended.
 
-No release-bar run (`--release`) of either configuration ran to its end:
-two sign-off runs of this design do not fit the machine's memory side by
-side, each release-bar run started beside the ECO sign-off was killed, and
-there was no time left to run them one after the other (run record
-runs/release_1_1_1.rst).
-
-Nothing is listed in `signoff/pending`: the two ECO failures above are a
-time-out and a configuration entry, not misses of the design, and are
-listed here and in the run record instead.
+Nothing is listed in `signoff/pending`.
 
 Listed weaknesses: the layout holds 52,967 hold buffers (release 1.1.1
-run), mostly on the store's shift and scan paths; the lanes' rate depends on the phase they settle into, so the rate
+record run), mostly on the store's shift and scan paths; the lanes' rate depends on the phase they settle into, so the rate
 figures hold for the content measured (run record runs/dpcm_store.rst); the
 mutant that breaks the lane of a DPCM block read from staging survives the
 top-level bench, because with 32 entries the store is practically never
@@ -109,7 +111,7 @@ full there, and is caught by the pool unit bench's fallback test with 3
 entries; two sign-off runs of this design do not fit the machine's 47 GB
 side by side, so sign-off runs must be run one at a time.
 
-Release 1.1.1 is tagged `v1.1.1`, release 1.1 `v1.1` (commit `397bd3a`,
+Release 1.1.1 is tagged `v1.1.1` (commit `fa8387d`), release 1.1 `v1.1` (commit `397bd3a`,
 clock tree over its own limits, ECO database not signed off) and release
 1.0 `v1.0` (commit `37c9c2b`); each stays buildable from its tag.
 
