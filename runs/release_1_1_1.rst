@@ -210,8 +210,13 @@ remaining tools of the killed run were stopped at once. The release-bar runs
 were then made one after the other once ``make signoff`` had ended:
 
 * ``signoff run signoff/vdec_eco.toml -j 14 --release --out
-  build/eco/signoff_release``, started at 20:51 (UTC) when ``make signoff``
-  had ended: not ended when this section was written.
+  build/eco/signoff_release``, from 20:51 to 22:03 (UTC), alone on the
+  machine::
+
+     SIGNOFF PASS vdec_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+  with the same figures as the record run; its ``record`` check compared
+  19 figures with runs/signoff.csv and passed.
 * ``signoff run signoff/vdec.toml -j 14 --release --out
-  build/signoff/vdec_release``, to start when the first has ended: not
-  started when this section was written.
+  build/signoff/vdec_release``, started at 22:03 (UTC) when the first had
+  ended: not ended when this section was written.

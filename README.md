@@ -91,14 +91,15 @@ the first run of this release at commit `b22eff9`, a gate-level time-out
 under memory pressure and a missing `scan_en` budget in its configuration,
 both passed here.
 
-Release bars: in the record run a `--release` run of `signoff/vdec.toml`,
-started beside the own scripts, passed every check up to `power` and was
+Release bars: `signoff run signoff/vdec_eco.toml --release` on the record
+run's build gives SIGNOFF PASS for `vdec_eco` (29 checks passed, its
+figures equal to the record's). For `signoff/vdec.toml`, a `--release` run
+started beside the own scripts passed every check up to `power` and was
 killed by the machine's out-of-memory killer once the ECO sign-off had
-started beside it. The release-bar runs of both configurations are run one
-after the other on the record run's build after `make signoff` ended; their
-results stand in the run record runs/release_1_1_1.rst, section Release
-bars, and until that section gives a verdict, no release-bar run of this
-release has ended.
+started beside it; the run made alone after the ECO release-bar run is
+recorded in runs/release_1_1_1.rst, section Release bars, and until that
+section gives its verdict the frozen database has no ended release-bar run
+in this release.
 
 Nothing is listed in `signoff/pending`.
 
