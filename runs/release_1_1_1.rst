@@ -218,5 +218,8 @@ were then made one after the other once ``make signoff`` had ended:
   with the same figures as the record run; its ``record`` check compared
   19 figures with runs/signoff.csv and passed.
 * ``signoff run signoff/vdec.toml -j 14 --release --out
-  build/signoff/vdec_release``, started at 22:03 (UTC) when the first had
-  ended: not ended when this section was written.
+  build/signoff/vdec_release``, from 22:03 (UTC), alone on the machine::
+
+     SIGNOFF PASS vdec: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+  with the same figures as the record run.

@@ -91,15 +91,11 @@ the first run of this release at commit `b22eff9`, a gate-level time-out
 under memory pressure and a missing `scan_en` budget in its configuration,
 both passed here.
 
-Release bars: `signoff run signoff/vdec_eco.toml --release` on the record
-run's build gives SIGNOFF PASS for `vdec_eco` (29 checks passed, its
-figures equal to the record's). For `signoff/vdec.toml`, a `--release` run
-started beside the own scripts passed every check up to `power` and was
-killed by the machine's out-of-memory killer once the ECO sign-off had
-started beside it; the run made alone after the ECO release-bar run is
-recorded in runs/release_1_1_1.rst, section Release bars, and until that
-section gives its verdict the frozen database has no ended release-bar run
-in this release.
+Release bars: on the record run's build, run one after the other,
+`signoff run signoff/vdec_eco.toml --release` gives SIGNOFF PASS for
+`vdec_eco` (29 checks passed) and `signoff run signoff/vdec.toml --release`
+SIGNOFF PASS for `vdec`, their figures equal to the record's (run record
+runs/release_1_1_1.rst, section Release bars).
 
 Nothing is listed in `signoff/pending`.
 
