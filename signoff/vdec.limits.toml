@@ -82,8 +82,8 @@ min = 3980
 figure = "bench_dpcm_samples_per_kcycle"
 min = 3980
 
-# outline bound while the DPCM store is added: 4:1 die at 50% starting utilization,
-# store of up to 1,600 residuals in scan flip-flops
+# outline of the DPCM store's RTL freeze: 4:1 die of 516.24 x 129.06 um at 50%
+# starting utilization of its synthesized netlist
 [[goal]]
 figure = "die_area_um2"
-max = 68000
+max = 66626
