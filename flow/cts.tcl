@@ -145,6 +145,9 @@ foreach corner {slow fast} {
 }
 report_stage_timing "cts: before repair"
 
+# Keep the tree before any repair, for the hold analysis of the store
+write_db $layout_dir/3_1_tree.odb
+
 # Repair setup, then hold with a margin, at both corners
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

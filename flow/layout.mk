@@ -295,3 +295,52 @@ supply-pictures-selftest: $(LAYOUT_DIR)/5_final.def
 	$(call expect_picture_error,moved,flow/picture_grid.py,-rd settings=flow/settings.tcl \
 	  -rd config=$(SUPPLY_SELFTEST_DIR)/moved.toml -rd detail="$(SUPPLY_DETAIL)" \
 	  -rd detail_out=$(SUPPLY_SELFTEST_DIR)/moved_detail.png)
+
+# Hold paths under the flow's margin on the clock tree before repair, and the
+# hold buffers of a database (the final one unless HOLD_DATABASE names
+# another), by place, endpoint pin and mode
+HOLD_DIR ?= $(LAYOUT_DIR)/hold
+HOLD_DATABASE ?= $(LAYOUT_DIR)/5_final.odb
+HOLD_SCRIPTS := scripts/hold_common.tcl flow/settings.tcl
+HOLD_ENV = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(SYNTH_DIR)/vdec.v SDC=$(SYNTH_DIR)/vdec.sdc SHIFT_SDC=$(SHIFT_SDC)
+
+.PHONY: hold-paths hold-buffers hold-selftest
+$(LAYOUT_DIR)/3_1_tree.odb: $(LAYOUT_DIR)/3_cts.def
+
+hold-paths: $(HOLD_DIR)/paths.tsv
+
+$(HOLD_DIR)/paths.tsv: $(LAYOUT_DIR)/3_1_tree.odb scripts/hold_paths.tcl $(HOLD_SCRIPTS) $(SHIFT_SDC)
+	@mkdir -p $(@D)
+	$(HOLD_ENV) CHECK_DATABASE=$< CHECK_TABLE=$@.part CHECK_REPORT=$(HOLD_DIR)/paths.rpt \
+	  $(PNR) scripts/hold_paths.tcl > $(HOLD_DIR)/paths.log 2>&1 || { grep "^hold_paths:" $(HOLD_DIR)/paths.log; exit 1; }
+	@grep "^hold_paths:" $(HOLD_DIR)/paths.log
+	mv $@.part $@
+
+hold-buffers: $(HOLD_DIR)/paths.tsv $(HOLD_DATABASE) scripts/hold_buffers.tcl $(HOLD_SCRIPTS)
+	@mkdir -p $(HOLD_DIR)
+	CHECK_DATABASE=$(HOLD_DATABASE) CHECK_PATHS=$< CHECK_TABLE=$(HOLD_DIR)/buffers_$(basename $(notdir $(HOLD_DATABASE))).tsv \
+	  $(PNR) scripts/hold_buffers.tcl > $(HOLD_DIR)/buffers.log 2>&1 || { grep "^hold_buffers:" $(HOLD_DIR)/buffers.log; exit 1; }
+	@grep "^hold_buffers:" $(HOLD_DIR)/buffers.log
+
+# Each bad input must fail: a database with no hold buffer, a buffer cut off
+# from its loads, a table line that does not parse and a missing database
+define expect_hold_failure
+	@if $(2) > $(HOLD_DIR)/selftest/$(1).log 2>&1; then \
+	  echo "hold selftest: FAIL the $(1) case passed"; exit 1; fi
+	@grep -q "FAILED" $(HOLD_DIR)/selftest/$(1).log || \
+	  { echo "hold selftest: FAIL the $(1) case stopped without a verdict"; exit 1; }
+	@echo "hold selftest: the $(1) case fails as it should: $$(grep -m1 ': FAIL ' $(HOLD_DIR)/selftest/$(1).log)"
+endef
+
+hold-selftest: $(HOLD_DIR)/paths.tsv $(HOLD_DATABASE) $(LAYOUT_DIR)/1_floorplan.odb
+	@rm -rf $(HOLD_DIR)/selftest
+	@mkdir -p $(HOLD_DIR)/selftest
+	{ head -n 5 $<; echo "broken line"; } > $(HOLD_DIR)/selftest/unparsed.tsv
+	$(call expect_hold_failure,no_buffer,CHECK_DATABASE=$(LAYOUT_DIR)/1_floorplan.odb CHECK_PATHS=$< \
+	  CHECK_TABLE=$(HOLD_DIR)/selftest/no_buffer.tsv $(PNR) scripts/hold_buffers.tcl)
+	$(call expect_hold_failure,cut_off,CHECK_DATABASE=$(HOLD_DATABASE) CHECK_PATHS=$< CHECK_BREAK=1 \
+	  CHECK_TABLE=$(HOLD_DIR)/selftest/cut_off.tsv $(PNR) scripts/hold_buffers.tcl)
+	$(call expect_hold_failure,unparsed,CHECK_DATABASE=$(HOLD_DATABASE) CHECK_PATHS=$(HOLD_DIR)/selftest/unparsed.tsv \
+	  CHECK_TABLE=$(HOLD_DIR)/selftest/unparsed_out.tsv $(PNR) scripts/hold_buffers.tcl)
+	$(call expect_hold_failure,no_database,$(HOLD_ENV) CHECK_DATABASE=$(HOLD_DIR)/selftest/none.odb \
+	  CHECK_TABLE=$(HOLD_DIR)/selftest/none.tsv CHECK_REPORT=$(HOLD_DIR)/selftest/none.rpt $(PNR) scripts/hold_paths.tcl)
