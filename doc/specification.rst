@@ -410,18 +410,26 @@ coefficient buffers. The store is a register array beside the pool:
                            cycle from a DPCM head issued from staging
    read                    one word a cycle, to the DPCM rebuild
    registers               scan flip-flops without reset, a clock gate for each
-                           residual of each stage, 2,048 in all
+                           bit of each entry, which clocks that bit's 16 stages,
+                           1,664 in all
    ======================= ==========================================================
 
 An entry is a 16-word shift register. The copy sequencer writes a block's words
 0 to 15 in order, each shifting the entry by one word, and the residual reads
 take them out in the same order, each shifting it again, so the entry needs no
 word address and no word multiplexer. Only the entry's output word goes
-through the 32-way read multiplexer. The entry's 64 clock gates, one for each
-13-bit residual of each stage, are enabled in the cycles that write or read
-it. A gate for a whole entry would need a tree of its own across the store,
-because the flip-flops of one bit of every entry lie together, and such trees
-ended 150 to 230 ps after the register tree's leaves. Odd stages hold their word inverted, so that the
+through the 32-way read multiplexer. The entry's 52 clock gates, one for each
+bit, are enabled in the cycles that write or read it, and each clocks the 16
+stages of its bit and nothing else, driving them directly with no buffer
+between. A path from one stage to the next therefore starts and ends behind
+one gate, so the clock reaches both flip-flops from the same point and the
+clock tree's skew does not count against its hold time. With ``scan_en`` at 1
+every gate passes the clock. A gate for a whole residual (208 flip-flops), an
+entry (832) or a row of the store would need a tree of its own under it,
+because those flip-flops lie spread over the store, and such trees ended 150
+to 230 ps after the register tree's leaves. A gate for each residual of each
+stage (13 flip-flops, release 1.1.1) puts the two ends of every stage-to-stage
+path behind different gates on different leaves. Odd stages hold their word inverted, so that the
 kit's scan flip-flops, which have only an inverted output, chain with no
 inverter between stages. Residuals lie between -4095 and 4095, so the store
 keeps bits 12:0 of each 16-bit staging value and sign-extends them on the way

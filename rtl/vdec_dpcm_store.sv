@@ -32,46 +32,41 @@ module vdec_dpcm_store #(
 
   // Shift an entry by one word on a write or a read. Odd stages hold their
   // word inverted, so the inverting scan flip-flops chain with no inverter.
-  // Each residual of each stage has its own clock gate, so that a gate drives
-  // a few nearby flip-flops from the register tree's leaves rather than a
-  // tree of its own across the store.
+  // Each bit of an entry has one clock gate for its 16 stages, which drives
+  // them directly: a path from one stage to the next starts and ends behind
+  // the same gate, and the gate hangs from a leaf of the register tree with
+  // no tree of its own.
   logic [ENTRIES-1:0][WIDTH-1:0] head_word;
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     logic copy_hit;
     logic pass_hit;
     logic read_hit;
     logic shift;
-    logic [WORDS-1:0][WIDTH-1:0] stage;
+    logic [WIDTH-1:0] tail_word;
 
     assign copy_hit = wr_en && wr_entry == ENTRY_W'(entry);
     assign pass_hit = pass_en && pass_entry == ENTRY_W'(entry);
     assign read_hit = rd_en && rd_entry == ENTRY_W'(entry);
     assign shift = copy_hit || pass_hit || read_hit;
+    assign tail_word = pass_hit ? pass_word : copy_word;
 
-    for (genvar word = 0; word < WORDS; word++) begin : g_word
-      for (genvar residual = 0; residual < 4; residual++) begin : g_residual
-        logic gclk;
+    for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_bit
+      logic gclk;
+      logic [WORDS-1:0] stage;
 
-        vdec_clock_gate u_gate (
-          .clk(clk),
-          .en(shift),
-          .test_en(scan_en),
-          .gclk(gclk)
-        );
+      vdec_clock_gate u_gate (
+        .clk(clk),
+        .en(shift),
+        .test_en(scan_en),
+        .gclk(gclk)
+      );
 
-        if (word == 0) begin : g_tail
-          always_ff @(posedge gclk) begin
-            stage[0][13 * residual +: 13] <= pass_hit ? pass_word[13 * residual +: 13] : copy_word[13 * residual +: 13];
-          end
-        end else begin : g_inner
-          always_ff @(posedge gclk) begin
-            stage[word][13 * residual +: 13] <= ~stage[word-1][13 * residual +: 13];
-          end
-        end
+      always_ff @(posedge gclk) begin
+        stage <= {~stage[WORDS-2:0], tail_word[bit_index]};
       end
-    end
 
-    assign head_word[entry] = ~stage[WORDS-1];
+      assign head_word[entry][bit_index] = ~stage[WORDS-1];
+    end
   end
 
   // register the word leaving the head
