@@ -5,6 +5,7 @@ source $flow_dir/settings.tcl
 set stage_input $layout_dir/2_place.odb
 source $flow_dir/setup.tcl
 source $flow_dir/clock.tcl
+source $flow_dir/scan.tcl
 source $flow_dir/report.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -123,6 +124,11 @@ foreach pin $sram_pins {
 }
 detailed_placement
 
+# Order the scan chains by the tree's leaves
+if {$scan_order_by_leaf} {
+  restitch_by_leaf $block
+}
+
 # Keep the trunk as built
 foreach inst [trunk_cells] {
   set_dont_touch [get_cells [$inst getName]]
@@ -142,6 +148,31 @@ report_clock_latency -digits 1
 foreach corner {slow fast} {
   puts "cts: clock skew at the $corner corner"
   report_clock_skew -corner $corner -digits 1
+}
+
+# Give the scan flops whose setup leaves room the slower flavour. Its longer
+# clock-to-output holds the direct links from one flop to the next, scan
+# links and shift registers, which at the fast corner miss the hold margin
+# by a few ps even behind one clock gate.
+if {$slow_flop_flavour ne ""} {
+  set db [ord::get_db]
+  set slow_flops {}
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SI] eq "NULL"
+        || ![regexp {^(SDF[A-Za-z0-9]+)_ASAP7_75t_L$} [[$inst getMaster] getName] -> cell]} {
+      continue
+    }
+    set slack [expr {min([get_property [sta::db_to_sta_pin [$inst findITerm D]] slack_max],
+      [get_property [sta::db_to_sta_pin [$inst findITerm QN]] slack_max])}]
+    if {$slack > $slow_flop_setup_slack} {
+      lappend slow_flops $inst $cell
+    }
+  }
+  foreach {inst cell} $slow_flops {
+    $inst swapMaster [$db findMaster ${cell}_ASAP7_75t_$slow_flop_flavour]
+  }
+  puts "cts: [expr {[llength $slow_flops] / 2}] scan flops given flavour $slow_flop_flavour"
+  estimate_parasitics -placement
 }
 report_stage_timing "cts: before repair"
 

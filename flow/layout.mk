@@ -35,7 +35,7 @@ final: $(LAYOUT_DIR)/5_final.def
 SHIFT_SDC := constraints/vdec_shift.sdc
 STAGE_SCRIPTS_1_floorplan := flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl
 STAGE_SCRIPTS_2_place := flow/place.tcl flow/scan.tcl $(SHIFT_SDC)
-STAGE_SCRIPTS_3_cts := flow/cts.tcl flow/clock.tcl flow/report.tcl $(wildcard tools/layout_hooks.tcl) $(SHIFT_SDC)
+STAGE_SCRIPTS_3_cts := flow/cts.tcl flow/clock.tcl flow/scan.tcl flow/report.tcl $(wildcard tools/layout_hooks.tcl) $(SHIFT_SDC)
 STAGE_SCRIPTS_4_route := flow/route.tcl flow/report.tcl $(SHIFT_SDC)
 STAGE_SCRIPTS_5_final := flow/eco.tcl flow/report.tcl $(SHIFT_SDC)
 
@@ -344,3 +344,28 @@ hold-selftest: $(HOLD_DIR)/paths.tsv $(HOLD_DATABASE) $(LAYOUT_DIR)/1_floorplan.
 	  CHECK_TABLE=$(HOLD_DIR)/selftest/unparsed_out.tsv $(PNR) scripts/hold_buffers.tcl)
 	$(call expect_hold_failure,no_database,$(HOLD_ENV) CHECK_DATABASE=$(HOLD_DIR)/selftest/none.odb \
 	  CHECK_TABLE=$(HOLD_DIR)/selftest/none.tsv CHECK_REPORT=$(HOLD_DIR)/selftest/none.rpt $(PNR) scripts/hold_paths.tcl)
+
+# Power at TT by part of the block on a workload's switching activity, as the
+# sign-off run's activity step writes it
+POWER_ACTIVITY ?= build/signoff/vdec/activity/activity.tcl
+POWER_DIR ?= $(LAYOUT_DIR)/power
+POWER_ENV = CHECK_DATABASE=$(LAYOUT_DIR)/5_final.odb CHECK_SPEF=$(VIEWS_DIR)/vdec_typical.spef \
+  CHECK_SDC=constraints/vdec_func.sdc
+
+.PHONY: power-split power-split-selftest
+power-split: $(LAYOUT_DIR)/5_final.def $(VIEWS_DIR)/vdec_typical.spef scripts/power_split.tcl
+	@mkdir -p $(POWER_DIR)
+	$(POWER_ENV) CHECK_ACTIVITY=$(POWER_ACTIVITY) CHECK_TABLE=$(POWER_DIR)/split.tsv \
+	  $(PNR) scripts/power_split.tcl > $(POWER_DIR)/split.log 2>&1 || { grep "^power_split:" $(POWER_DIR)/split.log; exit 1; }
+	@grep "^power_split:" $(POWER_DIR)/split.log
+
+# An activity file that misses a third of the pins must fail
+power-split-selftest: $(LAYOUT_DIR)/5_final.def $(VIEWS_DIR)/vdec_typical.spef scripts/power_split.tcl
+	@mkdir -p $(POWER_DIR)/selftest
+	lines=$$(wc -l < $(POWER_ACTIVITY)); \
+	  { head -n $$((lines * 2 / 3)) $(POWER_ACTIVITY); tail -n 6 $(POWER_ACTIVITY); } > $(POWER_DIR)/selftest/activity.tcl
+	@if $(POWER_ENV) CHECK_ACTIVITY=$(POWER_DIR)/selftest/activity.tcl CHECK_TABLE=$(POWER_DIR)/selftest/split.tsv \
+	    $(PNR) scripts/power_split.tcl > $(POWER_DIR)/selftest/split.log 2>&1; then \
+	  echo "power split selftest: FAIL a third of the activity left out passed"; exit 1; fi
+	@grep -q "FAILED" $(POWER_DIR)/selftest/split.log || { echo "power split selftest: FAIL no verdict"; exit 1; }
+	@echo "power split selftest: a third of the activity left out fails as it should: $$(grep -m1 'FAIL [0-9]* pins' $(POWER_DIR)/selftest/split.log)"

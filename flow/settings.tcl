@@ -124,6 +124,11 @@ set scan_clock_ahb ahb_clk
 set scan_enable_port scan_en
 set scan_sync_pattern *sync*
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFHQx4 SDFHx4}
+# Threshold voltage of the scan flops by instance name, first match; others
+# keep the synthesized flop's
+set scan_flop_flavours {}
+# Order the chains again by the clock tree's leaves once it is built
+set scan_order_by_leaf 1
 
 # Placement
 set place_density 0.60
@@ -149,6 +154,10 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16
 set sram_clock_buffer BUFx12_ASAP7_75t_L
 set clock_cluster_size 20
 set hold_margin 15
+# Flavour of the scan flops with this much setup slack (ps) at the slow
+# corner once the tree is built; empty keeps them as synthesized
+set slow_flop_flavour R
+set slow_flop_setup_slack 60
 
 # Tree limits: the slew aim goes on the clock paths, the skew and sink
 # slew limits through the tool's hook where it has them
@@ -183,3 +192,8 @@ set clock_skew_limit {clk 60 ahb_clk 60}
 set clock_insertion_limit {clk 450 ahb_clk 450}
 set clock_slew_limit 60
 set view_corner_tags {slow SS typical TT fast FF}
+
+# A trial's own settings, read last
+if {[info exists ::env(LAYOUT_TRIAL_SETTINGS)]} {
+  source $::env(LAYOUT_TRIAL_SETTINGS)
+}
