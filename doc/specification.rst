@@ -429,11 +429,29 @@ entry (832) or a row of the store would need a tree of its own under it,
 because those flip-flops lie spread over the store, and such trees ended 150
 to 230 ps after the register tree's leaves. A gate for each residual of each
 stage (13 flip-flops, release 1.1.1) puts the two ends of every stage-to-stage
-path behind different gates on different leaves. Odd stages hold their word inverted, so that the
-kit's scan flip-flops, which have only an inverted output, chain with no
-inverter between stages. Residuals lie between -4095 and 4095, so the store
-keeps bits 12:0 of each 16-bit staging value and sign-extends them on the way
-out.
+path behind different gates on different leaves. Odd stages hold their word
+inverted, so that the kit's scan flip-flops, which have only an inverted
+output, chain with no inverter between stages. Residuals lie between -4095
+and 4095, so the store keeps bits 12:0 of each 16-bit staging value and
+sign-extends them on the way out.
+
+The scan chains run through each bit's 16 stages in shift order, so that a
+stage's scan input is the same net as its data input and every scan link
+inside a bit is also its shift path. Only the link from one bit's stage 15 to
+the next bit's stage 0 crosses from one gate to another. Once the clock tree
+is built, the chains are ordered again so that the bits of one leaf follow
+each other, and a link crosses from one leaf to another only where the chain
+leaves a leaf (section Clocks and modes).
+
+Behind one gate both ends of a stage-to-stage path are clocked from the
+gate's output, within 1 to 2 ps of each other. That alone does not hold the
+path with the flow's 15 ps margin: at the fast corner the kit's LVT scan
+flip-flop takes 29.6 ps from clock to ``QN`` and needs 5 to 6 ps of hold on a
+falling data input, so with the 10 ps hold uncertainty such a path has 12.6
+ps of slack. The store's flip-flops are therefore RVT, like every scan
+flip-flop whose setup slack allows it (section Clocks and modes), because the
+RVT flip-flop's clock-to-output is about 7 ps longer and its hold time about
+3 ps shorter.
 
 Copy. Every 16 cycles the copy sequencer takes the oldest waiting staging head
 that has room (table below), whatever its kind, so a head without room never
@@ -526,14 +544,14 @@ reaches the store.
    part                                                cells       area (um2)
    =================================================== =========== ============
    26,624 residual flip-flops (SDFHx1, 0.3645 um2)     26,624      9,704
-   2,048 clock gates (ICGx1, 0.2624 um2)               2,048       537
+   1,664 clock gates (ICGx1, 0.2624 um2)               1,664       437
    read multiplexer, 32 ways x 52 bits                 about 850   about 140
    second write port, 2:1 at each entry's tail         1,664       about 170
    write bus buffers                                   about 200   about 20
    free map, markers' entry numbers, residual queue    about 900   about 200
-   hold buffers on stage-to-stage paths (fast corner)  not known   not known
+   hold buffers on the store's direct links (layout)   226         16
    total, without hold buffers                         about       about
-                                                       32,300      10,770
+                                                       31,900      10,670
    =================================================== =========== ============
 
 Synthesis of commit ``44c991e`` gives 106,799 cells against release 1.0's
@@ -543,9 +561,14 @@ counts scan flip-flops, which replace the synthesized ones later). The layout
 of that commit adds about 53,400 hold buffers, most of them on the store's
 direct paths from one shift stage to the next and along the scan chains.
 
-The estimate leaves out hold buffers, because the flip-flops of one entry are
-joined directly and share one gate's tree, and only the layout shows how many
-of those paths miss hold at the fast corner. The synthesized figures replace
+The layout of release 1.1.1, with a gate for each residual of each stage,
+holds 52,967 hold buffers: 29,412 on the store's stage-to-stage paths, 6,504
+on its scan links, 553 at SRAM inputs and 16,498 in the rest of the block,
+nearly all of them on scan links (``make hold-buffers``, run record
+``runs/hold_buffers.rst``). With a gate for each bit, the chains ordered by
+leaf and RVT flip-flops, 226 hold buffers remain on the store's direct
+links, all on scan links from one bit to the next, and none on a
+stage-to-stage path (trial D of that record, at global route). The synthesized figures replace
 the estimate under Rates. The store takes the standard cells from about
 11,900 um2 to about 22,300 um2 after scan insertion, so the outline is derived again at 50% from
 the synthesized netlist (section Floorplan) within the bound of 68,000 um2 on
@@ -939,11 +962,32 @@ In ``shift`` the scan enable is not held but timed as an input, like the scan
 data ports. It may change from 0 to 2 ns (a fifth of the period) after an
 edge of either clock, counted from the mean clock arrival at the registers,
 and every scan flip-flop and clock gate times it against its own clock. The
-buffer tree that takes it to 21,679 flip-flops and 512 clock gates is
+buffer tree that takes it to 48,676 flip-flops and 2,176 clock gates is
 therefore held to setup, hold and the slew limits. The layout reads both
 modes from placement on, with a scene for each corner, so that its design
 and hold repairs see that tree. The clock tree is built on the functional
 constraints alone.
+
+Every flip-flop is a scan flip-flop on one of nine chains, eight on ``clk``
+and one on ``ahb_clk``, with their ends at the west edge. After placement
+they are stitched by location in bands of equal length, each flip-flop's
+scan input driven straight by the previous one's ``QN``. Flip-flops that one
+clock gate drives and that form one shift register are stitched in shift
+order. Once the clock tree is built, each chain keeps its flip-flops and ends
+and is ordered again by the tree's leaves: the flip-flops of one leaf follow
+each other, those of one clock gate within them, and the leaves follow the
+band as before. A scan link inside a leaf is then clocked from a common point
+a few ps from both ends.
+
+A direct link from one flip-flop to the next, a scan link or a shift stage,
+has no logic to hold it. At the fast corner with both ends on one leaf, an
+LVT scan flip-flop leaves such a link about 12.6 ps of hold slack after the
+10 ps uncertainty, short of the flow's 15 ps margin. Once the tree is built,
+every scan flip-flop whose setup slack at the slow corner is 60 ps or more is
+given the RVT flavour, whose clock-to-output is about 7 ps longer at the fast
+corner, and the repairs that follow mend setup where it moved. Release 1.1.1,
+with LVT flip-flops and chains ordered only by location, needed one hold
+buffer on nearly every direct link.
 
 Timing exceptions
 -----------------
