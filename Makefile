@@ -203,7 +203,8 @@ signoff:
 	$(MAKE) $(FINAL_DEF) gds views layout-picture
 	@failed=""; \
 	for step in check equiv check-feed-points check-feed-points-selftest signoff-frozen \
-	    dft-check-final check-clock-tree exception-endpoints dpcm-rate unit; do \
+	    dft-check-final check-clock-tree exception-endpoints hold-buffers hold-selftest \
+	    power-split power-split-selftest dpcm-rate unit; do \
 	  $(MAKE) $$step || failed="$$failed $$step"; \
 	done; \
 	rm -rf $(ECO_DIR); \

@@ -6,6 +6,7 @@ set stage_input $layout_dir/2_place.odb
 source $flow_dir/setup.tcl
 source $flow_dir/clock.tcl
 source $flow_dir/scan.tcl
+source $flow_dir/scan_order.tcl
 source $flow_dir/report.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -35,7 +35,7 @@ final: $(LAYOUT_DIR)/5_final.def
 SHIFT_SDC := constraints/vdec_shift.sdc
 STAGE_SCRIPTS_1_floorplan := flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl
 STAGE_SCRIPTS_2_place := flow/place.tcl flow/scan.tcl $(SHIFT_SDC)
-STAGE_SCRIPTS_3_cts := flow/cts.tcl flow/clock.tcl flow/scan.tcl flow/report.tcl $(wildcard tools/layout_hooks.tcl) $(SHIFT_SDC)
+STAGE_SCRIPTS_3_cts := flow/cts.tcl flow/clock.tcl flow/scan.tcl flow/scan_order.tcl flow/report.tcl $(wildcard tools/layout_hooks.tcl) $(SHIFT_SDC)
 STAGE_SCRIPTS_4_route := flow/route.tcl flow/report.tcl $(SHIFT_SDC)
 STAGE_SCRIPTS_5_final := flow/eco.tcl flow/report.tcl $(SHIFT_SDC)
 
