@@ -420,8 +420,9 @@ take them out in the same order, each shifting it again, so the entry needs no
 word address and no word multiplexer. Only the entry's output word goes
 through the 32-way read multiplexer. The entry's 52 clock gates, one for each
 bit, are enabled in the cycles that write or read it, and each clocks the 16
-stages of its bit and nothing else, driving them directly with no buffer
-between. A path from one stage to the next therefore starts and ends behind
+stages of its bit and nothing else. A gate drives its stages directly, unless
+they were placed far apart, when the clock tree puts a buffer at their
+centre as for any gate (5 of the 1,664 in trial D of the hold-buffer record). A path from one stage to the next therefore starts and ends behind
 one gate, so the clock reaches both flip-flops from the same point and the
 clock tree's skew does not count against its hold time. With ``scan_en`` at 1
 every gate passes the clock. A gate for a whole residual (208 flip-flops), an
@@ -448,10 +449,10 @@ gate's output, within 1 to 2 ps of each other. That alone does not hold the
 path with the flow's 15 ps margin: at the fast corner the kit's LVT scan
 flip-flop takes 29.6 ps from clock to ``QN`` and needs 5 to 6 ps of hold on a
 falling data input, so with the 10 ps hold uncertainty such a path has 12.6
-ps of slack. The store's flip-flops are therefore RVT, like every scan
-flip-flop whose setup slack allows it (section Clocks and modes), because the
-RVT flip-flop's clock-to-output is about 7 ps longer and its hold time about
-3 ps shorter.
+ps of slack. The store's flip-flops are therefore RVT wherever their setup
+slack allows it, by the rule for every scan flip-flop (section Clocks and
+modes), because the RVT flip-flop's clock-to-output is about 7 ps longer. Its
+hold time is about 3 ps shorter on ``D`` and about the same on ``SI``.
 
 Copy. Every 16 cycles the copy sequencer takes the oldest waiting staging head
 that has room (table below), whatever its kind, so a head without room never
@@ -526,7 +527,10 @@ slot. If the back end does not accept a block that passes through the store,
 its entry is freed and the head, still in staging, is issued again. Up to
 three of its words still on the way land in the freed entry, and the next
 copy or pass-through shifts them out, because an entry returns the last 16
-words written. A passed-through block's last word reaches its entry 19 cycles
+words written. This holds only while the last stray word lands before the
+next owner's first word: the last lands 3 cycles after the entry is freed,
+and the earliest new owner, a copy decided in the next cycle, writes its
+first word 5 cycles after it. A passed-through block's last word reaches its entry 19 cycles
 after issue and its first residual read comes ``DPCM_OFFSET`` + 3 cycles
 after issue, so the offset must be at least 17, which the pool checks when it
 is built.
@@ -544,14 +548,14 @@ reaches the store.
    part                                                cells       area (um2)
    =================================================== =========== ============
    26,624 residual flip-flops (SDFHx1, 0.3645 um2)     26,624      9,704
-   1,664 clock gates (ICGx1, 0.2624 um2)               1,664       437
+   1,664 clock gates (ICGx5 once the tree is built)    1,664       534
    read multiplexer, 32 ways x 52 bits                 about 850   about 140
    second write port, 2:1 at each entry's tail         1,664       about 170
    write bus buffers                                   about 200   about 20
    free map, markers' entry numbers, residual queue    about 900   about 200
    hold buffers on the store's direct links (layout)   226         16
    total, without hold buffers                         about       about
-                                                       31,900      10,670
+                                                       31,900      10,770
    =================================================== =========== ============
 
 Synthesis of commit ``44c991e`` gives 106,799 cells against release 1.0's
@@ -977,15 +981,23 @@ order. Once the clock tree is built, each chain keeps its flip-flops and ends
 and is ordered again by the tree's leaves: the flip-flops of one leaf follow
 each other, those of one clock gate within them, and the leaves follow the
 band as before. A scan link inside a leaf is then clocked from a common point
-a few ps from both ends.
+a few ps from both ends. The new order costs about 20 ps of setup at the slow
+corner before the tree's repair, which the repair recovers, and about 3% of
+routed wire (hold-buffer record, trials A to D). The layout's own checks see
+the chains only as stitched after placement, so the final chains are checked
+by the scan flush of the routed netlist (``make dft-check-final``).
 
 A direct link from one flip-flop to the next, a scan link or a shift stage,
 has no logic to hold it. At the fast corner with both ends on one leaf, an
 LVT scan flip-flop leaves such a link about 12.6 ps of hold slack after the
 10 ps uncertainty, short of the flow's 15 ps margin. Once the tree is built,
-every scan flip-flop whose setup slack at the slow corner is 60 ps or more is
-given the RVT flavour, whose clock-to-output is about 7 ps longer at the fast
-corner, and the repairs that follow mend setup where it moved. Release 1.1.1,
+every LVT scan flip-flop whose setup slack at the slow corner is more than 60
+ps, on its data input and on the paths it launches, is given the RVT flavour,
+whose clock-to-output is about 7 ps longer at the fast corner. At the slow
+corner the RVT flip-flop costs up to about 35 ps of clock-to-output and setup
+time, which the 60 ps leave room for, and the repairs that follow mend setup
+where it moved. The rule reads slack, not names, so a store flip-flop on a
+path with less room keeps the LVT flavour. Release 1.1.1,
 with LVT flip-flops and chains ordered only by location, needed one hold
 buffer on nearly every direct link.
 
