@@ -32,7 +32,7 @@ EQUIV_NETLIST ?= $(PLACED_NETLIST)
 
 include scripts/checks.mk
 
-.PHONY: all model cases bench dpcm-rate unit signoff-frozen dft-check-final unit-build unit-run-options synth sizing equiv equiv-selftest early check check-selftest \
+.PHONY: all model cases bench dpcm-rate unit signoff-frozen dft-check-final slvt-final unit-build unit-run-options synth sizing equiv equiv-selftest early check check-selftest \
   flow-check flow-check-selftest signoff-quick ci signoff clean FORCE
 
 all: synth
@@ -203,7 +203,7 @@ signoff:
 	$(MAKE) $(FINAL_DEF) gds views layout-picture
 	@failed=""; \
 	for step in check equiv check-feed-points check-feed-points-selftest signoff-frozen \
-	    dft-check-final check-clock-tree exception-endpoints hold-buffers hold-selftest \
+	    dft-check-final slvt-final check-clock-tree exception-endpoints hold-buffers hold-selftest \
 	    power-split power-split-selftest dpcm-rate unit; do \
 	  $(MAKE) $$step || failed="$$failed $$step"; \
 	done; \
@@ -221,6 +221,10 @@ signoff-frozen:
 # dft-check on the routed netlist
 dft-check-final:
 	$(MAKE) dft-check SCAN_NETLIST=$(BUILD)/layout/final.v
+
+# SLVT share of the routed netlist, after the flavour swap and the repairs
+slvt-final: $(BUILD)/layout/final.v
+	scripts/slvt_share.py $<
 
 clean:
 	rm -rf $(SYNTH_DIR) $(BUILD)/sizing $(BUILD)/layout $(EQUIV_DIR) $(BUILD)/check $(BUILD)/bench $(BUILD)/signoff

@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan of VDEC was reviewed twice, and the DPCM store added after release
-1.0 twice more, by reviewers
+The plan of VDEC was reviewed twice, the DPCM store added after release
+1.0 twice more, and the hold-buffer recovery of release 1.2 twice, by reviewers
 who had no part in it and worked concrete cases through it. Each row below is
 a case that broke the plan, how the design answers it, and the test or run
 that shows it. Severity is the effect on a product that ships with the fault.
@@ -292,3 +292,195 @@ through it (rows DS1 to DS9).
      - minor
      - Added; the hold buffers are marked as unknown until the layout.
      - synthesis and layout cell counts in the store's run record
+
+Hold-buffer recovery
+--------------------
+
+Release 1.2 removes the hold buffers of release 1.1.1's store. Its plan was
+reviewed before the change against its targets, and the specification of
+the change afterwards by a reviewer with no part in it, who worked the cases
+below through the specification, the store's RTL and the trial databases.
+Rows C1 to C5 are the plan review's, rows H1 to H16 the specification
+review's. A severity of none marks a case worked without a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Addressed rows (16 words an entry in one row, read through a word
+       multiplexer) cannot meet the release's targets even with no hold buffer:
+       132,500 to 137,500 instances against 125,000, and 27,100 to 27,300 um2
+       against 27,000.
+     - serious
+     - Addressed rows set aside. The fix keeps the shift organization and
+       changes the gates.
+     - the record run's instance count and cell area against the targets
+   * - C2
+     - A gate for a residual (208 registers), an entry (832) or a row needs a
+       buffer level or a tree under every store gate, about 33 ps, where the
+       tree had 22.6 ps of insertion and 13.2 ps of skew to spare.
+     - serious
+     - One gate for each bit's 16 stages (1,664 gates), which drives them
+       directly. The tree's own check at SS is a pass condition.
+     - ``make check-clock-tree`` on the trials and in the record run
+   * - C3
+     - Row pointers of addressed rows have no reset and no word index in the
+       store's interface: unknown after power-up, a block rotated after a reset
+       in mid-read, a counter moved by a cancelled pass-through's stray words.
+     - serious (addressed rows only)
+     - A further reason to set addressed rows aside. The store's interface
+       stays.
+     - pool unit bench ``reset_store`` and ``dpcm_mix`` (refused issues) on the
+       new RTL
+   * - C4
+     - The cause double-counted: 24,960 stage-to-stage paths and 26,624 scan
+       links against 52,967 buffers, so up to half may sit on scan links that a
+       gate change alone leaves.
+     - serious
+     - Buffers counted by place, pin and mode before the choice. A third were
+       outside the store, on scan links, and the chains are now ordered by the
+       clock tree's leaves.
+     - ``make hold-paths`` and ``make hold-buffers``; run record of the hold
+       buffers
+   * - C5
+     - A count after the clock tree's repair is a lower bound: the flow repairs
+       hold again at global route and in the ECO rounds.
+     - serious
+     - Trials counted at global route, and the release on its final database.
+       Trial D's 2,087 at global route became 5,059 after the ECO rounds, which
+       led to keeping each gate's flops together in the chain order.
+     - ``make hold-buffers`` on ``4_1_global.odb`` (trials) and ``5_final.odb``
+       (release)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - Hold at FF in ``func`` and ``shift`` with ``scan_en`` timed: stage links
+       behind one gate, links between bits and leaves, chain ends, and
+       ``scan_en`` to 48,676 flip-flops and 2,176 gates.
+     - none
+     - Stage links read +21.3 ps and store scan links +11.9 ps after routing in
+       trial D, which the final stage repairs. ``scan_en`` hold is +154.8 ps or
+       more. The ``scan_en`` net is a repair-built chain of up to 28 stages
+       with about 5.4 ns to spare at 100 MHz.
+     - ``make hold-paths``, ``make hold-buffers``, sign-off timing of the
+       record run
+   * - H2
+     - Gate enable setup at SS, with one entry's enable driving 52 gates spread
+       over 140 x 64 um, and the gates' test enable in ``shift``.
+     - none
+     - +281.2 ps of enable setup, the worst of the block, and +5,482 ps on the
+       test enable.
+     - sign-off timing (clock-gating checks)
+   * - H3
+     - A gate's 16 registers against the register tree, and paths between store
+       and ungated registers.
+     - none
+     - Gate delay 17 to 20 ps at FF, slew under 18 ps at the gate output. Tree
+       at SS within 450/60/60 ps. Store to ungated paths +55 ps or more of
+       hold.
+     - ``make check-clock-tree``, ``make eco-clock-check``
+   * - H4
+     - A full store.
+     - none
+     - Unchanged fallback through staging. The room flags are registered a
+       cycle early, which can only be pessimistic.
+     - pool unit bench ``fallback`` (3 entries), bench run ``dpcm``
+   * - H5
+     - A core reset in mid-block, the residual registers having no reset.
+     - none
+     - The enables and pipelines reset, so every gate closes. An entry is read
+       only after 16 writes.
+     - pool unit bench ``reset_store``, bench run ``reset_core``, ``make reset-
+       xcheck``
+   * - H6
+     - A cancelled pass-through whose stray words land in a freed entry.
+     - minor
+     - Holds with one cycle to spare: the last stray word lands 3 cycles after
+       the entry is freed, the earliest new owner's first word 5 cycles after.
+       The condition is now stated in the specification. It has no assertion of
+       its own.
+     - pool unit bench ``dpcm_mix`` by data comparison. An assertion is listed
+       as open.
+   * - H7
+     - The kit-update ECO on the new database: banned cells next to RVT flip-
+       flops, which no repair may swap back, and the restitched chains.
+     - none
+     - 46 banned instances in trial D, none in the store, the worst path
+       through one at +25.1 ps. The ECO locks flip-flops and scan buffers, and
+       its scan flush traces the chains from the netlist.
+     - ``make eco eco-check eco-equiv eco-clock-check eco-signoff`` in the
+       record run
+   * - H8
+     - The store's unit bench still expected 64 gates an entry and failed on
+       every access of the new RTL.
+     - serious
+     - The bench was brought to 52 gates an entry and extended by an engineer
+       other than the RTL's author.
+     - ``make unit`` (store bench and its faults)
+   * - H9
+     - The RVT hold time was said to be 3 ps shorter, true on ``D`` but not on
+       ``SI``, and the setup cost at SS was not stated.
+     - minor
+     - Stated: about the same on ``SI``, and up to about 35 ps of setup at SS,
+       which the 60 ps rule leaves room for.
+     - specification, sections DPCM store and Clocks and modes
+   * - H10
+     - "The store's flip-flops are RVT" is not a rule of the flow, which swaps
+       by slack.
+     - minor
+     - The text gives the rule by slack, more than 60 ps as the flow reads it.
+     - specification, section Clocks and modes
+   * - H11
+     - Gates were said to drive their stages with no buffer, but the tree
+       buffers a gate whose flops lie far apart (5 of 1,664 in trial D).
+     - minor
+     - Stated.
+     - ``flow/cts.tcl`` log line of buffered gates
+   * - H12
+     - The cost table priced the gates as ``ICGx1``, though the tree stage
+       sizes them to ``ICGx5``.
+     - minor
+     - Priced as ``ICGx5`` (534 um2).
+     - specification, section DPCM store
+   * - H13
+     - The timing exceptions' endpoint counts were still those of 2,560 gates.
+     - minor
+     - Taken again from the record run's layout.
+     - ``make exception-endpoints`` against the sign-off report
+   * - H14
+     - The release's figures came from trial D at global route, before the
+       final stage.
+     - minor
+     - The figures of the release are taken from its final database and the
+       record run.
+     - ``make hold-buffers``, ``make signoff``
+   * - H15
+     - The chains' order after the tree costs setup before repair and wire, the
+       layout's checks see the chains only as stitched after placement, and a
+       shift register's flop can be moved to a chain's end by the synchronizer
+       rule.
+     - minor
+     - Cost and checks stated in the specification. No store flop sits at a
+       chain's end today, and a moved one would cost a hold buffer, not
+       function.
+     - ``make dft-check-final`` (scan flush of the routed netlist)
+   * - H16
+     - The SLVT share was measured only before the flavour swap and the
+       repairs.
+     - none
+     - 3.05% in trial D against 35%. Now also measured on the routed netlist.
+     - ``make slvt-final`` in ``make signoff``
