@@ -225,8 +225,8 @@ proc unit_flops {units} {
   return $count
 }
 
-# Split scan units into bands of about equal flop count from south to north
-# and order each.
+# Split scan units into bands of equal flop count from south to north, a
+# unit at a band's edge in two, and order each band.
 proc split_chains {units count} {
   set sorted [lsort -real -index 2 $units]
   set total [unit_flops $sorted]
@@ -235,12 +235,21 @@ proc split_chains {units count} {
   set taken 0
   set index 0
   foreach unit $sorted {
-    lappend band $unit
-    incr taken [llength [lindex $unit 0]]
-    if {$index < $count - 1 && $taken >= ($index + 1) * $total / $count} {
+    lassign $unit flops x y
+    while {$index < $count - 1 && $taken + [llength $flops] >= ($index + 1) * $total / $count} {
+      set head [expr {($index + 1) * $total / $count - $taken}]
+      if {$head > 0} {
+        lappend band [list [lrange $flops 0 [expr {$head - 1}]] $x $y]
+        set flops [lrange $flops $head end]
+        incr taken $head
+      }
       lappend chains [order_band $band]
       set band {}
       incr index
+    }
+    if {[llength $flops]} {
+      lappend band [list $flops $x $y]
+      incr taken [llength $flops]
     }
   }
   lappend chains [order_band $band]
