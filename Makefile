@@ -32,7 +32,7 @@ EQUIV_NETLIST ?= $(PLACED_NETLIST)
 
 include scripts/checks.mk
 
-.PHONY: all model cases bench dpcm-rate unit signoff-frozen dft-check-final slvt-final unit-build unit-run-options synth sizing equiv equiv-selftest early check check-selftest \
+.PHONY: all model cases bench dpcm-rate unit signoff-frozen dft-check-final slvt-final equiv-final unit-build unit-run-options synth sizing equiv equiv-selftest early check check-selftest \
   flow-check flow-check-selftest signoff-quick ci signoff clean FORCE
 
 all: synth
@@ -118,7 +118,7 @@ sizing: $(foreach lanes,$(SIZING_LANES),$(BUILD)/sizing/lanes$(lanes)/vdec.v)
 	done
 
 # Equivalence of the last netlist with the RTL
-EQUIV_DIR := $(BUILD)/equiv
+EQUIV_DIR ?= $(BUILD)/equiv
 
 $(EQUIV_DIR)/inputs.hash: FORCE $(EQUIV_NETLIST) | $(DESIGN)
 	@scripts/input_hash.sh $@ lanes=$(LANES) $(TOOL_VERSIONS) tools/tools.mk $(EQUIV_SCRIPTS) \
@@ -198,11 +198,11 @@ ci:
 
 # Full rebuild and sign-off
 signoff:
-	rm -rf $(SYNTH_DIR) $(BUILD)/layout $(EQUIV_DIR) $(BUILD)/check
+	rm -rf $(SYNTH_DIR) $(BUILD)/layout $(EQUIV_DIR) $(BUILD)/equiv-final $(BUILD)/check
 	$(MAKE) synth
 	$(MAKE) $(FINAL_DEF) gds views layout-picture
 	@failed=""; \
-	for step in check equiv check-feed-points check-feed-points-selftest signoff-frozen \
+	for step in check equiv equiv-final check-feed-points check-feed-points-selftest signoff-frozen \
 	    dft-check-final slvt-final check-clock-tree exception-endpoints hold-buffers hold-selftest \
 	    power-split power-split-selftest dpcm-rate unit; do \
 	  $(MAKE) $$step || failed="$$failed $$step"; \
@@ -221,6 +221,11 @@ signoff-frozen:
 # dft-check on the routed netlist
 dft-check-final:
 	$(MAKE) dft-check SCAN_NETLIST=$(BUILD)/layout/final.v
+
+# Equivalence of the routed netlist, whose chains are ordered again after
+# placement
+equiv-final: $(BUILD)/layout/final.v
+	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/layout/final.v EQUIV_DIR=$(BUILD)/equiv-final
 
 # SLVT share of the routed netlist, after the flavour swap and the repairs
 slvt-final: $(BUILD)/layout/final.v

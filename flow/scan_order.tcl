@@ -79,11 +79,14 @@ proc gate_driven {net} {
   return 0
 }
 
-# Return the input pin on a chain's last net that leads to its scan output,
-# through buffers
+# Return the input pin of the first cell on the way from a chain's last net
+# to its scan output that serves the scan output alone, and whether an odd
+# number of inverters lies before it. The cells before that pin may also
+# drive logic, so they stay on the old end.
 proc scan_out_load {block index end_net} {
   set net [port_net $block "scan_out\[$index\]"]
-  for {set depth 0} {$depth < 8} {incr depth} {
+  set cells {}
+  for {set depth 0} {$depth < 16 && $net ne $end_net} {incr depth} {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -93,13 +96,33 @@ proc scan_out_load {block index end_net} {
     if {$driver eq "" || ![string match {[BI][UN][FV]*} [[$driver getMaster] getName]]} {
       break
     }
-    set input [$driver findITerm A]
-    if {[$input getNet] eq $end_net} {
-      return $input
-    }
-    set net [$input getNet]
+    lappend cells $driver
+    set net [[$driver findITerm A] getNet]
   }
-  error "scan: no buffer from the end of chain $index to its scan output"
+  if {$net ne $end_net} {
+    error "scan: no buffer from the end of chain $index to its scan output"
+  }
+  set top 0
+  for {set position 1} {$position < [llength $cells]} {incr position} {
+    set output [[[lindex $cells $position] findITerm Y] getNet]
+    set loads [llength [$output getBTerms]]
+    foreach iterm [$output getITerms] {
+      if {![$iterm isOutputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads != 1} {
+      break
+    }
+    set top $position
+  }
+  set inverted 0
+  foreach cell [lrange $cells [expr {$top + 1}] end] {
+    if {[string match INV* [[$cell getMaster] getName]]} {
+      set inverted [expr {!$inverted}]
+    }
+  }
+  return [list [[lindex $cells $top] findITerm A] $inverted]
 }
 
 # Mean location of scan units, weighted by their flops
@@ -132,7 +155,7 @@ proc restitch_by_leaf {block} {
     }
     set start_net [[[lindex $flops 0] findITerm SI] getNet]
     set end_net [[[lindex $flops end] findITerm QN] getNet]
-    set end_load [scan_out_load $block $index $end_net]
+    lassign [scan_out_load $block $index $end_net] end_load inverted
     # Units by leaf, each leaf as a band item at its centre
     set entries [lmap inst $flops {
       lassign [$inst getLocation] x y
@@ -208,6 +231,16 @@ proc restitch_by_leaf {block} {
       set previous [$output getNet]
     }
     $end_load disconnect
+    if {$inverted} {
+      set name "scan_out_inverter_$index"
+      set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx2_ASAP7_75t_R] $name]
+      $inverter setLocation {*}[[$end_load getInst] getLocation]
+      $inverter setPlacementStatus PLACED
+      set inverted_net [odb::dbNet_create $block "${name}_out"]
+      [$inverter findITerm A] connect $previous
+      [$inverter findITerm Y] connect $inverted_net
+      set previous $inverted_net
+    }
     $end_load connect $previous
     if {[llength [trace_chain $block $index]] != [llength $flops]} {
       error "scan: chain $index lost flops in its new order"
