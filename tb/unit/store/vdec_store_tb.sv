@@ -9,7 +9,8 @@ module vdec_store_tb;
 
   localparam int CLK_HALF_PS = 588;
   localparam int WORDS = 16;
-  localparam int GATES_PER_ENTRY = 4 * WORDS;
+  localparam int RESIDUAL_BITS = 13;
+  localparam int GATES_PER_ENTRY = 4 * RESIDUAL_BITS;
   localparam int EXTREMES = 5;
   localparam int EXTREME [EXTREMES] = '{-4095, -1, 0, 4095, -4096};
 
