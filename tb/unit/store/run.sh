@@ -6,10 +6,11 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit/store}
 rtl=${RTL_DIR:-$root/rtl}
 sizes=${SIZES:-"32:5 3:2"}
-tests=${TESTS:-"fill traffic extremes scan"}
+tests=${TESTS:-"fill traffic extremes scan idle overwrite pulse"}
 seeds=${SEEDS:-"1 2 3"}
 faults=${FAULTS:-"data@fill:word lost@traffic:word extra@traffic:activity extend@extremes:extension
-  hold@traffic:hold scan@scan:scan count@fill:gates pass@traffic:word cross@traffic:word"}
+  hold@traffic:hold scan@scan:scan count@fill:gates pass@traffic:word cross@traffic:word crossed@fill:map
+  swap@traffic:gate leak@idle:stray forget@idle:retain"}
 mkdir -p "$build"
 cd "$root"
 
