@@ -108,7 +108,9 @@ flow's 15 ps margin, ``make hold-buffers``:
 * C, B with the store's flip-flops in the RVT flavour,
 * E, A with every scan flip-flop that has 60 ps of setup slack at SS after
   the tree in the RVT flavour (48,392 of 48,676),
-* D, B and E together.
+* D, B and E together,
+* F, D with each clock gate's flops kept together within a leaf and the
+  leaf's own flops last (commit ``69f4629``).
 
 .. table:: Hold buffers at global route by trial
 
@@ -121,6 +123,7 @@ flow's 15 ps margin, ``make hold-buffers``:
    C        0         252       329       11,411    11,992   +50.2     +15.0
    E        0         727       307       5,552     6,586    +18.7     +15.0
    D        0         226       295       1,566     2,087    +15.4     +15.0
+   F        0         229       291       898       1,418    +23.3     +15.0
    ======== ========= ========= ========= ========= ======== ========= ===========
 
 Slack is the layout tool's at global route after its repair, on estimated
@@ -143,5 +146,51 @@ from about 4,900 scan-link buffers (E) to about 940 (D): chain 0 runs over
 Trial D has 120,925 instances at global route, where release 1.1.1 ends
 with 172,028.
 
-The settings of trial D are those of release 1.2. What they cost in setup
-is shown by the full layout and the sign-off runs of that release.
+Trial D taken to the end of the flow held 5,059 hold buffers: the ECO
+rounds on extracted parasitics added about 3,000, 2,623 of them on scan
+links in the rest of the block. Of the buffers on single scan links, 3,388
+joined two RVT flip-flops on one leaf but behind different clock nets: the
+chain ran to and fro between the flops of two gates, or from a leaf's own
+flop into a gated one, whose clock comes about 20 ps later. Trial F keeps
+each gate's flops together and ends each leaf with its own flops, so that
+such a link runs at most once per gate and only from gated to ungated.
+
+.. table:: Hold buffers of the final database (``5_final.odb``)
+
+   ================================ ======== ======== ======== ======== ========
+   place                            D        SI       SE       other    total
+   ================================ ======== ======== ======== ======== ========
+   store, stage to stage            0        0        --       --       0
+   store, scan link                 --       1,051    --       --       1,051
+   SRAM input                       --       --       --       308      308
+   rest of the block                121      637      2        632      1,392
+   total, trial D                                                       5,059
+   total, trial F (release 1.2)     121      1,688    2        940      2,751
+   ================================ ======== ======== ======== ======== ========
+
+Trial F's layout, built by ``make final`` at commit ``69f4629``, had
+121,812 instances and, in the layout tool's final report, +30.7 ps of setup
+at SS and +17.8 ps of hold at FF. Its clock tree at SS had 427.6 ps of
+insertion, 45.7 ps of skew and 48.0 ps of slew, within the limits of 450, 60
+and 60 ps (``make check-clock-tree``, every corner and mode passed). A
+partial sign-off run on it (``--only slack,electrical,placement,power,clocks,ir``)
+passed setup (+35.7 ps), hold (+15.6 ps), slew and the clocks, with 25,541
+um2 of standard cells, but its gate-level workload run failed: the AHB read
+back bit 16 of the matrix words with address bit 1 set from another
+flip-flop. When a chain's end changed, the ordering after the tree had moved
+the first cell off the old end toward the scan output, an inverter that also
+drove the read path of ``u_regs.rdata[16]``. A comparison of every
+``u_ahb`` and ``u_regs`` flip-flop's fan-in between the placed and the final
+database of trial F shows that one change. The project's own equivalence
+proof covered only the placed netlist, so it could not see it.
+
+Two changes followed. Commit ``d02631f`` splits a shift register at a band's
+edge, so that the eight core chains keep 6,073 flip-flops each (trial G:
+2,861 hold buffers). Commit ``7138aee`` moves only cells that serve the scan
+output alone, and ``make signoff`` now proves the routed netlist equal as
+well (``make equiv-final``). Trial H, at that commit, ends with 2,838 hold
+buffers (store scan links 1,097, SRAM inputs 241, rest 1,500, no
+stage-to-stage path), 120,834 instances with the macros and 25,507 um2 of
+standard cells, and +18.2 ps of setup at SS and +17.7 ps of hold at FF in
+the layout tool's final report. The sign-off figures of the release are in
+its own run record.
