@@ -196,22 +196,36 @@ ci:
 	$(MAKE) early
 	@echo "ci: PASS"
 
-# Full rebuild and sign-off
+# Full rebuild and sign-off. The unit benches and the rate script need only
+# the RTL and run beside the layout, and the ECO database is built beside
+# the frozen database's checks; the two sign-off runs go one after the other,
+# because they do not fit the memory side by side. Each step writes its own
+# log in SIGNOFF_STEPS.
+SIGNOFF_STEPS := $(BUILD)/signoff-steps
+FROZEN_STEPS := check equiv equiv-final check-feed-points check-feed-points-selftest signoff-frozen \
+  dft-check-final slvt-final check-clock-tree exception-endpoints hold-buffers hold-selftest \
+  power-split power-split-selftest
+ECO_STEPS := eco eco-check eco-equiv eco-gds eco-views eco-clock-check
+
 signoff:
-	rm -rf $(SYNTH_DIR) $(BUILD)/layout $(EQUIV_DIR) $(BUILD)/equiv-final $(BUILD)/check
-	$(MAKE) synth
-	$(MAKE) $(FINAL_DEF) gds views layout-picture
-	@failed=""; \
-	for step in check equiv equiv-final check-feed-points check-feed-points-selftest signoff-frozen \
-	    dft-check-final slvt-final check-clock-tree exception-endpoints hold-buffers hold-selftest \
-	    power-split power-split-selftest dpcm-rate unit; do \
-	  $(MAKE) $$step || failed="$$failed $$step"; \
-	done; \
-	rm -rf $(ECO_DIR); \
-	for step in eco eco-check eco-equiv eco-gds eco-views eco-clock-check eco-signoff; do \
-	  $(MAKE) $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	rm -rf $(SYNTH_DIR) $(BUILD)/layout $(EQUIV_DIR) $(BUILD)/equiv-final $(BUILD)/check $(ECO_DIR) $(SIGNOFF_STEPS)
+	mkdir -p $(SIGNOFF_STEPS)
+	@run() { group=$$1; shift; for step in "$$@"; do \
+	    echo "signoff: $$step started"; \
+	    if $(MAKE) $$step > $(SIGNOFF_STEPS)/$$step.log 2>&1; then echo "signoff: $$step passed"; \
+	    else echo "signoff: $$step FAILED, log $(SIGNOFF_STEPS)/$$step.log"; echo $$step >> $(SIGNOFF_STEPS)/$$group.failed; fi; \
+	  done; }; \
+	run rtl unit dpcm-rate & rtl=$$!; \
+	if ! { $(MAKE) synth && $(MAKE) $(FINAL_DEF) gds views layout-picture; }; then \
+	  wait $$rtl; echo "signoff: the frozen database was not built"; exit 1; fi; \
+	run eco $(ECO_STEPS) & eco=$$!; \
+	run frozen $(FROZEN_STEPS); \
+	wait $$eco; \
+	if grep -qx eco $(SIGNOFF_STEPS)/eco.failed 2>/dev/null; then echo eco-signoff >> $(SIGNOFF_STEPS)/eco.failed; \
+	else run eco eco-signoff; fi; \
+	wait $$rtl; \
+	failed=$$(cat $(SIGNOFF_STEPS)/*.failed 2>/dev/null | tr '\n' ' '); \
+	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
 # The sign-off command on the frozen database
