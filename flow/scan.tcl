@@ -16,6 +16,12 @@ proc swap_scan_flops {block} {
     if {![dict exists $::scan_flop_map $cell]} {
       continue
     }
+    foreach {pattern flavour} $::scan_flop_flavours {
+      if {[string match $pattern [$inst getName]]} {
+        set suffix ASAP7_75t_$flavour
+        break
+      }
+    }
     set twin [$db findMaster [dict get $::scan_flop_map $cell]_$suffix]
     set name [$inst getName]
     set location [$inst getLocation]
@@ -139,16 +145,114 @@ proc order_band {flops} {
   return [concat $upper $lower]
 }
 
-# Split flops into bands of equal count from south to north and order each.
-proc split_chains {flops count} {
-  set sorted [lsort -real -index 2 $flops]
-  set total [llength $sorted]
-  set chains {}
-  for {set index 0} {$index < $count} {incr index} {
-    set first [expr {$index * $total / $count}]
-    set last [expr {($index + 1) * $total / $count - 1}]
-    lappend chains [order_band [lrange $sorted $first $last]]
+# Order the flops that one clock net drives into one shift register, each D
+# driven straight by the previous flop's QN, head first. Returns nothing when
+# they do not form one.
+proc shift_order {insts} {
+  set by_output {}
+  foreach inst $insts {
+    set output [[$inst findITerm QN] getNet]
+    if {$output ne "NULL"} {
+      dict set by_output $output $inst
+    }
   }
+  set next {}
+  set followed {}
+  foreach inst $insts {
+    set input [[$inst findITerm D] getNet]
+    if {$input eq "NULL" || ![dict exists $by_output $input]} {
+      continue
+    }
+    set previous [dict get $by_output $input]
+    if {[dict exists $next $previous] || $previous eq $inst} {
+      return {}
+    }
+    dict set next $previous $inst
+    dict set followed $inst 1
+  }
+  set heads [lmap inst $insts {expr {[dict exists $followed $inst] ? [continue] : $inst}}]
+  if {[llength $heads] != 1} {
+    return {}
+  }
+  set order $heads
+  while {[dict exists $next [lindex $order end]] && [llength $order] <= [llength $insts]} {
+    lappend order [dict get $next [lindex $order end]]
+  }
+  if {[llength $order] != [llength $insts]} {
+    return {}
+  }
+  return $order
+}
+
+# Make scan units of flops, each entry {inst x y}: the flops of one clock net
+# that form one shift register become one unit in shift order at their mean
+# location, so that the chain follows the register and its scan links are its
+# functional links; every other flop is a unit of its own. A unit is
+# {insts x y}.
+proc scan_units {entries} {
+  set by_clock {}
+  foreach entry $entries {
+    dict lappend by_clock [[[lindex $entry 0] findITerm CLK] getNet] $entry
+  }
+  set units {}
+  dict for {net group} $by_clock {
+    set order {}
+    if {[llength $group] > 1} {
+      set order [shift_order [lmap entry $group {lindex $entry 0}]]
+    }
+    if {[llength $order]} {
+      set x 0.0
+      set y 0.0
+      foreach entry $group {
+        set x [expr {$x + [lindex $entry 1]}]
+        set y [expr {$y + [lindex $entry 2]}]
+      }
+      lappend units [list $order [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+    } else {
+      foreach entry $group {
+        lappend units [list [list [lindex $entry 0]] [lindex $entry 1] [lindex $entry 2]]
+      }
+    }
+  }
+  return $units
+}
+
+proc unit_flops {units} {
+  set count 0
+  foreach unit $units {
+    incr count [llength [lindex $unit 0]]
+  }
+  return $count
+}
+
+# Split scan units into bands of equal flop count from south to north, a
+# unit at a band's edge in two, and order each band.
+proc split_chains {units count} {
+  set sorted [lsort -real -index 2 $units]
+  set total [unit_flops $sorted]
+  set chains {}
+  set band {}
+  set taken 0
+  set index 0
+  foreach unit $sorted {
+    lassign $unit flops x y
+    while {$index < $count - 1 && $taken + [llength $flops] >= ($index + 1) * $total / $count} {
+      set head [expr {($index + 1) * $total / $count - $taken}]
+      if {$head > 0} {
+        lappend band [list [lrange $flops 0 [expr {$head - 1}]] $x $y]
+        set flops [lrange $flops $head end]
+        incr taken $head
+      }
+      lappend chains [order_band $band]
+      set band {}
+      incr index
+    }
+    if {[llength $flops]} {
+      lappend band [list $flops $x $y]
+      incr taken [llength $flops]
+    }
+  }
+  lappend chains [order_band $band]
   return $chains
 }
 
@@ -175,11 +279,12 @@ proc stitch_scan_chains {block} {
       lappend main $entry
     }
   }
-  set chains [concat [split_chains $main $::scan_chains_clk] [split_chains $ahb $::scan_chains_ahb]]
+  set chains [concat [split_chains [scan_units $main] $::scan_chains_clk] \
+    [split_chains [scan_units $ahb] $::scan_chains_ahb]]
 
   set index 0
   foreach chain $chains {
-    set chain [lmap entry $chain {lindex $entry 0}]
+    set chain [concat {*}[lmap unit $chain {lindex $unit 0}]]
 
     # Keep synchronizer flops off the chain's end
     set root [expr {$index < $::scan_chains_clk ? $::scan_clock_main : $::scan_clock_ahb}]
