@@ -399,10 +399,18 @@ dequantizer to the pixel port, and the register file with the AHB slave. You
 run them all with ``make unit``, which fails when any of them fails, or one
 with its ``run.sh``. The pool, store and back-end benches also force a fault
 for each of their checks (``+fault=NAME``) and fail unless that check reports
-it. The store bench raises ``scan_en`` only to check that every clock gate
-then passes the clock and that every entry takes and returns its 16 words
-again once ``scan_en`` has fallen. It checks no contents while ``scan_en`` is
-high, because the entries then hold scan data.
+it. The store bench models each entry as a 16-word shift register that
+returns the last 16 words written, and checks the store's 52 clock gates an
+entry one by one. At the start each entry is written alone once, which must
+open exactly 52 gates that open for no other entry, and every gate must then
+pass the clock on each shift of its own entry and on no other cycle. Words
+must survive 256 cycles or more without a shift, stale words left by a
+refused pass-through or a cut copy must be shifted out by the next block,
+and a one- to three-cycle pulse of ``scan_en`` must open every gate for
+exactly one edge a cycle. The bench checks no contents while ``scan_en`` is
+high, because the entries then hold scan data, and it cannot see which
+flip-flops a gate drives: a gate that clocked another bit's stages of its
+own entry would pass it.
 
 The pool bench follows every word that enters the store through either write
 port. A DPCM head issued from staging must take a free entry at its issue,

@@ -369,3 +369,15 @@ power-split-selftest: $(LAYOUT_DIR)/5_final.def $(VIEWS_DIR)/vdec_typical.spef s
 	  echo "power split selftest: FAIL a third of the activity left out passed"; exit 1; fi
 	@grep -q "FAILED" $(POWER_DIR)/selftest/split.log || { echo "power split selftest: FAIL no verdict"; exit 1; }
 	@echo "power split selftest: a third of the activity left out fails as it should: $$(grep -m1 'FAIL [0-9]* pins' $(POWER_DIR)/selftest/split.log)"
+
+# Each store clock gate clocks exactly its own bit's 16 stages, and a stage
+# moved to the next gate must fail
+.PHONY: check-store-gates
+check-store-gates: $(LAYOUT_DIR)/5_final.def scripts/check_store_gates.tcl
+	CHECK_DATABASE=$(LAYOUT_DIR)/5_final.odb $(PNR) scripts/check_store_gates.tcl > $(LAYOUT_DIR)/store_gates.log 2>&1 \
+	  || { grep "^check_store_gates:" $(LAYOUT_DIR)/store_gates.log; exit 1; }
+	@grep "^check_store_gates:" $(LAYOUT_DIR)/store_gates.log
+	@if CHECK_BREAK=1 CHECK_DATABASE=$(LAYOUT_DIR)/5_final.odb $(PNR) scripts/check_store_gates.tcl \
+	    > $(LAYOUT_DIR)/store_gates_selftest.log 2>&1; then \
+	  echo "check_store_gates selftest: FAIL a stage moved to the next gate passed"; exit 1; fi
+	@echo "check_store_gates selftest: a stage moved to the next gate fails as it should: $$(grep -m1 ': FAIL ' $(LAYOUT_DIR)/store_gates_selftest.log)"
