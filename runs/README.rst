@@ -332,6 +332,96 @@ report lines, the cause and the fix of each.
      - 0
      - 37,888
      - release_1_1_1.rst
+   * - store trial A, one gate per bit alone (42,872 hold buffers)
+     - c88470e
+     - global route
+     - +22.1
+     - 0
+     - +15.0
+     - 0
+     - --
+     - 37,168
+     - hold_buffers.rst
+   * - store trial B, A and chains ordered by leaf (38,619)
+     - c88470e
+     - global route
+     - +22.6
+     - 0
+     - +15.0
+     - 0
+     - --
+     - 36,776
+     - hold_buffers.rst
+   * - store trial C, B and RVT store flip-flops (11,992)
+     - c88470e
+     - global route
+     - +50.2
+     - 0
+     - +15.0
+     - 0
+     - --
+     - 34,941
+     - hold_buffers.rst
+   * - store trial E, A and RVT scan flip-flops by slack (6,586)
+     - c88470e
+     - global route
+     - +18.7
+     - 0
+     - +15.0
+     - 0
+     - --
+     - 34,466
+     - hold_buffers.rst
+   * - store trial D, B and E (2,087)
+     - f3eb22a
+     - global route
+     - +15.4
+     - 0
+     - +15.0
+     - 0
+     - --
+     - 34,118
+     - hold_buffers.rst
+   * - store trial D to the end (5,059)
+     - f3eb22a
+     - ECO rounds
+     - +21.2
+     - 0
+     - +16.2
+     - 0
+     - 0
+     - 34,336
+     - hold_buffers.rst
+   * - store trial F, gate flops together in a leaf (2,751; gate-level run failed)
+     - 69f4629
+     - ECO rounds
+     - +30.7
+     - 0
+     - +17.8
+     - 0
+     - 0
+     - 34,192
+     - hold_buffers.rst
+   * - store trial G, chains of equal length (2,861)
+     - d02631f
+     - ECO rounds
+     - +21.0
+     - 0
+     - +17.9
+     - 0
+     - 0
+     - 34,162
+     - hold_buffers.rst
+   * - store trial H, scan output fix (2,838)
+     - 7138aee
+     - ECO rounds
+     - +18.2
+     - 0
+     - +17.7
+     - 0
+     - 0
+     - 34,158
+     - hold_buffers.rst
 
 Synthesis slack is the synthesis tool's own estimate of the layout. Slack
 from the clock tree to the ECO is the layout tool's, with both corners loaded
