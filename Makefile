@@ -204,7 +204,7 @@ ci:
 SIGNOFF_STEPS := $(BUILD)/signoff-steps
 FROZEN_STEPS := check equiv equiv-final check-feed-points check-feed-points-selftest signoff-frozen \
   dft-check-final slvt-final check-clock-tree exception-endpoints hold-buffers hold-selftest \
-  power-split power-split-selftest check-store-gates
+  power-split power-split-selftest check-store-gates check-boundary
 ECO_STEPS := eco eco-check eco-equiv eco-gds eco-views eco-clock-check
 
 signoff:

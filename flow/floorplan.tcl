@@ -115,6 +115,19 @@ puts [format "floorplan: core %.3f x %.3f um, %.1f um2 against %.1f um2 needed, 
   $core_width $core_height [expr {$core_width * $core_height}] $core_area \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
+# Keep the die of the released boundary, which integration has taken
+set boundary_file $flow_dir/boundary.tcl
+if {[file exists $boundary_file]} {
+  source $boundary_file
+  lassign $boundary_die die_x0 die_y0 die_x1 die_y1
+  puts [format "floorplan: die %.3f x %.3f um kept from the released boundary, against %.3f x %.3f derived" \
+    [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $die_width $die_height]
+  set die_width [expr {$die_x1 - $die_x0}]
+  set die_height [expr {$die_y1 - $die_y0}]
+  set core_width [expr {$die_width - 2 * $core_margin}]
+  set core_height [expr {$die_height - 2 * $core_margin}]
+}
+
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
@@ -259,6 +272,22 @@ set x [place_pair $coef_buffers $x]
 set x [expr {$x + [dict get $region_width store]}]
 set x [place_pair $tile_buffers $x]
 
+# Put the macros where the released boundary has them
+if {[info exists boundary_macros]} {
+  set orientations {N R0 S R180 W R90 E R270 FN MY FS MX FW MXR90 FE MYR90}
+  foreach {name master x y orientation} $boundary_macros {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+      error "floorplan: the released boundary's macro $name ($master) is not in the netlist"
+    }
+    $inst setPlacementStatus PLACED
+    $inst setOrient [dict get $orientations $orientation]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    puts [format "floorplan: %s kept at %.3f %.3f %s" $name $x $y $orientation]
+  }
+}
+
 # Keep the rows beside each SRAM pin edge for hold buffers
 set buffer_master [[ord::get_db] findMaster $hold_buffer_master]
 set buffer_area [expr {double([$buffer_master getWidth]) * [$buffer_master getHeight] / $dbu / $dbu}]
@@ -300,24 +329,38 @@ foreach inst $macros {
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Place pins by interface group
-foreach {edge groups} [list left $pin_groups_west right $pin_groups_east] {
-  foreach {group range} $groups {
-    lassign $range low high patterns
-    set names {}
-    foreach pattern $patterns {
-      foreach port [get_ports $pattern] {
-        lappend names [get_name $port]
-      }
+# Place pins by interface group, or where the released boundary has them
+if {[info exists boundary_pins]} {
+  set tech [[ord::get_db] getTech]
+  foreach {name layer x0 y0 x1 y1} $boundary_pins {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "floorplan: the released boundary's pin $name is not a port"
     }
-    set from [format %.3f [expr {$core_y0 + $low * $core_height}]]
-    set to [format %.3f [expr {$core_y0 + $high * $core_height}]]
-    puts "floorplan: pins $group on $edge $from-$to um ([llength $names])"
-    set_io_pin_constraint -pin_names $names -region $edge:$from-$to
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+    $pin setPlacementStatus PLACED
   }
+  puts "floorplan: [expr {[llength $boundary_pins] / 6}] pins kept from the released boundary"
+} else {
+  foreach {edge groups} [list left $pin_groups_west right $pin_groups_east] {
+    foreach {group range} $groups {
+      lassign $range low high patterns
+      set names {}
+      foreach pattern $patterns {
+        foreach port [get_ports $pattern] {
+          lappend names [get_name $port]
+        }
+      }
+      set from [format %.3f [expr {$core_y0 + $low * $core_height}]]
+      set to [format %.3f [expr {$core_y0 + $high * $core_height}]]
+      puts "floorplan: pins $group on $edge $from-$to um ([llength $names])"
+      set_io_pin_constraint -pin_names $names -region $edge:$from-$to
+    }
+  }
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
+    -exclude top:* -exclude bottom:*
 }
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
-  -exclude top:* -exclude bottom:*
 
 # Swap in scan flops
 swap_scan_flops $block

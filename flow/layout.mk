@@ -33,7 +33,7 @@ final: $(LAYOUT_DIR)/5_final.def
 # stage before it is followed by its output, which is only rewritten when that
 # stage runs again. The stages from placement on also time the shift mode.
 SHIFT_SDC := constraints/vdec_shift.sdc
-STAGE_SCRIPTS_1_floorplan := flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl
+STAGE_SCRIPTS_1_floorplan := flow/floorplan.tcl flow/boundary.tcl flow/pdn.tcl flow/scan.tcl
 STAGE_SCRIPTS_2_place := flow/place.tcl flow/scan.tcl $(SHIFT_SDC)
 STAGE_SCRIPTS_3_cts := flow/cts.tcl flow/clock.tcl flow/scan.tcl flow/scan_order.tcl flow/report.tcl $(wildcard tools/layout_hooks.tcl) $(SHIFT_SDC)
 STAGE_SCRIPTS_4_route := flow/route.tcl flow/report.tcl $(SHIFT_SDC)
@@ -381,3 +381,13 @@ check-store-gates: $(LAYOUT_DIR)/5_final.def scripts/check_store_gates.tcl
 	    > $(LAYOUT_DIR)/store_gates_selftest.log 2>&1; then \
 	  echo "check_store_gates selftest: FAIL a stage moved to the next gate passed"; exit 1; fi
 	@echo "check_store_gates selftest: a stage moved to the next gate fails as it should: $$(grep -m1 ': FAIL ' $(LAYOUT_DIR)/store_gates_selftest.log)"
+
+# The released boundary (die, macros, signal pins) is kept to the database
+# unit, and a pin moved by one track must fail
+.PHONY: check-boundary
+check-boundary: $(LAYOUT_DIR)/5_final.def flow/boundary.tcl scripts/boundary.py
+	scripts/boundary.py $(LAYOUT_DIR)/final.def --check flow/boundary.tcl
+	@if scripts/boundary.py $(LAYOUT_DIR)/final.def --check flow/boundary.tcl --move-pin 'hrdata[16]' \
+	    > $(LAYOUT_DIR)/boundary_selftest.log 2>&1; then \
+	  echo "boundary selftest: FAIL a moved pin passed"; exit 1; fi
+	@echo "boundary selftest: a moved pin fails as it should: $$(grep -m1 'FAIL' $(LAYOUT_DIR)/boundary_selftest.log)"
