@@ -7,6 +7,30 @@ place it, connect it and time it at the top. The ports and registers are
 described in the *VDEC interface*, and the function in the *VDEC
 specification*.
 
+Changes from release 1.1.1
+--------------------------
+
+Release 1.2 (commit ``ef45e28``) removes most of the hold buffers of
+release 1.1.1: each bit of a DPCM store entry has one clock gate for its 16
+stages, the scan chains are ordered again by the clock tree's leaves once
+the tree is built, and scan flip-flops with setup to spare take the RVT
+flavour (*VDEC specification*, sections *DPCM store* and *Clocks and
+modes*). The boundary is unchanged: the die (516.24 x 129.06 um), the pins
+and their places, the macros and their placement, the supply ring and bumps,
+the ports, the registers and every decoded sample and its rate. The LEF
+abstract's outline, pins and obstructions are those of release 1.1.1.
+
+Take again: the netlist, the GDS, the Liberty timing models and the SPEF of
+both databases, because the synthesized netlist, the scan chain order, the
+clock tree and the routing are new. @CLOCK_SENTENCE@ The scan chains keep
+their ports and lengths (eight of 6,073 flip-flops on ``clk``, one of 92 on
+``ahb_clk``), but the order of the flip-flops along them is new, so scan
+patterns must be generated again from the new netlist.
+
+Redo at the top: the GDS merge, the top's timing with the new views, and the
+scan patterns. Placement, pin routes and the supply feeds of release 1.1.1
+stay valid.
+
 Changes from release 1.1
 ------------------------
 

@@ -422,7 +422,7 @@ through the 32-way read multiplexer. The entry's 52 clock gates, one for each
 bit, are enabled in the cycles that write or read it, and each clocks the 16
 stages of its bit and nothing else. A gate drives its stages directly, unless
 they were placed far apart, when the clock tree puts a buffer at their
-centre as for any gate (5 of the 1,664 in trial D of the hold-buffer record). A path from one stage to the next therefore starts and ends behind
+centre as for any gate (2 of the 1,664 in the release 1.2 candidate run). A path from one stage to the next therefore starts and ends behind
 one gate, so the clock reaches both flip-flops from the same point and the
 clock tree's skew does not count against its hold time. With ``scan_en`` at 1
 every gate passes the clock. A gate for a whole residual (208 flip-flops), an
@@ -553,7 +553,7 @@ reaches the store.
    second write port, 2:1 at each entry's tail         1,664       about 170
    write bus buffers                                   about 200   about 20
    free map, markers' entry numbers, residual queue    about 900   about 200
-   hold buffers on the store's direct links (layout)   226         16
+   hold buffers on the store's direct links (layout)   1,097       80
    total, without hold buffers                         about       about
                                                        31,900      10,770
    =================================================== =========== ============
@@ -568,11 +568,12 @@ direct paths from one shift stage to the next and along the scan chains.
 The layout of release 1.1.1, with a gate for each residual of each stage,
 holds 52,967 hold buffers: 29,412 on the store's stage-to-stage paths, 6,504
 on its scan links, 553 at SRAM inputs and 16,498 in the rest of the block,
-nearly all of them on scan links (``make hold-buffers``, run record
-``runs/hold_buffers.rst``). With a gate for each bit, the chains ordered by
-leaf and RVT flip-flops, 226 hold buffers remain on the store's direct
-links, all on scan links from one bit to the next, and none on a
-stage-to-stage path (trial D of that record, at global route). The synthesized figures replace
+nearly all of them on scan links (``make hold-buffers``, run record *Hold
+buffers of the store*). With a gate for each bit, the chains ordered by
+leaf and RVT flip-flops, the release 1.2 candidate run (commit ``ef45e28``)
+holds 2,838 hold buffers: 1,097 on the store's scan links from one bit to the
+next, none on a stage-to-stage path, 241 at SRAM inputs and 1,500 in the
+rest of the block. The synthesized figures replace
 the estimate under Rates. The store takes the standard cells from about
 11,900 um2 to about 22,300 um2 after scan insertion, so the outline is derived again at 50% from
 the synthesized netlist (section Floorplan) within the bound of 68,000 um2 on
@@ -1034,7 +1035,7 @@ check between registers of one clock, and no multicycle path is used.
      - reason and endpoints
    * - ``set_case_analysis 0 [get_ports scan_en]``
      - func 15
-     - 51,236
+     - 50,852
      - Selects the data input of every scan flip-flop and the functional
        enable of every clock gate. The shift paths and ``scan_en`` itself
        are timed in ``shift``.
@@ -1072,13 +1073,13 @@ check between registers of one clock, and no multicycle path is used.
    * - ``set_max_delay $clk_period -ignore_clock_latency -from [get_clocks
        ahb_clk] -to [get_clocks clk]``
      - func 86, shift 93
-     - 1,083, 52,227
+     - 1,083, 51,843
      - The matrix store (1,024), the read data register (32), the frame
        geometry (18), the error flags (5), the enable, the response error,
        the request synchronizer and the AHB reset synchronizer of the core
        domain. The AHB slave holds address, write data and direction stable
        while the request passes two synchronizer stages. In ``shift`` also
-       the scan enables of the 48,584 flip-flops and 2,560 clock gates on
+       the scan enables of the 48,584 flip-flops and 2,176 clock gates on
        ``clk``, for the arrival of ``scan_en`` against ``ahb_clk``.
    * - ``set_false_path -hold -from [get_clocks clk] -to [get_clocks
        ahb_clk]``
@@ -1088,7 +1089,7 @@ check between registers of one clock, and no multicycle path is used.
    * - ``set_false_path -hold -from [get_clocks ahb_clk] -to [get_clocks
        clk]``
      - func 90, shift 97
-     - 1,083, 52,227
+     - 1,083, 51,843
      - The same endpoints as the bound from ``ahb_clk`` to ``clk``.
 
 For a path exception the count is the number of endpoints of the paths that
@@ -1096,24 +1097,23 @@ its ``-from``, ``-through`` and ``-to`` lists select, for the check that it
 changes (setup for ``set_max_delay``, hold for ``set_false_path -hold``),
 taken before the path exceptions are applied. For a case analysis it is the
 number of endpoints in the fanout of the held port. The counts and these
-slacks come from ``make exception-endpoints`` in the release 1.1.1 run of
-commit ``b22eff9``, timed at SS with that layout's extracted parasitics; the
-release 1.1 run of commit ``44c991e`` gave the same counts. At SS the three
-bounds are met with at least 142.5 ps in ``func`` and 6,034.4 ps in
-``shift``.
+slacks come from ``make exception-endpoints`` in the release 1.2 candidate
+run of commit ``ef45e28``, timed at SS with that layout's extracted
+parasitics. At SS the three bounds are met with at least 212.4 ps in
+``func`` and 5,816.1 ps in ``shift``.
 
 Because ``scan_en`` is timed against both clocks in ``shift``, the two
 crossing bounds there also take its arrival under the other clock, at every
 scan flip-flop and clock gate. Each of these pins keeps its setup and hold
 check against its own clock, and the bound adds a loose setup limit beside
-it. The 92 and 51,144 extra endpoints are why the ``shift`` counts are so
+it. The 92 and 50,760 extra endpoints are why the ``shift`` counts are so
 much larger than the ``func`` ones.
 
-The sign-off run of the same commit reports 15 exceptions and 106,968
+The sign-off run of the same commit reports 15 exceptions and 106,200
 excepted endpoints. It counts the three case analyses as exceptions but
 gives them no endpoints. The twelve path exceptions reach 2,248 endpoints in
-``func`` and 104,720 in ``shift``, 106,968 in both, which is the sign-off
-figure. These are only 52,358 distinct pins, because each pin is counted under its bound and under
+``func`` and 103,952 in ``shift``, 106,200 in both, which is the sign-off
+figure. These are only 51,974 distinct pins, because each pin is counted under its bound and under
 its hold false path, and once in each mode, and because the two
 synchronizers that take one domain's reset into the other are reached both
 from the reset ports and across the clocks.
