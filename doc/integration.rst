@@ -10,26 +10,31 @@ specification*.
 Changes from release 1.1.1
 --------------------------
 
-Release 1.2 (commit ``ef45e28``) removes most of the hold buffers of
-release 1.1.1: each bit of a DPCM store entry has one clock gate for its 16
-stages, the scan chains are ordered again by the clock tree's leaves once
-the tree is built, and scan flip-flops with setup to spare take the RVT
-flavour (*VDEC specification*, sections *DPCM store* and *Clocks and
-modes*). The boundary is unchanged: the die (516.24 x 129.06 um), the pins
-and their places, the macros and their placement, the supply ring and bumps,
-the ports, the registers and every decoded sample and its rate. The LEF
-abstract's outline, pins and obstructions are those of release 1.1.1.
+Release 1.1.1 (commit ``fa8387d``) is the release to take. Release 1.2 is in
+preparation and not yet signed off (README, Status). It removes most of the
+hold buffers of release 1.1.1: each bit of a DPCM store entry has one clock
+gate for its 16 stages, the scan chains are ordered again by the clock
+tree's leaves once the tree is built, and scan flip-flops with setup to
+spare take the RVT flavour (*VDEC specification*, sections *DPCM store* and
+*Clocks and modes*). The ports, the registers, every decoded sample and its
+rate are unchanged.
 
-Take again: the netlist, the GDS, the Liberty timing models and the SPEF of
-both databases, because the synthesized netlist, the scan chain order, the
-clock tree and the routing are new. @CLOCK_SENTENCE@ The scan chains keep
-their ports and lengths (eight of 6,073 flip-flops on ``clk``, one of 92 on
-``ahb_clk``), but the order of the flip-flops along them is new, so scan
-patterns must be generated again from the new netlist.
+Its boundary will be release 1.1.1's: the die (516.24 x 129.06 um), the
+signal pins and their shapes, and the macros and their placement. The first
+candidate (commit ``ef45e28``) still derived them from the netlist and moved
+317 pins within their groups and three macros by up to 1.3 um, so it is not
+a release. From commit ``9d3aae9`` the floorplan takes them from release
+1.1.1's final layout, and ``make check-boundary`` holds the final layout to
+them to the database unit.
 
-Redo at the top: the GDS merge, the top's timing with the new views, and the
-scan patterns. Placement, pin routes and the supply feeds of release 1.1.1
-stay valid.
+When release 1.2 is signed off, take again the netlist, the GDS, the
+Liberty timing models and the SPEF of both databases, because the
+synthesized netlist, the scan chain order, the clock tree and the routing
+are new, and the LEF abstract, whose routing obstructions change. The scan
+chains keep their ports and lengths (eight of 6,073 flip-flops on ``clk``,
+one of 92 on ``ahb_clk``), but the order of the flip-flops along them is
+new, so scan patterns must be generated again. Placement, pin routes and
+the supply feeds of release 1.1.1 stay valid.
 
 Changes from release 1.1
 ------------------------
