@@ -1,0 +1,142 @@
+Release 1.2
+===========
+
+Release 1.2 takes the hold buffers out of the DPCM store (run record *Hold
+buffers of the store*). Each bit of a store entry has one clock gate for its
+16 stages, the scan chains run through each bit's stages in shift order and
+are ordered again by the clock tree's leaves once the tree is built, and
+scan flip-flops with more than 60 ps of setup slack at SS take the RVT
+flavour. The constraints, the hold uncertainty and the flow's 15 ps hold
+margin are release 1.1.1's.
+
+Release 1.2 is not yet signed off. Its first candidate, commit ``ef45e28``,
+went through one whole ``make signoff``, recorded below, and met every
+target of the release but one: its floorplan derived the die, the macro
+places and the pins from the netlist, as every earlier release did, and the
+new netlist moved 317 signal pins within their groups and three macros by
+up to 1.3 um. Integration has taken release 1.1.1's boundary, so that
+candidate is not a release. Commit ``9d3aae9`` keeps the boundary (below);
+its record run and the release bars have not been run.
+
+Candidate run, commit ef45e28
+-----------------------------
+
+One ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=14`` on a clean
+checkout of commit ``ef45e28``, with an empty home and nothing else running
+beside it. It rebuilt synthesis, the layout, the GDS and the views, ran the
+unit benches and the rate script beside the layout, ran
+``signoff/vdec.toml`` and the own scripts, built and checked the ECO
+database beside them, and ran ``signoff/vdec_eco.toml``. Each step wrote its
+own log in ``build/signoff-steps``.
+
+Frozen database::
+
+   SIGNOFF PASS vdec: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   figures: bench_samples_per_kcycle=3990 bench_dpcm_samples_per_kcycle=3987 synth_cells=1.0728e+05 die_area_um2=66626 core_area_um2=58431 cell_area_um2=25507 wire_length_um=8.1815e+05 power_mw=79.02 period_ns=1.176 setup_slack_ns=0.027844 hold_slack_ns=0.015042 timed_endpoints=2.5172e+05 exceptions=15 excepted_endpoints=1.062e+05 max_delays_ns=11.176
+
+@ECO_BLOCK@
+
+Setup is +27.8 ps at SS (lane 0's code loop), hold +15.0 ps at FF (a slice
+buffer's write data), +27.7 ps at TT and +45.8 ps at SS. Shift setup is
++5.77 ns with ``scan_en`` timed. Port skew at SS is 11.1 ps in ``func`` and
+28.7 ps in ``shift``, the sign-off figure. IR drop is
+0.69% (4.82 mV) on ``VDD`` and 0.80% (5.62 mV) on ``VSS`` at 79.0 mW on
+the workload at TT. Coverage is 99.6% of lines and 99.7% of branches, the
+mutants 28 of 30 and 19 of 20, and the bench passes on the synthesized and
+the final netlist from three random starts and from all ones (24 of 24).
+
+The own scripts passed: ``make check``, ``make equiv`` (placed netlist) and
+``make equiv-final`` (routed netlist), the feed points and their self-test,
+the scan flush of all nine chains on the routed netlist, the SLVT share of
+the routed netlist (3.12%), ``make check-clock-tree`` (below), ``make
+exception-endpoints`` (15 exceptions and 106,200 endpoints, equal to the
+sign-off figures), ``make hold-buffers`` and ``make hold-selftest``, ``make
+power-split``, ``make dpcm-rate`` (3,987 to 4,000 on five cases) and ``make
+unit`` (5 of 5). @ECO_OWN@
+
+.. table:: Release 1.2 candidate against release 1.1.1, frozen database
+
+   ========================================== ============== ============== ===============
+   item                                       1.1.1          1.2 candidate  target
+   ========================================== ============== ============== ===============
+   hold buffers                               52,967         2,838          at most 5,000
+   placed instances                           172,028        120,826        at most 125,000
+   standard-cell area (``cell_area_um2``)     29,460 um2     25,507 um2     at most 27,000
+   power on the workload at TT (``power_mw``) 81.5 mW        79.0 mW        below 81.5 mW
+   synthesized cells                          106,791        107,278        ceiling 150,000
+   setup at SS                                +31.0 ps       +27.8 ps       met
+   hold at FF / TT / SS                       +14.3 / +23.4  +15.0 / +27.7  met
+                                              / +38.7 ps     / +45.8 ps
+   IR drop VDD / VSS                          0.70% / 0.92%  0.69% / 0.80%  3%
+   clock tree at SS: insertion, skew, slew    427.4, 46.8,   428.8, 42.7,   450, 60, 60 ps
+                                              55.1 ps        46.8 ps
+   SLVT share, routed netlist                 --             3.12%          at most 35%
+   workload, ``dpcm`` run, ``dpcm-rate``      3,990, 3,987,  3,990, 3,987,  3,980 or more
+                                              3,987-4,000    3,987-4,000
+   ========================================== ============== ============== ===============
+
+The hold buffers of the candidate sit on the store's scan links from one
+bit's last stage to the next bit's first (1,097), at SRAM inputs (241) and in
+the rest of the block (1,500, mostly buffers into logic and on scan links
+that cross from one leaf to another). No stage-to-stage path of the store
+has one. Placed instances are the sign-off's count without the eight macros.
+
+.. table:: Power at TT on the workload's activity by part (make power-split, mW)
+
+   ============================ ========= ===============
+   part                         1.1.1     1.2 candidate
+   ============================ ========= ===============
+   clock tree buffers           12.863    11.906
+   clock gates of the store     0.722     0.588
+   other clock gates            0.204     0.203
+   store flip-flops             0.495     0.395
+   hold buffers                 0.549     0.164
+   rest of the block            47.143    46.199
+   standard cells in all        61.977    59.455
+   ============================ ========= ===============
+
+The split is the layout tool's report on each database with its typical
+parasitics and the switching activity of that run's sign-off workload
+(release 1.1.1: the record run at ``fa8387d``, split run in this session
+with ``scripts/power_split.tcl``). The clock tree (buffers and gates) falls
+from 13.79 to 12.70 mW and the store's gates and flip-flops from 1.22 to
+0.98 mW. The store's multiplexers carry no hierarchical name in the flat
+netlist and count with the rest. The sign-off figure adds the macros'
+powers of the specification (20 mW).
+
+The clock tree at each corner in functional mode (``make
+check-clock-tree``, extracted parasitics)::
+
+   func slow:    insertion 428.8 ps, earliest 386.1 ps, skew 42.7 ps, worst slew 46.8 ps
+   func typical: insertion 332.3 ps, earliest 298.7 ps, skew 33.6 ps, worst slew 38.3 ps
+   func fast:    insertion 278.1 ps, earliest 249.2 ps, skew 28.8 ps, worst slew 37.5 ps
+
+The ``--record`` flag wrote the candidate's figures to the clone's
+``runs/signoff.csv``. That file is not committed: it keeps release 1.1.1's
+figures until the record run of the release.
+
+Boundary fix, commit 9d3aae9
+----------------------------
+
+``flow/boundary.tcl`` holds release 1.1.1's die, macro places and signal
+pin shapes, generated by ``scripts/boundary.py`` from the final DEF of
+commit ``fa8387d``. The floorplan takes the die, places each macro and draws
+each pin from it, and ``make check-boundary`` compares the final DEF with it
+to the database unit (it fails on a pin moved by 144 database units, its
+self-test). Trial P built the layout of this commit from the candidate's
+synthesized netlist:
+
+* ``make check-boundary``: die, 8 macros and 345 signal pins equal,
+* ``make check-floorplan``: passed, chains of 6,073 flip-flops,
+* ``make check-store-gates``: every store gate clocks its own bit's 16
+  stages,
+* the routed netlist proved equal (``make equiv`` on ``final.v``),
+* 2,889 hold buffers (store scan links 1,124, SRAM inputs 330, rest
+  1,435), 122,559 placed instances, 25,636 um2 of standard cells,
+* the layout tool's final report: +53.4 ps of setup at SS and +17.9 ps of
+  hold at FF.
+
+Not run on this commit: the sign-off command on either database, the ECO,
+the gate-level runs, power and IR drop, and the release bars. They are the
+next step, one ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout
+and then ``--release`` on both configurations, one at a time.
