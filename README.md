@@ -14,15 +14,23 @@ as one level, `vdec`, with eight SRAM macros.
 
 ![Standard cells by unit group, SRAMs named](doc/layout_units.png)
 
-The picture shows the routed design of commit `fa8387d` (`make
-layout-picture` in the release 1.1.1 record run), its standard cells coloured
-by unit group: west to east the four slice buffers with their lanes, the
+The picture shows the routed design of the release 1.2 candidate, commit
+`ef45e28` (`make layout-picture` in its run), its standard cells coloured by
+unit group: west to east the four slice buffers with their lanes, the
 staging buffers (south) and the back end (north), the pool and the stacked
 coefficient buffers, the DPCM store and the stacked tile buffers, with the
 pixel output at the east edge. The routed wiring of the same layout is in
-`doc/layout.png` (copied from `build/layout/routed.png`).
+`doc/layout.png` (copied from `build/layout/routed.png`). Release 1.1.1's
+layout differs mainly in its 52,967 hold buffers and in the places of three
+macros and of the pins, which release 1.2 will keep as release 1.1.1 has
+them (Status).
 
 ## Targets and results
+
+The release to take is release 1.1.1, commit `fa8387d` (tag `v1.1.1`). Its
+figures are in the table below. Release 1.2 is in preparation: its first
+candidate passed the sign-off command and met the release's own targets, but
+moved pins and macros (Status).
 
 The block has two databases: the frozen one, built from the RTL by the flow,
 and the kit-update ECO database, which `make eco` derives from it for the
@@ -72,45 +80,94 @@ integration notes say which database to take and what changed from releases
 
 Release 1.1 added the DPCM store (specification, section DPCM store), made
 the die 4:1, timed `scan_en` in shift mode and flushed the ECO database's
-scan chains. Release 1.1.1 rebuilds its clock tree so that it meets the
-project's own limits, and takes both databases through sign-off from one
-checkout. The RTL freeze of the store is commit `44c991e`, whose outline the
-specification's floorplan section derives; the RTL has not changed since.
-The store is adopted: the `dpcm` run gives 3,987 and `make dpcm-rate` 3,987
-to 4,000 samples per 1,000 cycles against 3,980.
+scan chains. Release 1.1.1 rebuilt its clock tree so that it meets the
+project's own limits, and took both databases through sign-off from one
+checkout. The store is adopted: the `dpcm` run gives 3,987 and `make
+dpcm-rate` 3,987 to 4,000 samples per 1,000 cycles against 3,980.
 
-Signed off: both databases, in the record run named above. The frozen
-database gives SIGNOFF PASS for `vdec` (27 checks passed), with every own
-script passing (check, equivalence, feed points, scan flush and four-state
-reset, clock tree at every corner in both modes, exception count, DPCM rate,
-unit benches). The ECO database gives SIGNOFF PASS for `vdec_eco` (28 checks
-passed), after `make eco-check` (no banned instance, macros, outline and
-pins unchanged, all 9 chains flush), `make eco-equiv` and `make
-eco-clock-check` passed. The two checks that failed on the ECO database in
-the first run of this release at commit `b22eff9`, a gate-level time-out
-under memory pressure and a missing `scan_en` budget in its configuration,
-both passed here.
+Signed off: release 1.1.1, both databases, in the record run named above.
+The frozen database gives SIGNOFF PASS for `vdec` (27 checks passed), with
+every own script passing, and the ECO database SIGNOFF PASS for `vdec_eco`
+(28 checks passed) after `make eco-check`, `make eco-equiv` and `make
+eco-clock-check` passed. On that build, one after the other, `--release`
+gave SIGNOFF PASS for `vdec_eco` (29 checks) and `vdec` (28 checks), their
+figures equal to the record's (run record *Release 1.1.1*, section Release
+bars).
 
-Release bars: on the record run's build, run one after the other,
-`signoff run signoff/vdec_eco.toml --release` gives SIGNOFF PASS for
-`vdec_eco` (29 checks passed) and `signoff run signoff/vdec.toml --release`
-SIGNOFF PASS for `vdec`, their figures equal to the record's (run record
-runs/release_1_1_1.rst, section Release bars).
+### Release 1.2, in preparation
+
+Release 1.2 takes the hold buffers out of the DPCM store without changing
+the block's ports, function or rate. Release 1.1.1's layout holds 52,967
+hold buffers, a third of them outside the store on scan links, and even
+behind one clock gate a direct link between two LVT scan flip-flops has
+12.6 ps of hold slack at FF, short of the flow's 15 ps margin (run record
+*Hold buffers of the store*). Each bit of a store entry now has one clock
+gate for its 16 stages, the scan chains run through each bit in shift order
+and are ordered again by the clock tree's leaves once the tree is built,
+and scan flip-flops with more than 60 ps of setup slack at SS take the RVT
+flavour (specification, sections DPCM store and Clocks and modes). The
+constraints, the hold uncertainty and the flow's hold margin are unchanged.
+The change was reviewed from the specification before it was adopted
+(design review, section Hold-buffer recovery).
+
+The candidate, commit `ef45e28` on main, went through one `make signoff
+SIGNOFF_FLAGS=--record SIGNOFF_JOBS=14` from a clean checkout (run record
+*Release 1.2*). @ECO_STATUS@ Against release 1.1.1, frozen database:
+
+| item | release 1.1.1 (`fa8387d`) | release 1.2 candidate (`ef45e28`) | target of 1.2 |
+|---|---|---|---|
+| hold buffers | 52,967 | 2,838 (store 1,097, SRAM inputs 241, rest 1,500) | at most 5,000 |
+| placed instances | 172,028 | 120,826 | at most 125,000 |
+| standard-cell area (`cell_area_um2`) | 29,460 um2 | 25,507 um2 | at most 27,000 um2 |
+| power on the workload at TT (`power_mw`) | 81.5 mW | 79.0 mW | below 81.5 mW |
+| setup at SS | +31.0 ps | +27.8 ps | met |
+| hold at FF, TT, SS | +14.3, +23.4, +38.7 ps | +15.0, +27.7, +45.8 ps | met |
+| IR drop, VDD and VSS | 0.70%, 0.92% | 0.69%, 0.80% | 3% |
+| clock tree at SS: insertion, skew, slew | 427.4, 46.8, 55.1 ps | 428.8, 42.7, 46.8 ps | 450, 60, 60 ps |
+| clock tree power (buffers and gates, layout tool, TT) | 13.79 mW | 12.70 mW | -- |
+| store power (gates and flip-flops, layout tool, TT) | 1.22 mW | 0.98 mW | -- |
+| workload, `dpcm` run, `make dpcm-rate` | 3,990, 3,987, 3,987 to 4,000 | 3,990, 3,987, 3,987 to 4,000 | 3,980 or more |
+| SLVT share, routed netlist | -- | 3.12% | at most 35% |
+| die, pins, macros | 516.24 x 129.06 um | die kept, 317 pins and 3 macros moved | unchanged |
+
+The candidate is not a release, because its floorplan still derived the
+macro places and the pin order from the netlist, as every earlier release
+did, and the new netlist moved 317 signal pins within their groups and
+three macros by up to 1.3 um. Commit `9d3aae9` takes the die, the macro
+places and the pin shapes from release 1.1.1's final layout
+(`flow/boundary.tcl`), and `make check-boundary` holds the final layout to
+them to the database unit. A layout of that commit from the candidate's
+netlist passed that check, the floorplan check, the store-gate check and
+the equivalence of its routed netlist, with 2,889 hold buffers, 122,559
+placed instances and 25,636 um2 of standard cells. Not yet run on it: the
+sign-off command on either database, the ECO, and the release bars. They
+are the next step: one `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout, then `--release` on both configurations, one at a time. Until
+they pass, release 1.1.1 is the release.
 
 Nothing is listed in `signoff/pending`.
 
-Listed weaknesses: the layout holds 52,967 hold buffers (release 1.1.1
-record run), mostly on the store's shift and scan paths; the lanes' rate depends on the phase they settle into, so the rate
-figures hold for the content measured (run record runs/dpcm_store.rst); the
-mutant that breaks the lane of a DPCM block read from staging survives the
-top-level bench, because with 32 entries the store is practically never
-full there, and is caught by the pool unit bench's fallback test with 3
-entries; two sign-off runs of this design do not fit the machine's 47 GB
-side by side, so sign-off runs must be run one at a time.
+Listed weaknesses: release 1.1.1's layout holds 52,967 hold buffers; the
+lanes' rate depends on the phase they settle into, so the rate figures hold
+for the content measured (run record *DPCM store*); the mutant that breaks
+the lane of a DPCM block read from staging survives the top-level bench,
+because with 32 entries the store is practically never full there, and is
+caught by the pool unit bench's fallback test with 3 entries; two sign-off
+runs of this design do not fit the machine's 47 GB side by side, so they
+run one after the other; the cancelled pass-through's margin (its last
+stray word lands two cycles before a new owner's first) is stated in the
+specification but has no assertion of its own, and only the pool bench's
+data comparison covers it; the store unit bench cannot see which flip-flops
+a gate drives, which `make check-store-gates` checks on the layout instead
+(added after the candidate run, so not part of it); re-timed from its saved
+database, release 1.1.1's tree reads 3.7 ps less hold slack before repair
+than in the clock-tree stage's own session, which was not traced.
 
-Release 1.1.1 is tagged `v1.1.1` (commit `fa8387d`), release 1.1 `v1.1` (commit `397bd3a`,
+Releases by commit (a clone of main carries no tags): release 1.1.1 is
+commit `fa8387d` (tag `v1.1.1`), release 1.1 commit `397bd3a` (tag `v1.1`,
 clock tree over its own limits, ECO database not signed off) and release
-1.0 `v1.0` (commit `37c9c2b`); each stays buildable from its tag.
+1.0 commit `37c9c2b` (tag `v1.0`); each stays buildable from its commit. The
+release 1.2 candidate is commit `ef45e28`.
 
 ## Building and testing
 
@@ -123,16 +180,21 @@ sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` groups,
 synthesizes, places, checks the placed design and the floorplan, proves the
 placed netlist equal to the RTL and runs the early sign-off on the placed
 DEF. `make signoff` rebuilds every stage from a clean checkout to GDS and the
-hand-off views (`make gds views`), runs the whole sign-off and then the own
-checks: IR feed points, scan flush, four-state reset, clock skew, insertion
-and slew, the timing-exception count, the DPCM rate (`make dpcm-rate`) and
-the unit benches (`make unit`). It then applies the kit-update ECO to the new
+hand-off views (`make gds views`), runs the unit benches and the DPCM rate
+script beside the layout, runs the whole sign-off and then the own checks:
+equivalence of the placed and the routed netlist, IR feed points, scan
+flush, four-state reset, the SLVT share of the routed netlist, clock skew,
+insertion and slew, the timing-exception count, the hold buffers by place
+(`make hold-buffers`), power by part (`make power-split`), the store's clock
+gates (`make check-store-gates`) and the released boundary (`make
+check-boundary`). Beside these it applies the kit-update ECO to the new
 database (`make eco`), checks it (no banned cell, macros, die, core rows and
-pins unchanged, a scan flush of every chain, equivalence, clock tree), writes
-its GDS and views, and runs its sign-off, `signoff/vdec_eco.toml`. Every step
-runs even when an earlier one fails, and the target fails at the end with the
-list of failed steps. `make handoff` writes the GDS and views of both
-databases.
+pins unchanged, a scan flush of every chain, equivalence, clock tree) and
+writes its GDS and views, and once the frozen database's sign-off has ended
+it runs the ECO database's, `signoff/vdec_eco.toml`. Each step writes its
+log in `build/signoff-steps`, every step runs even when an earlier one
+fails, and the target fails at the end with the list of failed steps. `make
+handoff` writes the GDS and views of both databases.
 
 The project needs the sign-off command `signoff`, which is the project's
 sign-off (only SIGNOFF PASS is signed off), the ASAP7 platform of
