@@ -34,7 +34,8 @@ faults=${FAULTS:-"data@random:word.[0-9]*:.data tag@random:wrong.tags phase@rand
   buffer@dpcm_mix:coefficient.buffers recopy@fallback:DS4 idle@dpcm_mix:DS7.idle marker@dpcm_mix:wrong.tags
   storebusy@reset_store:store.written.or.read.in.reset slow@dpcm_rate:steady.rate coverage@fallback:coverage
   passentry@dpcm_mix:pass.entry: password@dpcm_mix:pass:.entry.[0-9]*.word through@dpcm_mix:at.the.offset
-  cancelfree@dpcm_mix:after.a.refused.issue passfree@dpcm_mix:after.a.pass-through late@dpcm_mix:head.release:"}
+  cancelfree@dpcm_mix:after.a.refused.issue passfree@dpcm_mix:after.a.pass-through late@dpcm_mix:head.release:
+  stray@fallback:stray:"}
 
 # take the run options of each seed from make
 run_options=$(make -s --no-print-directory unit-run-options UNIT_SEEDS="$seeds 1")

@@ -534,6 +534,15 @@ module vdec_pool_tb;
   bit entry_passed [MAX_ENTRIES];
   string entry_freed_by [MAX_ENTRIES];
   int entry_freed_at [MAX_ENTRIES];
+
+  // the last refused pass-through of each entry and its words still to come
+  int stray_lane [MAX_ENTRIES];
+  int stray_block [MAX_ENTRIES];
+  int stray_next [MAX_ENTRIES];
+  int stray_last [MAX_ENTRIES];
+  int stray_owner [MAX_ENTRIES];
+  int stray_followed = 0;
+  int stray_margin = -1;
   int free_history [32];
   int last_turn_close = -1000;
   int entries_used = 0;
@@ -579,6 +588,8 @@ module vdec_pool_tb;
       entry_passed[entry] = 1'b0;
       entry_freed_by[entry] = "reset";
       entry_freed_at[entry] = cycle;
+      stray_lane[entry] = -1;
+      stray_owner[entry] = -1;
     end
     for (int i = 0; i < 32; i++) begin
       free_history[i] = 0;
@@ -715,6 +726,47 @@ module vdec_pool_tb;
     end
   endtask
 
+  // end a pass that the back end refused and free its entry
+  task automatic refuse_pass(input int entry);
+    pass_cancels++;
+    stray_lane[entry] = entry_lane[entry];
+    stray_block[entry] = entry_block[entry];
+    stray_next[entry] = entry_words[entry];
+    stray_last[entry] = entry_last_write[entry];
+    stray_owner[entry] = -1;
+    entry_passing[entry] = 1'b0;
+    entry_words[entry] = 0;
+    entry_lane[entry] = -1;
+    entry_freed_by[entry] = "a refused issue";
+    entry_freed_at[entry] = cycle;
+  endtask
+
+  // note the first word of the block that follows a refused pass in its entry
+  task automatic note_owner(input int entry);
+    if (stray_lane[entry] >= 0 && stray_owner[entry] < 0) begin
+      stray_owner[entry] = cycle;
+      stray_followed++;
+      if (stray_margin < 0 || cycle - stray_last[entry] < stray_margin) begin
+        stray_margin = cycle - stray_last[entry];
+      end
+    end
+  endtask
+
+  // A late word of a refused pass is its next word in staging order. A pass
+  // of the same head into the same entry takes precedence, because it
+  // writes the same words again.
+  function automatic bit stray_word(input int entry, input logic [63:0] data);
+    if (stray_lane[entry] < 0 || stray_next[entry] >= WORDS_PER_BLOCK) begin
+      return 1'b0;
+    end
+    if (entry_passing[entry] && entry_words[entry] < WORDS_PER_BLOCK && residual_fields(data)
+        == residual_fields(block_word(entry_lane[entry], entry_block[entry], entry_words[entry]))) begin
+      return 1'b0;
+    end
+    return residual_fields(data)
+           == residual_fields(block_word(stray_lane[entry], stray_block[entry], stray_next[entry]));
+  endfunction
+
   // check a word written through the pass port
   task automatic store_pass(input int entry, input logic [63:0] data);
     int lane;
@@ -722,6 +774,19 @@ module vdec_pool_tb;
       report($sformatf("pass: write to entry %0d of %0d", entry, probe_entries));
       return;
     end
+
+    // take a late word of a refused pass
+    if (stray_word(entry, data)) begin
+      if (stray_owner[entry] >= 0) begin
+        report($sformatf("stray: word %0d of refused lane %0d block %0d written into entry %0d %0d cycles after the next block's first word",
+                         stray_next[entry], stray_lane[entry], stray_block[entry], entry,
+                         cycle - stray_owner[entry]));
+      end
+      stray_next[entry]++;
+      stray_last[entry] = cycle;
+      return;
+    end
+
     if (!entry_passing[entry]) begin
       lane = -1;
       for (int candidate = 0; candidate < N_LANES; candidate++) begin
@@ -743,6 +808,7 @@ module vdec_pool_tb;
         report($sformatf("pass: lane %0d block %0d passed while lane %0d is served", lane, head[lane],
                          served_lane));
       end
+      note_owner(entry);
       entry_passing[entry] = 1'b1;
       entry_passed[entry] = 1'b0;
       entry_words[entry] = 0;
@@ -780,12 +846,7 @@ module vdec_pool_tb;
           report($sformatf("pass: entry %0d took %0d of 16 words of lane %0d block %0d, which the back end took",
                            entry, entry_words[entry], entry_lane[entry], entry_block[entry]));
         end
-        pass_cancels++;
-        entry_passing[entry] = 1'b0;
-        entry_words[entry] = 0;
-        entry_lane[entry] = -1;
-        entry_freed_by[entry] = "a refused issue";
-        entry_freed_at[entry] = cycle;
+        refuse_pass(entry);
       end
     end
   endtask
@@ -800,7 +861,18 @@ module vdec_pool_tb;
     if (entry_passing[entry]) begin
       report($sformatf("store: copy word written into entry %0d, which lane %0d block %0d passes through",
                        entry, entry_lane[entry], entry_block[entry]));
-    end else if (entry_words[entry] == WORDS_PER_BLOCK) begin
+    end
+
+    // A copy that starts in an entry whose pass stopped short ends that pass
+    // as refused, so that the pass's later words count as strays.
+    if (entry_passing[entry] && !entry_passed[entry]) begin
+      refuse_pass(entry);
+    end else if (entry_passing[entry]) begin
+      entry_last_write[entry] = cycle;
+      return;
+    end
+
+    if (entry_words[entry] == WORDS_PER_BLOCK) begin
       report($sformatf("store: word written into entry %0d, which holds an unread block", entry));
     end else if (entry_words[entry] == 0) begin
       lane = -1;
@@ -820,6 +892,7 @@ module vdec_pool_tb;
           break;
         end
       end
+      note_owner(entry);
       entry_lane[entry] = lane;
       entry_block[entry] = lane >= 0 ? head[lane] : -1;
       if (lane < 0) begin
@@ -1213,7 +1286,7 @@ module vdec_pool_tb;
           release dut.entry_give;
         end
         "copyword", "entry", "source", "buffer", "storebusy", "coverage", "recopy", "passentry",
-        "password", "late": begin
+        "password", "late", "stray": begin
         end
         default: begin
           $display("unknown fault %s", fault);
@@ -1426,6 +1499,8 @@ module vdec_pool_tb;
              markers_opening, staging_opening);
     $display("unit pool: %0d DPCM heads passed through the store, %0d passes refused by the back end, %0d heads out of staging after a pass",
              passes, pass_cancels, through_releases);
+    $display("unit pool: %0d entries taken by a new block after a refused pass, the first word at least %0d cycles after the pass's last",
+             stray_followed, stray_margin);
     foreach (copy_issue_offsets[offset]) begin
       $display("unit pool: %0d blocks taken %0d cycles after their copy started", copy_issue_offsets[offset],
                offset);
@@ -1460,6 +1535,9 @@ module vdec_pool_tb;
       string missing = "";
       if (pass_cancels == 0) begin
         report("coverage: no pass through the store refused by the back end");
+      end
+      if (stray_followed == 0) begin
+        report("coverage: no entry taken by a new block after a refused pass");
       end
       foreach (claim_room[offset]) begin
         if (claim_room[offset] && first < 0) begin
@@ -1553,9 +1631,15 @@ module vdec_pool_store_probe #(
     vdec_pool_tb.probe_pass_data = pass_data;
   end
 
+  // The copy that follows a refused pass writes its first word two cycles
+  // after the pass's last, so a delay of five puts every held word after it.
+  localparam int STRAY_WORDS = 3;
+  localparam int STRAY_DELAY = 5;
+
   // Move a copy above a free entry, read a wrong entry, write in reset,
   // start a copy of a head issued from staging while it is still claimed,
-  // pass a head into an entry that holds a block, or break a pass word.
+  // pass a head into an entry that holds a block, break a pass word, or
+  // hold back the last words of a refused pass.
   initial begin
     if ($value$plusargs("fault=%s", fault)) begin
       repeat (2000) @(negedge clk);
@@ -1622,6 +1706,47 @@ module vdec_pool_store_probe #(
           broken_word = pass_data ^ 64'h4;
           force vdec_dpcm_store.pass_data = broken_word;
           @(negedge clk);
+          release vdec_dpcm_store.pass_data;
+        end
+        "stray": begin
+          int refused;
+          logic held_valid [STRAY_WORDS];
+          logic [ENTRY_W-1:0] held_entry [STRAY_WORDS];
+          logic [63:0] held_data [STRAY_WORDS];
+
+          // find a refused pass whose entry the copy decided next takes
+          do begin
+            do begin
+              @(negedge clk);
+            end while (!(vdec_pool_tb.dut.cancel && vdec_pool_tb.dut.out_through));
+            refused = int'(vdec_pool_tb.dut.out_entry);
+            @(negedge clk);
+          end while (!(vdec_pool_tb.dut.copy_go && int'(vdec_pool_tb.dut.free_entry) == refused
+                       && vdec_pool_tb.dut.dpcm_q[vdec_pool_tb.dut.copy_lane_pick]));
+
+          // Hold the pass words still on the way and write them late. The
+          // pool's own store port registers stay unforced, so they give the
+          // words to hold.
+          for (int step = 0; step < STRAY_WORDS + STRAY_DELAY; step++) begin
+            if (step > 0) begin
+              @(negedge clk);
+            end
+            if (step < STRAY_WORDS) begin
+              held_valid[step] = vdec_pool_tb.dut.store_pass_en;
+              held_entry[step] = vdec_pool_tb.dut.store_pass_entry;
+              held_data[step] = vdec_pool_tb.dut.staging_data;
+              force vdec_dpcm_store.pass_en = 1'b0;
+            end else if (step >= STRAY_DELAY) begin
+              force vdec_dpcm_store.pass_en = held_valid[step - STRAY_DELAY];
+              force vdec_dpcm_store.pass_entry = held_entry[step - STRAY_DELAY];
+              force vdec_dpcm_store.pass_data = held_data[step - STRAY_DELAY];
+            end else begin
+              release vdec_dpcm_store.pass_en;
+            end
+          end
+          @(negedge clk);
+          release vdec_dpcm_store.pass_en;
+          release vdec_dpcm_store.pass_entry;
           release vdec_dpcm_store.pass_data;
         end
         "storebusy": begin
