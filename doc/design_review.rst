@@ -411,10 +411,10 @@ review's. A severity of none marks a case worked without a fault.
      - minor
      - Holds with one cycle to spare: the last stray word lands 3 cycles after
        the entry is freed, the earliest new owner's first word 5 cycles after.
-       The condition is now stated in the specification. It has no assertion of
-       its own.
-     - pool unit bench ``dpcm_mix`` by data comparison. An assertion is listed
-       as open.
+       The condition is now stated in the specification, and the pool unit
+       bench checks it.
+     - pool unit bench ``stray`` check on ``dpcm_mix`` and ``fallback``,
+       failed once by its fault ``stray``
    * - H7
      - The kit-update ECO on the new database: banned cells next to RVT flip-
        flops, which no repair may swap back, and the restitched chains.

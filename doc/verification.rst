@@ -410,14 +410,16 @@ and a one- to three-cycle pulse of ``scan_en`` must open every gate for
 exactly one edge a cycle. The bench checks no contents while ``scan_en`` is
 high, because the entries then hold scan data, and it cannot see which
 flip-flops a gate drives: a gate that clocked another bit's stages of its
-own entry would pass it.
+own entry would pass it. ``make check-store-gates`` checks that on the final
+layout.
 
 The pool bench follows every word that enters the store through either write
 port. A DPCM head issued from staging must take a free entry at its issue,
 write exactly its staging words into it in consecutive cycles, and leave
 staging within 2 cycles of its 16th read. A pass that stops short must belong
 to a block that the back end refused, and its entry must be free for the next
-copy. A head read from staging at the offset is an error while three or more
+copy. No word of a refused pass may land in its entry after the next block's
+first word (check ``stray``). A head read from staging at the offset is an error while three or more
 entries were free in the 16 cycles before its acceptance, because a copy and a
 pass can each hold an entry that no word has reached yet. In the fallback
 test, where that path is taken only with the store full, every cycle of the

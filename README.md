@@ -155,9 +155,10 @@ because with 32 entries the store is practically never full there, and is
 caught by the pool unit bench's fallback test with 3 entries; two sign-off
 runs of this design do not fit the machine's 47 GB side by side, so they
 run one after the other; the cancelled pass-through's margin (its last
-stray word lands two cycles before a new owner's first) is stated in the
-specification but has no assertion of its own, and only the pool bench's
-data comparison covers it; the store unit bench cannot see which flip-flops
+stray word lands two cycles before a new owner's first) is checked by the
+pool unit bench's ``stray`` check, added after the candidate run and run
+since only on its ``dpcm_mix`` and ``fallback`` tests, where it passed and
+caught its fault; the store unit bench cannot see which flip-flops
 a gate drives, which `make check-store-gates` checks on the layout instead
 (added after the candidate run, so not part of it); re-timed from its saved
 database, release 1.1.1's tree reads 3.7 ps less hold slack before repair
