@@ -192,5 +192,9 @@ well (``make equiv-final``). Trial H, at that commit, ends with 2,838 hold
 buffers (store scan links 1,097, SRAM inputs 241, rest 1,500, no
 stage-to-stage path), 120,834 instances with the macros and 25,507 um2 of
 standard cells, and +18.2 ps of setup at SS and +17.7 ps of hold at FF in
-the layout tool's final report. The sign-off figures of the release are in
-its own run record.
+the layout tool's final report. The candidate run of release 1.2 at commit
+``ef45e28`` rebuilt this layout to the same counts (run record *Release
+1.2*). Trial P, the layout of commit ``9d3aae9``, which keeps release
+1.1.1's die, macro places and pins, ends with 2,889 hold buffers (store
+scan links 1,124, SRAM inputs 330, rest 1,435), 122,559 placed instances and
+25,636 um2 of standard cells.
