@@ -224,7 +224,8 @@ signoff:
 	if grep -qx eco $(SIGNOFF_STEPS)/eco.failed 2>/dev/null; then echo eco-signoff >> $(SIGNOFF_STEPS)/eco.failed; \
 	else run eco eco-signoff; fi; \
 	wait $$rtl; \
-	failed=$$(cat $(SIGNOFF_STEPS)/*.failed 2>/dev/null | tr '\n' ' '); \
+	failed=""; for list in $(SIGNOFF_STEPS)/*.failed; do \
+	  if [ -f "$$list" ]; then failed="$$failed $$(tr '\n' ' ' < $$list)"; fi; done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 

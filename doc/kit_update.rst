@@ -8,6 +8,21 @@ routed frozen database: it replaces each banned instance, times the result
 with the raised capacitance at SS and FF in both modes, and repairs only what
 misses the layout stage's aims of 15 ps of setup and hold slack.
 
+Release 1.2 candidate
+---------------------
+
+The release 1.2 candidate (commit ``ef45e28``, run record *Release 1.2*)
+applied the ECO to its own frozen database in its record run. 51 banned
+instances were replaced by 102 allowed cells, 15 cells were resized and one
+was moved, none of them in the DPCM store. ``make eco-check`` found no
+banned instance, the macros, die, rows and pins equal to the frozen
+database's, and all nine chains flushing; ``make eco-equiv`` proved the ECO
+netlist equal to the RTL, and ``make eco-clock-check`` read 429.3 ps of
+insertion, 42.3 ps of skew and 48.7 ps of slew at SS. The layout tool read
++12.0 ps of setup at SS with the new kit before the repair and +15.6 ps
+after it. Sign-off on the ECO database read +25.4 ps of setup at SS, +16.8 ps of hold at FF and 79.3 mW, against +27.8 ps, +15.0 ps and 79.0 mW for the frozen database with the old kit. The ECO on the database that keeps release 1.1.1's
+boundary (commit ``9d3aae9``) has not been run.
+
 Release 1.1.1
 -------------
 

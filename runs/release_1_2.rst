@@ -34,7 +34,17 @@ Frozen database::
    SIGNOFF PASS vdec: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
    figures: bench_samples_per_kcycle=3990 bench_dpcm_samples_per_kcycle=3987 synth_cells=1.0728e+05 die_area_um2=66626 core_area_um2=58431 cell_area_um2=25507 wire_length_um=8.1815e+05 power_mw=79.02 period_ns=1.176 setup_slack_ns=0.027844 hold_slack_ns=0.015042 timed_endpoints=2.5172e+05 exceptions=15 excepted_endpoints=1.062e+05 max_delays_ns=11.176
 
-@ECO_BLOCK@
+ECO database::
+
+   SIGNOFF PASS vdec_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   figures: bench_samples_per_kcycle=3990 bench_dpcm_samples_per_kcycle=3987 synth_cells=1.0732e+05 die_area_um2=66626 core_area_um2=58431 cell_area_um2=25509 wire_length_um=8.1821e+05 power_mw=79.299 period_ns=1.176 setup_slack_ns=0.02544 hold_slack_ns=0.016834 timed_endpoints=2.5172e+05 exceptions=15 excepted_endpoints=1.062e+05 max_delays_ns=11.176 eco_added_share=0.00084383 eco_moved_share=8.2729e-06
+
+
+Every step of ``make signoff`` passed and wrote ``signoff: STEP passed``,
+but ``make`` ended with ``make exit 2``: the recipe's last line, which
+gathers the failed steps from ``build/signoff-steps/*.failed``, ran ``cat``
+on no file under ``pipefail`` and stopped the shell. The line now loops over
+the files instead; the run did not go through it again.
 
 Setup is +27.8 ps at SS (lane 0's code loop), hold +15.0 ps at FF (a slice
 buffer's write data), +27.7 ps at TT and +45.8 ps at SS. Shift setup is
@@ -52,7 +62,12 @@ the routed netlist (3.12%), ``make check-clock-tree`` (below), ``make
 exception-endpoints`` (15 exceptions and 106,200 endpoints, equal to the
 sign-off figures), ``make hold-buffers`` and ``make hold-selftest``, ``make
 power-split``, ``make dpcm-rate`` (3,987 to 4,000 on five cases) and ``make
-unit`` (5 of 5). @ECO_OWN@
+unit`` (5 of 5). On the ECO database ``make eco`` replaced 51 banned
+instances by 102 allowed cells, resized 15 and moved one, and ``make
+eco-check`` (no banned instance, macros, die, rows and pins equal to the
+frozen database's, all nine chains flushing), ``make eco-equiv``, ``make
+eco-gds``, ``make eco-views`` and ``make eco-clock-check`` (429.3 ps of
+insertion, 42.3 ps of skew and 48.7 ps of slew at SS) passed.
 
 .. table:: Release 1.2 candidate against release 1.1.1, frozen database
 

@@ -112,7 +112,7 @@ The change was reviewed from the specification before it was adopted
 
 The candidate, commit `ef45e28` on main, went through one `make signoff
 SIGNOFF_FLAGS=--record SIGNOFF_JOBS=14` from a clean checkout (run record
-*Release 1.2*). @ECO_STATUS@ Against release 1.1.1, frozen database:
+*Release 1.2*). It gave SIGNOFF PASS for `vdec` (27 checks passed) and SIGNOFF PASS for `vdec_eco` (28 checks passed), and every step passed, each with its own log. `make` itself exited 2: the recipe's last line, which gathers the failed steps, failed under `pipefail` when there were none; the line is fixed since, and the run did not go through it again. Against release 1.1.1, frozen database:
 
 | item | release 1.1.1 (`fa8387d`) | release 1.2 candidate (`ef45e28`) | target of 1.2 |
 |---|---|---|---|
