@@ -107,7 +107,8 @@ and are ordered again by the clock tree's leaves once the tree is built,
 and scan flip-flops with more than 60 ps of setup slack at SS take the RVT
 flavour (specification, sections DPCM store and Clocks and modes). The
 constraints, the hold uncertainty and the flow's hold margin are unchanged.
-The change was reviewed from the specification before it was adopted
+A reviewer with no part in the change worked its cases through the
+specification, the store's RTL and the trial databases before it was merged
 (design review, section Hold-buffer recovery).
 
 The candidate, commit `ef45e28` on main, went through one `make signoff
