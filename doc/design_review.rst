@@ -320,7 +320,8 @@ review's. A severity of none marks a case worked without a fault.
      - serious
      - Addressed rows set aside. The fix keeps the shift organization and
        changes the gates.
-     - the candidate run's instance count and cell area against the targets
+     - the instance count and cell area of the candidate run and of the
+       release 1.2 record run (``e6c063f``) against the targets
    * - C2
      - A gate for a residual (208 registers), an entry (832) or a row needs a
        buffer level or a tree under every store gate, about 33 ps, where the
@@ -328,7 +329,8 @@ review's. A severity of none marks a case worked without a fault.
      - serious
      - One gate for each bit's 16 stages (1,664 gates), which drives them
        directly. The tree's own check at SS is a pass condition.
-     - ``make check-clock-tree`` on the trials and in the candidate run
+     - ``make check-clock-tree`` on the trials, in the candidate run and in
+       the release 1.2 record run
    * - C3
      - Row pointers of addressed rows have no reset and no word index in the
        store's interface: unknown after power-up, a block rotated after a reset
@@ -377,7 +379,8 @@ review's. A severity of none marks a case worked without a fault.
        more. The ``scan_en`` net is a repair-built chain of up to 28 stages
        with about 5.4 ns to spare at 100 MHz.
      - ``make hold-paths``, ``make hold-buffers``, sign-off timing of the
-       candidate run (``ef45e28``)
+       candidate run (``ef45e28``) and of the release 1.2 record run
+       (``e6c063f``)
    * - H2
      - Gate enable setup at SS, with one entry's enable driving 52 gates spread
        over 140 x 64 um, and the gates' test enable in ``shift``.
@@ -413,8 +416,9 @@ review's. A severity of none marks a case worked without a fault.
        the entry is freed, the earliest new owner's first word 5 cycles after.
        The condition is now stated in the specification, and the pool unit
        bench checks it.
-     - pool unit bench ``stray`` check on ``dpcm_mix`` and ``fallback``,
-       failed once by its fault ``stray``
+     - pool unit bench ``stray`` check, a monitor on every test of the bench,
+       run in full by ``make unit`` in the release 1.2 record run and failed
+       once by its fault ``stray``
    * - H7
      - The kit-update ECO on the new database: banned cells next to RVT flip-
        flops, which no repair may swap back, and the restitched chains.
@@ -423,7 +427,8 @@ review's. A severity of none marks a case worked without a fault.
        through one at +25.1 ps. The ECO locks flip-flops and scan buffers, and
        its scan flush traces the chains from the netlist.
      - ``make eco eco-check eco-equiv eco-clock-check eco-signoff`` in the
-       candidate run (``ef45e28``)
+       candidate run (``ef45e28``) and in the release 1.2 record run
+       (``e6c063f``: 46 banned instances replaced)
    * - H8
      - The store's unit bench still expected 64 gates an entry and failed on
        every access of the new RTL.
@@ -459,15 +464,14 @@ review's. A severity of none marks a case worked without a fault.
    * - H13
      - The timing exceptions' endpoint counts were still those of 2,560 gates.
      - minor
-     - Taken again from the release 1.2 candidate run (commit ``ef45e28``).
+     - Taken again from the release 1.2 record run (commit ``e6c063f``).
      - ``make exception-endpoints`` against the sign-off report
    * - H14
      - The release's figures came from trial D at global route, before the
        final stage.
      - minor
-     - The specification takes them from the candidate run's final
-       database (commit ``ef45e28``). The release's own record run is still
-       to come.
+     - The specification takes them from the final database of the release
+       1.2 record run (commit ``e6c063f``).
      - ``make hold-buffers``, ``make signoff``
    * - H15
      - The chains' order after the tree costs setup before repair and wire, the

@@ -10,31 +10,34 @@ specification*.
 Changes from release 1.1.1
 --------------------------
 
-Release 1.1.1 (commit ``fa8387d``) is the release to take. Release 1.2 is in
-preparation and not yet signed off (README, Status). It removes most of the
-hold buffers of release 1.1.1: each bit of a DPCM store entry has one clock
-gate for its 16 stages, the scan chains are ordered again by the clock
-tree's leaves once the tree is built, and scan flip-flops with setup to
-spare take the RVT flavour (*VDEC specification*, sections *DPCM store* and
-*Clocks and modes*). The ports, the registers, every decoded sample and its
-rate are unchanged.
+Release 1.2 is the release to take: the design and flow of commit
+``e6c063f``, signed off on both databases in one record run (README,
+Status), recorded in the commit titled *Release 1.2* (tag ``v1.2``). It
+removes most of the hold buffers of release 1.1.1: each bit of a DPCM store
+entry has one clock gate for its 16 stages, the scan chains are ordered
+again by the clock tree's leaves once the tree is built, and scan
+flip-flops with setup to spare take the RVT flavour (*VDEC specification*,
+sections *DPCM store* and *Clocks and modes*). The ports, the registers,
+every decoded sample and its rate are unchanged.
 
-Its boundary will be release 1.1.1's: the die (516.24 x 129.06 um), the
-signal pins and their shapes, and the macros and their placement. The first
-candidate (commit ``ef45e28``) still derived them from the netlist and moved
-317 pins within their groups and three macros by up to 1.3 um, so it is not
-a release. From commit ``9d3aae9`` the floorplan takes them from release
-1.1.1's final layout, and ``make check-boundary`` holds the final layout to
-them to the database unit.
+The boundary is release 1.1.1's: the die (516.24 x 129.06 um), the signal
+pins and their shapes, and the macros and their placement. The floorplan
+takes them from release 1.1.1's final layout, and ``make check-boundary``
+found the final layout of the record run equal to them to the database
+unit (die, 8 macros, 345 signal pins). Placement, pin routes and the supply
+feeds of release 1.1.1 stay valid.
 
-When release 1.2 is signed off, take again the netlist, the GDS, the
-Liberty timing models and the SPEF of both databases, because the
-synthesized netlist, the scan chain order, the clock tree and the routing
-are new, and the LEF abstract, whose routing obstructions change. The scan
-chains keep their ports and lengths (eight of 6,073 flip-flops on ``clk``,
-one of 92 on ``ahb_clk``), but the order of the flip-flops along them is
-new, so scan patterns must be generated again. Placement, pin routes and
-the supply feeds of release 1.1.1 stay valid.
+Take again the netlist, the GDS, the Liberty timing models and the SPEF of
+both databases, because the synthesized netlist, the scan chain order, the
+clock tree and the routing are new, and the LEF abstract, whose pins are
+unchanged but whose routing obstructions change. The mean clock arrival at
+the port registers moves from 414.6 to 419.9 ps at SS, with a port skew of
+25.3 ps. The scan chains keep their ports and lengths (eight of 6,073
+flip-flops on ``clk``, one of 92 on ``ahb_clk``), but the order of the
+flip-flops along them is new, so scan patterns must be generated again.
+
+Redo at the top: the GDS merge, the top's timing with the new Liberty and
+SPEF views of the database you take, and the scan patterns.
 
 Changes from release 1.1
 ------------------------
@@ -42,8 +45,8 @@ Changes from release 1.1
 Release 1.1.1 rebuilds the clock tree of release 1.1 so that it meets the
 project's own limits (insertion delay, skew and slew), and runs both
 databases through sign-off from one checkout (commit ``fa8387d``, tag
-``v1.1.1``). Both the frozen and the ECO database are signed off (README,
-Status). The RTL, the synthesized netlist, the die, the core,
+``v1.1.1``). Both the frozen and the ECO database are signed off (run
+record *Release 1.1.1*). The RTL, the synthesized netlist, the die, the core,
 the pins and the constraints are release 1.1's: the floorplan is the same,
 and the LEF abstract is equal to release 1.1's line for line. The routed
 netlist, the GDS, and the Liberty and SPEF views change, because the
@@ -157,12 +160,14 @@ scan test.
 
 The core clock enters at the west pin and runs as a trunk along the centre
 of the core, with the leaves and the SRAM clock pins on one register tree.
-In the release 1.1.1 record run (commit ``fa8387d``) the insertion delay of ``clk``
-is 380.6 to 427.4 ps at SS, a skew of 46.8 ps, with 55.1 ps of worst slew at
-a clock pin (``make check-clock-tree``, extracted parasitics), within the
-project's own limits of 450, 60 and 60 ps; at TT it is 295.1 to 329.5 ps and
-at FF 246.9 to 275.4 ps. The sign-off command puts the mean arrival at the
-port registers at 414.6 ps at SS, with a port skew of 25.9 ps. Use the
+In the release 1.2 record run (commit ``e6c063f``) the insertion delay of
+``clk`` is 390.2 to 435.5 ps at SS, a skew of 45.3 ps, with 48.6 ps of
+worst slew at a clock pin (``make check-clock-tree``, extracted parasitics),
+within the project's own limits of 450, 60 and 60 ps; at TT it is 302.1 to
+336.1 ps and at FF 251.5 to 279.6 ps. The sign-off command puts the mean
+arrival at the port registers at 419.9 ps at SS, with a port skew of
+25.3 ps. The worst hold path at FF enters at ``pix_ready`` (+10.5 ps): its
+flip-flop is clocked 28 ps after that mean arrival. Use the
 Liberty views below for the exact arcs.
 
 Port timing
@@ -283,8 +288,8 @@ delays as numbers and need no file of any tool's installation. The file
 is not handed off.
 
 On the ECO database the clock tree is the frozen one. With the raised
-capacitance ``make eco-clock-check`` reads an insertion delay of 427.9 ps, a
-skew of 46.5 ps and a worst clock-pin slew of 55.9 ps at SS, within the
-project's own limits of 450, 60 and 60 ps, in the release 1.1.1 record run of
-commit ``fa8387d``. The figures before and after the kit update are in the
+capacitance ``make eco-clock-check`` reads an insertion delay of 436.7 ps, a
+skew of 45.8 ps and a worst clock-pin slew of 50.7 ps at SS, within the
+project's own limits of 450, 60 and 60 ps, in the release 1.2 record run of
+commit ``e6c063f``. The figures before and after the kit update are in the
 note *Kit update: before and after*.

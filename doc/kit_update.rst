@@ -8,20 +8,44 @@ routed frozen database: it replaces each banned instance, times the result
 with the raised capacitance at SS and FF in both modes, and repairs only what
 misses the layout stage's aims of 15 ps of setup and hold slack.
 
-Release 1.2 candidate
----------------------
+Release 1.2
+-----------
 
-The release 1.2 candidate (commit ``ef45e28``, run record *Release 1.2*)
-applied the ECO to its own frozen database in its record run. 51 banned
-instances were replaced by 102 allowed cells, 15 cells were resized and one
-was moved, none of them in the DPCM store. ``make eco-check`` found no
-banned instance, the macros, die, rows and pins equal to the frozen
-database's, and all nine chains flushing; ``make eco-equiv`` proved the ECO
-netlist equal to the RTL, and ``make eco-clock-check`` read 429.3 ps of
-insertion, 42.3 ps of skew and 48.7 ps of slew at SS. The layout tool read
-+12.0 ps of setup at SS with the new kit before the repair and +15.6 ps
-after it. Sign-off on the ECO database read +25.4 ps of setup at SS, +16.8 ps of hold at FF and 79.3 mW, against +27.8 ps, +15.0 ps and 79.0 mW for the frozen database with the old kit. The ECO on the database that keeps release 1.1.1's
-boundary (commit ``9d3aae9``) has not been run.
+Release 1.2 applied the ECO to its frozen database in its record run, ``make
+signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit ``e6c063f``
+(run record *Release 1.2*, section Record run), in which every step passed.
+46 banned instances were replaced by 92 allowed cells; no cell was resized
+or moved, because with the new kit the layout tool read +50.0 ps of setup
+at SS and +17.9 ps of hold at FF, above the stage's aims, before any
+repair. ``make eco-check`` found no banned instance, the macros, die, rows
+and pins equal to the frozen database's, and all nine chains flushing;
+``make eco-equiv`` proved the ECO netlist equal to the RTL, and ``make
+eco-clock-check`` read 436.7 ps of insertion, 45.8 ps of skew and 50.7 ps of
+slew at SS.
+
+.. table:: Before and after the kit update, release 1.2 (sign-off)
+
+   ============================== ================ ================
+   figure                         frozen, old kit  ECO, new kit
+   ============================== ================ ================
+   setup at SS, func              +59.0 ps         +56.2 ps
+   hold at SS                     +42.3 ps         +42.3 ps
+   hold at FF                     +10.5 ps         +11.0 ps
+   IR drop, VDD (estimate)        0.78% (5.49 mV)  0.79% (5.50 mV)
+   IR drop, VSS (estimate)        0.87% (6.08 mV)  0.87% (6.09 mV)
+   power at TT (estimate)         80.1 mW          80.4 mW
+   cells of the netlist           107,278          107,321
+   placed cells                   122,559          122,605
+   banned instances               46               0
+   clock tree insertion, SS       435.5 ps         436.7 ps
+   clock tree skew, SS            45.3 ps          45.8 ps
+   verdict                        SIGNOFF PASS     SIGNOFF PASS
+   ============================== ================ ================
+
+The first candidate of release 1.2 (commit ``ef45e28``), whose boundary
+moved, had replaced 51 banned instances by 102 cells, resized 15 and moved
+one, and passed the same checks and the sign-off command on its ECO
+database.
 
 Release 1.1.1
 -------------

@@ -422,7 +422,8 @@ through the 32-way read multiplexer. The entry's 52 clock gates, one for each
 bit, are enabled in the cycles that write or read it, and each clocks the 16
 stages of its bit and nothing else. A gate drives its stages directly, unless
 they were placed far apart, when the clock tree puts a buffer at their
-centre as for any gate (2 of the 1,664 in the release 1.2 candidate run). A path from one stage to the next therefore starts and ends behind
+centre as for any gate (none of the 1,664 in the release 1.2 record run,
+2 in its first candidate's). A path from one stage to the next therefore starts and ends behind
 one gate, so the clock reaches both flip-flops from the same point and the
 clock tree's skew does not count against its hold time. With ``scan_en`` at 1
 every gate passes the clock. A gate for a whole residual (208 flip-flops), an
@@ -570,9 +571,9 @@ holds 52,967 hold buffers: 29,412 on the store's stage-to-stage paths, 6,504
 on its scan links, 553 at SRAM inputs and 16,498 in the rest of the block,
 nearly all of them on scan links (``make hold-buffers``, run record *Hold
 buffers of the store*). With a gate for each bit, the chains ordered by
-leaf and RVT flip-flops, the release 1.2 candidate run (commit ``ef45e28``)
-holds 2,838 hold buffers: 1,097 on the store's scan links from one bit to the
-next, none on a stage-to-stage path, 241 at SRAM inputs and 1,500 in the
+leaf and RVT flip-flops, the release 1.2 record run (commit ``e6c063f``)
+holds 2,889 hold buffers: 1,124 on the store's scan links from one bit to the
+next, none on a stage-to-stage path, 330 at SRAM inputs and 1,435 in the
 rest of the block. The synthesized figures replace
 the estimate under Rates. The store takes the standard cells from about
 11,900 um2 to about 22,300 um2 after scan insertion, so the outline is derived again at 50% from
@@ -875,8 +876,8 @@ cuts closer than the rules allow.
    The supply grid of the routed layout: M9 straps by net over the M8 mesh,
    the SRAMs outlined, the 16 um bump pads and the feed points of the
    ``[power]`` table, with the detail window marked in green. Drawn by
-   ``make supply-pictures`` from the final layout of the release 1.1.1 run
-   (commit ``b22eff9``; the picture reads ``b22eff9-dirty`` because that
+   ``make supply-pictures`` from the final layout of the release 1.2 record
+   run (commit ``e6c063f``; the picture reads ``e6c063f-dirty`` because that
    run had already rewritten ``doc/layout_units.png`` and
    ``runs/signoff.csv`` in its checkout).
 
@@ -922,14 +923,15 @@ stack. The grid trials and the sign-off figures are recorded with the runs.
    :alt: Static IR drop of VDD and VSS over the die, worst drop in each
          2 x 2 um bin, with the SRAMs outlined and the worst points marked
 
-   Static IR drop of the release 1.1.1 sign-off run (``make signoff`` on a
-   clean checkout of commit ``b22eff9``, run folder ``vdec``), the worst
+   Static IR drop of the release 1.2 record run (``make signoff`` on a
+   clean checkout of commit ``e6c063f``, run folder ``vdec``), the worst
    drop in each 2 x 2 um bin on one colour scale for both rails. The worst
-   points are 4.92 mV (0.70%) on ``VDD`` at (108.7, 105.0) um, beside the
-   SRAM clock buffer of lane 2's slice buffer, and 6.41 mV (0.92%) on
-   ``VSS`` at (75.9, 105.3) um, beside that of lane 1. Drawn by ``make
-   supply-pictures`` in that run's checkout (the picture reads
-   ``b22eff9-dirty``, for the reason given above).
+   points are 5.49 mV (0.78%) on ``VDD`` at (108.9, 64.5) um, at a buffer of
+   the clock trunk beside lane 2's slice buffer, and 6.08 mV (0.87%) on
+   ``VSS`` at (20.6, 59.4) um, at a clock buffer below the trunk's
+   westernmost tap. Drawn by ``make supply-pictures`` in that run's
+   checkout (the picture reads ``e6c063f-dirty``, for the reason given
+   above).
 
 The IR-drop map is also drawn by ``make supply-pictures``
 (``flow/picture_ir.py``), from the voltage maps of the sign-off run in
@@ -939,9 +941,10 @@ The table above and the grid trials are those of release 1.0, whose die was
 415.80 x 113.67 um. The 4:1 die has the same 8 x 2 bumps a rail, each pad
 over four ``VDD`` or three ``VSS`` straps, with feed points generated afresh
 for it, and the pictures of this section are drawn from it. The sign-off run
-of release 1.1.1 (commit ``b22eff9``) reads 4.92 mV (0.70%) on ``VDD`` and
-6.41 mV (0.92%) on ``VSS`` with 81.5 mW on the workload at TT; release 1.0's
-die read 4.85 mV and 5.23 mV. The breakdown in the table was not measured
+of release 1.2 (commit ``e6c063f``) reads 5.49 mV (0.78%) on ``VDD`` and
+6.08 mV (0.87%) on ``VSS`` with 80.1 mW on the workload at TT, release
+1.1.1's 4.92 mV and 6.41 mV with 81.5 mW; release 1.0's die read 4.85 mV
+and 5.23 mV. The breakdown in the table was not measured
 again on the 4:1 die.
 
 The core clock enters at the west pin and runs as a trunk along the core's
@@ -1097,10 +1100,10 @@ its ``-from``, ``-through`` and ``-to`` lists select, for the check that it
 changes (setup for ``set_max_delay``, hold for ``set_false_path -hold``),
 taken before the path exceptions are applied. For a case analysis it is the
 number of endpoints in the fanout of the held port. The counts and these
-slacks come from ``make exception-endpoints`` in the release 1.2 candidate
-run of commit ``ef45e28``, timed at SS with that layout's extracted
-parasitics. At SS the three bounds are met with at least 212.4 ps in
-``func`` and 5,816.1 ps in ``shift``.
+slacks come from ``make exception-endpoints`` in the release 1.2 record
+run of commit ``e6c063f``, timed at SS with that layout's extracted
+parasitics. At SS the three bounds are met with at least 194.9 ps in
+``func`` and 5,533.6 ps in ``shift``.
 
 Because ``scan_en`` is timed against both clocks in ``shift``, the two
 crossing bounds there also take its arrival under the other clock, at every

@@ -422,6 +422,56 @@ report lines, the cause and the fix of each.
      - 0
      - 34,158
      - hold_buffers.rst
+   * - release 1.2 candidate record run, frozen database (SIGNOFF PASS; 2,838 hold buffers; boundary moved)
+     - ef45e28
+     - sign-off
+     - +27.8
+     - 0
+     - +15.0
+     - 0
+     - 0
+     - 33,934
+     - release_1_2.rst
+   * - release 1.2 candidate record run, ECO database (SIGNOFF PASS)
+     - ef45e28
+     - sign-off
+     - +25.4
+     - 0
+     - +16.8
+     - 0
+     - 0
+     - 33,936
+     - release_1_2.rst
+   * - store trial P, release 1.1.1 boundary kept (2,889)
+     - 9d3aae9
+     - ECO rounds
+     - +53.4
+     - 0
+     - +17.9
+     - 0
+     - 0
+     - 34,062
+     - release_1_2.rst
+   * - release 1.2 record run, make signoff --record, frozen database (SIGNOFF PASS; 2,889 hold buffers)
+     - e6c063f
+     - sign-off
+     - +59.0
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 34,062
+     - release_1_2.rst
+   * - release 1.2 record run, ECO database sign-off (SIGNOFF PASS)
+     - e6c063f
+     - sign-off
+     - +56.2
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 34,064
+     - release_1_2.rst
 
 Synthesis slack is the synthesis tool's own estimate of the layout. Slack
 from the clock tree to the ECO is the layout tool's, with both corners loaded

@@ -198,3 +198,10 @@ the layout tool's final report. The candidate run of release 1.2 at commit
 1.1.1's die, macro places and pins, ends with 2,889 hold buffers (store
 scan links 1,124, SRAM inputs 330, rest 1,435), 122,559 placed instances and
 25,636 um2 of standard cells.
+The record run of release 1.2 at commit ``e6c063f`` rebuilt trial P's
+layout from a clean checkout to the same counts, and ``make hold-buffers``
+on its final database reads them by pin as well: store scan links 1,124 on
+``SI``; SRAM inputs 330; the rest 1,435 (``D`` 85, ``SI`` 724, into logic
+612, at ports 14); no stage-to-stage path. 755 of the 2,889 serve endpoints
+that were under the margin before repair in both modes, 2 in ``func`` only,
+and 2,132 none (run record *Release 1.2*, section Record run).
