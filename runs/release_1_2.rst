@@ -169,8 +169,25 @@ The ``--record`` flag wrote both databases' figures to the clone's
 Release bars
 ------------
 
-Started on the record run's build after ``make signoff`` had ended, one
-configuration at a time; not yet recorded here.
+Run on the record run's build once ``make signoff`` had ended, one
+configuration at a time, each alone on the machine:
+
+* ``signoff run signoff/vdec_eco.toml -j 14 --release --out
+  build/eco/signoff_release``, from 12:18 to 13:32 (UTC)::
+
+     SIGNOFF PASS vdec_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+  with the same figures as the record run; its ``record`` check compared 19
+  figures with the clone's runs/signoff.csv and passed.
+* ``signoff run signoff/vdec.toml -j 14 --release --out
+  build/signoff/vdec_release``, from 13:32 to 14:44 (UTC)::
+
+     SIGNOFF PASS vdec: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+  with the same figures as the record run; its ``record`` check compared
+  17 figures with the clone's runs/signoff.csv and passed.
+
+Both configurations pass the release bars at commit ``e6c063f``.
 
 Candidate run, commit ef45e28
 -----------------------------

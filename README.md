@@ -90,8 +90,10 @@ Signed off: release 1.2, both databases, in the record run named above.
 The frozen database gives SIGNOFF PASS for `vdec` (27 checks passed), with
 every own script passing, and the ECO database SIGNOFF PASS for `vdec_eco`
 (28 checks passed) after `make eco-check`, `make eco-equiv` and
-`make eco-clock-check` passed. The release bars (`--release`) of both
-configurations on the same build are not yet recorded here.
+`make eco-clock-check` passed. On that build, one after the other,
+`--release` gave SIGNOFF PASS for `vdec_eco` (29 checks) and `vdec` (28
+checks), their figures equal to the record's (run record *Release 1.2*,
+section Release bars).
 
 ### Release 1.2
 
