@@ -192,7 +192,9 @@ floorplan section derives it. You feed it from the SoC bumps on M9. The
 static IR-drop analysis of the sign-off run assumes bumps on a 50 um pitch
 for each rail, the ``VSS`` bumps offset by half a pitch, with pads 16 um
 wide, and takes as feed points the M9 straps of each net that lie under a
-pad. The M9 straps are placed from the bump pitch, so if your bumps sit
+pad. On the 516.24 um die that is 10 x 2 = 20 bumps a rail, ten columns in
+two rows (``VDD`` feed points from x = 13.12 to 478.12 um), about 5.7 mA a
+bump on the workload. The M9 straps are placed from the bump pitch, so if your bumps sit
 elsewhere, change ``bump_pitch`` and the bump settings in the flow's
 settings and rebuild. ``make ir-feed-points`` writes the feed points from
 the layout, and ``make signoff`` fails when those in the sign-off

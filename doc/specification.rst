@@ -233,8 +233,12 @@ position and frame on every beat.
 The macroblocks of one slice leave in order. The order between slices is free:
 a receiver places each macroblock by its tags. Two macroblocks in flight never
 carry the same tags as long as a frame number is not reused while a slice of it
-is in the block, which holds when frames are numbered in sequence modulo 16
-and at most 15 slices are in flight (four lanes hold at most eight).
+is in the block. The block holds at most 27 slices, with slices of one
+macroblock each: two headers in the input stage, five slices in each lane (the
+slice it decodes and four slice records), three whole macroblocks in the 32
+pool slots and the eight staging buffers, and the two macroblocks of the tile
+buffers. Frames numbered in sequence modulo 16 therefore keep the tags unique
+when every frame has at least two slices.
 
 Errors at the stream port
 -------------------------
@@ -244,8 +248,8 @@ Errors at the stream port
    ====================== ======================================================= ==================
    case                   outcome                                                 flag in ERR
    ====================== ======================================================= ==================
-   beat without sos at a  dropped, and every beat after it up to a beat with sos  ``resync``
-   slice start
+   beat without sos at a  dropped, and every beat after it up to a beat with sos. ``resync``
+   slice start            Each dropped beat sets the flag.
    bad header             the slice is dropped up to and including its TLAST beat ``header``
    outside the geometry   ``mb_x + mb_count > WIDTH`` or ``mb_y >= HEIGHT``:       ``geometry``
                           dropped like a bad header
@@ -282,7 +286,8 @@ held released.
                    in effect ``s_axis_tready`` and ``pix_valid`` are 0, and an AHB access ends with
                    an ERROR response. An access waiting for the core when the reset reaches it
                    ends with ERROR, and its write may or may not have taken effect. After release
-                   the stream input drops beats up to a beat with sos.
+                   the stream input drops beats up to a beat with sos, and sets ERR.resync for
+                   them.
    ``ahb_rst_n``   Returns the AHB slave to idle with ``hreadyout`` 1. Core registers keep their
                    values and decoding goes on. An access in flight is carried out whole in the
                    core or not at all, and the core answers no request until the AHB side is out
@@ -648,7 +653,8 @@ Rates
 
 One block per 16 cycles is 4 samples per cycle, 3,400 Msamples/s at 850 MHz.
 4096x2160 4:4:4 at 120 frames/s needs 3,185 Msamples/s, 3.75 samples per
-cycle, so the margin is 6.7%.
+cycle, so the margin is 6.7%. The figures are those of four lanes. Other lane
+counts serve trial synthesis only.
 
 A lane decodes one code per cycle, so a block of ``c`` coded coefficients takes
 ``c`` cycles and four lanes deliver 4 coefficients a cycle. On the densest
@@ -823,10 +829,11 @@ Supply grid
 ~~~~~~~~~~~
 
 The SoC feeds the block from bumps on a 50 um pitch for each rail, ``VSS``
-offset half a pitch along x from ``VDD``, with 16 um pads. That gives 16
-bumps a rail over the die. In the workload the block draws about 75 mW, so
-each rail carries about 107 mA, about 6.7 mA a bump, and the limit of 3% at
-0.7 V allows 21 mV. The drop is shared out between its parts as follows.
+offset half a pitch along x from ``VDD``, with 16 um pads. On the 516.24 um
+die that gives 10 x 2 = 20 bumps a rail, ten columns in two rows. In the
+workload the block draws about 80 mW, so each rail carries about 115 mA,
+about 5.7 mA a bump, and the limit of 3% at 0.7 V allows 21 mV. The drop is
+shared out between its parts as follows.
 
 .. table:: IR-drop budget for each rail
 
@@ -938,8 +945,8 @@ The IR-drop map is also drawn by ``make supply-pictures``
 ``IR_MAP_DIR``, and its caption names that run and the commit that drew it.
 
 The table above and the grid trials are those of release 1.0, whose die was
-415.80 x 113.67 um. The 4:1 die has the same 8 x 2 bumps a rail, each pad
-over four ``VDD`` or three ``VSS`` straps, with feed points generated afresh
+415.80 x 113.67 um and had 8 x 2 bumps a rail. The 4:1 die has 10 x 2, each
+pad over four ``VDD`` or three ``VSS`` straps, with feed points generated afresh
 for it, and the pictures of this section are drawn from it. The sign-off run
 of release 1.2 (commit ``e6c063f``) reads 5.49 mV (0.78%) on ``VDD`` and
 6.08 mV (0.87%) on ``VSS`` with 80.1 mW on the workload at TT, release

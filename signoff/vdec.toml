@@ -69,7 +69,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after a fir
 scheme = "reset"
 from = ["rst_n", "ahb_rst_n"]
 modes = ["func"]
-reason = "both resets are asserted asynchronously and released through two-stage synchronizers of their own domain"
+reason = "both resets are asserted and released synchronously through two-stage synchronizers of plain flip-flops in their own domain and in the other one, with both clocks running"
 
 # In the shift mode scan_en is timed, not held at 1, so the synchronizers
 # sample the resets whenever it is low
