@@ -16,14 +16,38 @@ sdc = ["constraints/vdec_func.sdc"]
 name = "shift"
 sdc = ["constraints/vdec_shift.sdc"]
 
-# Scan ports, a fifth of the faster chain clock in both modes
+# Scan ports in the functional mode, a fifth of the chain's clock: ahb_clk
+# for chain 8, clk for chains 0 to 7. The first entry that matches binds.
+[[timing.port]]
+name = "scan_in[8]"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_out[8]"
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
 [[timing.port]]
 name = "scan_in*"
+modes = ["func"]
 input_ns = [0.0, 0.235]
 
 [[timing.port]]
 name = "scan_out*"
+modes = ["func"]
 output_ns = [0.0, 0.235]
+
+# Scan ports in the shift mode, a fifth of the 10 ns shift clock
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
 
 # Scan enable, held in func and timed in shift, a fifth of the shift period
 [[timing.port]]
