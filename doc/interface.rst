@@ -111,12 +111,18 @@ updates the register.
 
 Unused bits read as 0 and ignore writes. RW* marks registers whose writes are
 refused while ``CTRL.enable`` is 1 or ``STATUS.busy`` is 1: such a write gets an
-ERROR response and changes nothing. ``STATUS.busy`` is 1 from the acceptance of
-a slice header until every macroblock of every accepted slice has left the
-pixel port. Clearing ``CTRL.enable`` stops the acceptance of further slices
-and lets accepted slices finish; poll ``STATUS.busy`` before loading matrices
-or geometry for the next sequence. Geometry is checked against each header as
-it is accepted.
+ERROR response and changes nothing. Clearing ``CTRL.enable`` stops the stream
+input from taking further slice headers and lets every slice whose header beat
+it has taken finish. Poll ``STATUS.busy`` before loading matrices or geometry
+for the next sequence.
+
+A slice header that passes its checks counts in ``STATUS.busy`` from the
+second cycle after the port takes its beat, and ``STATUS.busy`` stays 1 until
+every macroblock of every such slice has left the pixel port. ``SLICE_COUNT``
+counts the header later, when the stream input hands it to its lane. The
+hand-off waits while that lane's slice buffer is full, so ``SLICE_COUNT`` can
+lag the header beat by more than 60 cycles while ``STATUS.busy`` is already 1.
+A bad header or one outside the geometry never sets ``STATUS.busy``.
 
 Writes to read-only registers are ignored with an OKAY response. An access to
 an address outside the map, an access with ``hsize`` other than 2, or an
@@ -157,5 +163,6 @@ Where requests meet
      - served normally (ERROR while the other domain is still in reset); after ``ahb_rst_n`` the slave holds ``hreadyout`` 0 for the two cycles of its synchronizer and then serves it
    * - slice start while ``CTRL.enable`` is 0
      - ``s_axis_tready`` 0 until enable is 1
-   * - ``CTRL.enable`` cleared in mid-slice
-     - the slice is finished, the next one waits
+   * - ``CTRL.enable`` cleared after the port has taken a header beat
+     - the header is accepted or dropped as if enable were 1, the slice is
+       taken up to its TLAST beat, the next one waits

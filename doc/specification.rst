@@ -256,10 +256,14 @@ Errors at the stream port
 
 A header with both faults sets only ``header``. Dropped slices produce no
 output and are counted in ``DROP_COUNT``; beats dropped for a missing sos
-are not counted there. A
-slice header is accepted only while ``CTRL.enable`` is 1. While it is 0, the
-stream input holds ``s_axis_tready`` low at a slice start and finishes a slice
-that it has already accepted.
+are not counted there.
+
+At a slice start, ``s_axis_tready`` is 1 only if ``CTRL.enable`` was 1 in the
+cycle before, so the port holds a slice start for as long as enable stays 0. A
+header that the port has taken is judged once, against the geometry of the
+cycle in which the port took its beat, and is then accepted or dropped by that
+verdict whatever ``CTRL.enable`` does later. Either way the stream input takes
+the rest of the slice up to its TLAST beat.
 
 Resets
 ------

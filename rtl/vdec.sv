@@ -106,6 +106,7 @@ module vdec
   logic evt_drop;
   logic [N_LANES-1:0] evt_code_error;
   logic evt_mb_done;
+  logic header_pending;
 
   vdec_ahb u_ahb (
     .clk(ahb_clk),
@@ -152,6 +153,7 @@ module vdec
     .evt_drop(evt_drop),
     .evt_code_error(evt_code_error),
     .evt_mb_done(evt_mb_done),
+    .header_pending(header_pending),
     .enable(enable),
     .width_mb(width_mb),
     .height_mb(height_mb),
@@ -191,7 +193,8 @@ module vdec
     .evt_length(evt_length),
     .evt_accept(evt_accept),
     .evt_accept_mbs(evt_accept_mbs),
-    .evt_drop(evt_drop)
+    .evt_drop(evt_drop),
+    .header_pending(header_pending)
   );
 
   // lanes

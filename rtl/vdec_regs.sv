@@ -24,6 +24,7 @@ module vdec_regs #(
   input  logic                  evt_drop,
   input  logic [N_LANES-1:0]    evt_code_error,
   input  logic                  evt_mb_done,
+  input  logic                  header_pending,
 
   output logic                  enable,
   output logic [8:0]            width_mb,
@@ -157,7 +158,8 @@ module vdec_regs #(
     end
   end
 
-  assign busy = (outstanding != 12'd0);
+  // a taken header counts before its macroblocks do
+  assign busy = (outstanding != 12'd0) || header_pending;
 
   // status counters
   always_comb begin

@@ -31,7 +31,8 @@ module vdec_stream_in
   output logic                 evt_length,
   output logic                 evt_accept,
   output logic [3:0]           evt_accept_mbs,
-  output logic                 evt_drop
+  output logic                 evt_drop,
+  output logic                 header_pending
 );
 
   localparam int LANE_W = (N_LANES > 1) ? $clog2(N_LANES) : 1;
@@ -40,6 +41,9 @@ module vdec_stream_in
   logic [127:0] skid_data [2];
   logic [31:0]  skid_user [2];
   logic [1:0]   skid_last;
+  logic [1:0]   skid_start;
+  logic [8:0]   skid_width [2];
+  logic [8:0]   skid_height [2];
   logic         skid_wr;
   logic         skid_rd;
   logic [1:0]   skid_count;
@@ -53,11 +57,17 @@ module vdec_stream_in
   assign skid_count_next = skid_count + 2'(push) - 2'(pop);
   assign port_start_next = push ? (s_axis_tlast | (port_start & ~s_axis_tuser[0])) : port_start;
 
+  // Keep the geometry of the cycle in which the port took each beat, so that a
+  // header is judged by the geometry it was taken under. The check runs on the
+  // buffered beat rather than at the port to keep the tuser inputs one flop deep.
   always_ff @(posedge clk) begin
     if (push) begin
       skid_data[skid_wr] <= s_axis_tdata;
       skid_user[skid_wr] <= s_axis_tuser;
       skid_last[skid_wr] <= s_axis_tlast;
+      skid_start[skid_wr] <= port_start;
+      skid_width[skid_wr] <= width_mb;
+      skid_height[skid_wr] <= height_mb;
     end
   end
 
@@ -80,7 +90,37 @@ module vdec_stream_in
     end
   end
 
-  // check the header on the oldest beat
+  // check each buffered beat as a header
+  logic [1:0]   entry_valid;
+  logic [3:0]   entry_mbs [2];
+  logic [1:0]   entry_header_bad;
+  logic [1:0]   entry_geometry_bad;
+  logic [1:0]   entry_good;
+
+  assign entry_valid[0] = (skid_count == 2'd2) | ((skid_count == 2'd1) & ~skid_rd);
+  assign entry_valid[1] = (skid_count == 2'd2) | ((skid_count == 2'd1) & skid_rd);
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    assign entry_mbs[entry] = {1'b0, skid_user[entry][1 + D_MBCNT_LSB +: 3]} + 4'd1;
+    assign entry_header_bad[entry] = (skid_user[entry][1 + D_QSCALE_LSB +: 6] == 6'd0) | skid_user[entry][31];
+    assign entry_geometry_bad[entry] =
+        ({2'b00, skid_user[entry][1 + D_MBX_LSB +: 8]} + 10'(entry_mbs[entry]) > {1'b0, skid_width[entry]})
+      | ({1'b0, skid_user[entry][1 + D_MBY_LSB +: 8]} >= skid_height[entry]);
+    assign entry_good[entry] = entry_valid[entry] & skid_start[entry] & skid_user[entry][0]
+                             & ~entry_header_bad[entry] & ~entry_geometry_bad[entry];
+  end
+
+  // Register the wait to keep the header check out of the register block's
+  // write decision. The flop stays 1 for one cycle past acceptance, which
+  // bridges the cycle before the register block counts the slice's macroblocks.
+  always_ff @(posedge clk) begin
+    if (rst)
+      header_pending <= 1'b0;
+    else
+      header_pending <= |entry_good;
+  end
+
+  // select the oldest beat
   logic [127:0] head_data;
   logic [31:0]  head_user;
   logic         head_last;
@@ -93,10 +133,9 @@ module vdec_stream_in
   assign head_user = skid_user[skid_rd];
   assign head_last = skid_last[skid_rd];
   assign head_valid = (skid_count != 2'd0);
-  assign head_mbs = {1'b0, head_user[1 + D_MBCNT_LSB +: 3]} + 4'd1;
-  assign header_bad = (head_user[1 + D_QSCALE_LSB +: 6] == 6'd0) | head_user[31];
-  assign geometry_bad = ({2'b00, head_user[1 + D_MBX_LSB +: 8]} + 10'(head_mbs) > {1'b0, width_mb})
-                      | ({1'b0, head_user[1 + D_MBY_LSB +: 8]} >= height_mb);
+  assign head_mbs = entry_mbs[skid_rd];
+  assign header_bad = entry_header_bad[skid_rd];
+  assign geometry_bad = entry_geometry_bad[skid_rd];
 
   // track the slice and deal it to a lane
   logic               in_slice;
@@ -116,8 +155,11 @@ module vdec_stream_in
   assign out_free = ~out_valid | (|(land_valid & land_ready));
   assign expect_start = ~in_slice & ~dropping;
   assign drop_beat = head_valid & (dropping | (expect_start & ~head_user[0]));
-  assign drop_bad = head_valid & expect_start & head_user[0] & enable & (header_bad | geometry_bad);
-  assign accept = head_valid & expect_start & head_user[0] & enable & ~header_bad & ~geometry_bad & out_free;
+  // The port takes a slice start only if enable was 1 in the cycle before,
+  // because tready is held low at a slice start otherwise. Decide the header
+  // without enable, so that one taken as enable falls is still accepted or dropped.
+  assign drop_bad = head_valid & expect_start & head_user[0] & (header_bad | geometry_bad);
+  assign accept = head_valid & expect_start & head_user[0] & ~header_bad & ~geometry_bad & out_free;
   assign pass = head_valid & in_slice & out_free;
   assign too_long = (beat_count == 8'd255) & ~head_last;
   assign pop = drop_beat | drop_bad | accept | pass;
