@@ -633,15 +633,31 @@ blocks of the current component are kept in a 16-sample register for DPCM row
 0 of blocks 2 and 3, so the back end never reads a tile buffer.
 
 The two tile buffers alternate per macroblock. At full rate the pixel output
-reads a full buffer while the back end writes the other, and the buffers
-change hands with no idle cycle. Under back-pressure on ``pix_ready`` the back
-end admits a block into the buffer still being read once the reader has
-issued the reads of that block's words, so its writes trail the reader. A
-write wins the macro's single port and the read waits a cycle, so a tile
-macro sees at most one access a cycle and no word is overwritten before it
-is read. The inverse DCT takes 43 cycles from a coefficient word on its
-input to the tile write of the same word, and DPCM residual words arrive 41
-cycles after the block's coefficient words (``DPCM_OFFSET``).
+reads a full buffer while the back end writes the other, and the buffers change
+hands with no idle cycle. The back end cannot stall, so the first tile write of
+a block lands exactly 43 cycles after the block is admitted. This is the inverse
+DCT's latency from a coefficient word on its input to the tile write of the
+same word. DPCM residual words arrive 41 cycles after the block's coefficient
+words (``DPCM_OFFSET``) and are written in the same cycles.
+
+A block may enter the buffer that the pixel output is still reading once the
+reader has issued the reads of that block's words, and only if the reads that
+the reader still owes in that buffer, plus the tile writes already admitted to
+it that have not landed, come to no more than 43. A write wins the macro's
+single port and the read waits a cycle, so each pending write costs the reader
+one cycle. At full rate the sum is exactly 43 at every hand-over. If
+``pix_ready`` stays high from the cycle before an admission, the reader leaves
+the buffer before that block's first write. If it falls later, writes can land
+while the reader is still in the buffer. They trail the reader, so a tile macro
+still sees at most one access a cycle and no word is overwritten before it is
+read. The late reader holds back further admissions until it has caught up, the
+back end loses one 16-cycle slot, and you get one block per 16 cycles again as
+soon as ``pix_ready`` stays high.
+
+Because the hand-over has no slack, a reader that is one cycle late costs the
+back end a whole slot, and the reader waits out the rest of that slot at the
+next hand-over. Under random back-pressure the rate therefore falls by more
+than the share of cycles in which ``pix_ready`` is low.
 
 Rates
 -----

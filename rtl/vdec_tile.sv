@@ -42,6 +42,34 @@ module vdec_tile (
     end
   end
 
+  // Count the tile writes admitted to the target buffer and not yet landed
+  // The count restarts when the target changes, because the other buffer's
+  // last writes landed a macroblock earlier.
+  logic [6:0] pending;
+  logic [6:0] pending_next;
+
+  always_comb begin
+    pending_next = pending;
+    if (blk_start && next_index == 4'd11) begin
+      pending_next = '0;
+    end else begin
+      if (blk_start) begin
+        pending_next = pending_next + 7'd16;
+      end
+      if (wr_valid && wr_buffer == blk_buffer) begin
+        pending_next = pending_next - 7'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending <= '0;
+    end else begin
+      pending <= pending_next;
+    end
+  end
+
   // Admit a block once its 16 words of the target buffer have been read
   // The reader holds a full buffer until it has issued all 192 reads, and
   // words of the next macroblock may follow it into the same buffer. Block i
@@ -51,11 +79,24 @@ module vdec_tile (
 
   assign reader_ahead = rd_buffer == blk_buffer && rd_addr[7:4] > next_index;
 
+  // Admit it into the buffer being read only if the reader can leave in time
+  // The back end cannot stall, so the first write lands WRITE_LATENCY cycles
+  // after the admission, and each pending write to the buffer costs the reader
+  // a cycle. A late reader then holds admissions back instead of sharing the
+  // port with the writer from then on.
+  localparam int WRITE_LATENCY = 43;
+
+  logic [8:0] reads_owed;
+  logic       reader_clear;
+
+  assign reads_owed = 9'd192 - 9'(rd_addr) - 9'(rd_valid);
+  assign reader_clear = reads_owed + 9'(pending_next) <= 9'(WRITE_LATENCY);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       be_ready <= 1'b0;
     end else begin
-      be_ready <= !full[blk_buffer] || reader_ahead;
+      be_ready <= !full[blk_buffer] || (reader_ahead && reader_clear);
     end
   end
 
