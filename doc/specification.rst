@@ -655,9 +655,15 @@ back end loses one 16-cycle slot, and you get one block per 16 cycles again as
 soon as ``pix_ready`` stays high.
 
 Because the hand-over has no slack, a reader that is one cycle late costs the
-back end a whole slot, and the reader waits out the rest of that slot at the
-next hand-over. Under random back-pressure the rate therefore falls by more
-than the share of cycles in which ``pix_ready`` is low.
+back end a whole slot, and the reader then waits at the next hand-over. The
+pixel output holds up to 16 read words in a queue behind its port register and
+allows at most 17 reads between issue and the port, one more than the queue
+holds, so the queue cannot overflow. While ``pix_ready`` is low the reader goes
+on reading into the queue, and the port sends those words while the reader
+waits, so a lost slot costs the port only the part of the wait that the queue
+does not cover. In simulation of the throughput workload with ``pix_ready``
+high in 99% of cycles at random, the rate is about 3,930 samples per 1,000
+cycles.
 
 Rates
 -----

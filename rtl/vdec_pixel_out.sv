@@ -25,17 +25,20 @@ module vdec_pixel_out (
 );
 
   // Reads in flight, in the queue or on the port are limited to what the
-  // queue and the port register can hold. Five keeps one read a cycle
-  // going while pix_ready stays high.
-  localparam int LIMIT = 5;
+  // queue and the port register can hold. Five would keep one read a cycle
+  // going while pix_ready stays high. Sixteen entries let the reader run
+  // ahead of the port while pix_ready is low, and the port sends those words
+  // while the reader waits at the next hand-over.
+  localparam int DEPTH = 16;
+  localparam int LIMIT = DEPTH + 1;
 
-  logic [2:0] outstanding;
+  logic [4:0] outstanding;
   logic       pop;
 
   assign pop = pix_valid && pix_ready;
 
   // Issue reads of the full buffer, in word order
-  assign rd_valid = full[rd_buffer] && outstanding < 3'(LIMIT) && !(wr_valid && wr_buffer == rd_buffer);
+  assign rd_valid = full[rd_buffer] && outstanding < 5'(LIMIT) && !(wr_valid && wr_buffer == rd_buffer);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -55,7 +58,7 @@ module vdec_pixel_out (
     if (rst) begin
       outstanding <= '0;
     end else begin
-      outstanding <= outstanding + 3'(rd_valid) - 3'(pop);
+      outstanding <= outstanding + 5'(rd_valid) - 5'(pop);
     end
   end
 
@@ -91,16 +94,16 @@ module vdec_pixel_out (
   end
 
   // Queue the read data
-  logic [49:0] queue [4];
-  logic [1:0]  queue_write;
-  logic [1:0]  queue_read;
-  logic [2:0]  queue_count;
+  logic [49:0] queue [DEPTH];
+  logic [3:0]  queue_write;
+  logic [3:0]  queue_read;
+  logic [4:0]  queue_count;
   logic        queue_push;
   logic        queue_take;
   logic [49:0] queue_head;
 
   assign queue_push = return_valid[1];
-  assign queue_take = queue_count != 3'd0 && (!pix_valid || pix_ready);
+  assign queue_take = queue_count != 5'd0 && (!pix_valid || pix_ready);
   assign queue_head = queue[queue_read];
 
   always_ff @(posedge clk) begin
@@ -116,12 +119,12 @@ module vdec_pixel_out (
       queue_count <= '0;
     end else begin
       if (queue_push) begin
-        queue_write <= queue_write + 2'd1;
+        queue_write <= queue_write + 4'd1;
       end
       if (queue_take) begin
-        queue_read <= queue_read + 2'd1;
+        queue_read <= queue_read + 4'd1;
       end
-      queue_count <= queue_count + 3'(queue_push) - 3'(queue_take);
+      queue_count <= queue_count + 5'(queue_push) - 5'(queue_take);
     end
   end
 
@@ -158,7 +161,7 @@ module vdec_pixel_out (
   // Check that the queue never overflows
   property queue_no_overflow;
     @(posedge clk) disable iff (rst)
-      queue_push |-> (queue_count != 3'd4 || queue_take);
+      queue_push |-> (queue_count != 5'(DEPTH) || queue_take);
   endproperty
 
   assert property (queue_no_overflow);
