@@ -656,14 +656,15 @@ soon as ``pix_ready`` stays high.
 
 Because the hand-over has no slack, a reader that is one cycle late costs the
 back end a whole slot, and the reader then waits at the next hand-over. The
-pixel output holds up to 16 read words in a queue behind its port register and
-allows at most 17 reads between issue and the port, one more than the queue
+pixel output holds up to 24 read words in a queue behind its port register and
+allows at most 25 reads between issue and the port, one more than the queue
 holds, so the queue cannot overflow. While ``pix_ready`` is low the reader goes
 on reading into the queue, and the port sends those words while the reader
-waits, so a lost slot costs the port only the part of the wait that the queue
-does not cover. In simulation of the throughput workload with ``pix_ready``
-high in 99% of cycles at random, the rate is about 3,930 samples per 1,000
-cycles.
+waits. The queue holds more words than the 16-cycle slot that a late
+hand-over costs the back end, so the port loses little beyond the cycles in
+which ``pix_ready`` is low. With ``pix_ready`` high in 99% of cycles at random
+the back end's unit bench (``ready_99``) reads 3,924 to 3,951 samples per
+1,000 cycles on seeds 1 to 5, against at most 3,960 that the port can take.
 
 Rates
 -----

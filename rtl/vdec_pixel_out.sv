@@ -26,10 +26,11 @@ module vdec_pixel_out (
 
   // Reads in flight, in the queue or on the port are limited to what the
   // queue and the port register can hold. Five would keep one read a cycle
-  // going while pix_ready stays high. Sixteen entries let the reader run
-  // ahead of the port while pix_ready is low, and the port sends those words
-  // while the reader waits at the next hand-over.
-  localparam int DEPTH = 16;
+  // going while pix_ready stays high. Twenty-four entries let the reader run
+  // ahead of the port by more than the 16-cycle slot that the back end loses
+  // after a late hand-over, and the port sends those words while the reader
+  // waits at the next hand-over.
+  localparam int DEPTH = 24;
   localparam int LIMIT = DEPTH + 1;
 
   logic [4:0] outstanding;
@@ -95,8 +96,8 @@ module vdec_pixel_out (
 
   // Queue the read data
   logic [49:0] queue [DEPTH];
-  logic [3:0]  queue_write;
-  logic [3:0]  queue_read;
+  logic [4:0]  queue_write;
+  logic [4:0]  queue_read;
   logic [4:0]  queue_count;
   logic        queue_push;
   logic        queue_take;
@@ -119,10 +120,10 @@ module vdec_pixel_out (
       queue_count <= '0;
     end else begin
       if (queue_push) begin
-        queue_write <= queue_write + 4'd1;
+        queue_write <= (queue_write == 5'(DEPTH - 1)) ? '0 : queue_write + 5'd1;
       end
       if (queue_take) begin
-        queue_read <= queue_read + 4'd1;
+        queue_read <= (queue_read == 5'(DEPTH - 1)) ? '0 : queue_read + 5'd1;
       end
       queue_count <= queue_count + 5'(queue_push) - 5'(queue_take);
     end
