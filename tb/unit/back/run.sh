@@ -4,7 +4,7 @@ set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit/back}
-tests=${TESTS:-"transform dpcm stall reset"}
+tests=${TESTS:-"transform dpcm stall reset resume_1 resume_5 resume_100 resume_2000 ready_99"}
 seed=${SEED:-1}
 faults=${FAULTS:-"late@dpcm"}
 mkdir -p "$build"

@@ -189,8 +189,14 @@ module vdec_back_tb;
   int    block_count = 0;
   int    errors = 0;
   int    ready_percent = 100;
+  int    burst_percent = 3;
   int    stall_burst = 0;
   int    gap_percent = 0;
+  int    stall_length = 0;
+  int    stall_after_beats = -1;
+  bit    stall_request = 1'b0;
+  bit    resume_pending = 1'b0;
+  int    ready_seed = 0;
 
   bit        block_dpcm [MAX_BLOCKS];
   bit [7:0]  block_mb_x [MAX_BLOCKS];
@@ -263,7 +269,8 @@ module vdec_back_tb;
 
   // Generate blocks
   // Level kinds: 0 sparse, 1 full-range random, 2 largest magnitudes with the
-  // signs of one basis pattern (saturates every stage), 3 all zero.
+  // signs of one basis pattern (saturates every stage), 3 all zero, 4 eight
+  // coded coefficients at random positions.
   task automatic make_block(input int block, input int mb, input bit dpcm, input int kind);
     int u;
     int v;
@@ -300,6 +307,17 @@ module vdec_back_tb;
         1: block_residual[block][i] = -4095;
         default: block_residual[block][i] = $urandom_range(400, 0) - 200;
       endcase
+    end
+    // Scatter the coded coefficients of kind 4
+    if (kind == 4) begin
+      for (int coded = 0; coded < 8; ) begin
+        int position;
+        position = $urandom_range(63, 0);
+        if (block_level[block][position] == 0) begin
+          block_level[block][position] = $urandom_range(1, 0) ? $urandom_range(300, 1) : -$urandom_range(300, 1);
+          coded++;
+        end
+      end
     end
     if (!dpcm) begin
       for (int i = 0; i < 64; i++) begin
@@ -402,6 +420,18 @@ module vdec_back_tb;
 
   // Output readiness, in bursts
   always @(negedge clk) begin
+    // Reseed this process on request, because +seed reseeds only the initial block
+    if (ready_seed != 0) begin
+      void'($urandom(ready_seed));
+      ready_seed = 0;
+    end
+
+    if (stall_request) begin
+      $display("%s: pix_ready low for %0d cycles from cycle %0d, after %0d macroblocks", test_name, stall_length, cycle, stall_after_beats / BEATS_PER_MB);
+      stall_request = 1'b0;
+      stall_burst = stall_length;
+      resume_pending = 1'b1;
+    end
     if (stall_burst > 0) begin
       stall_burst = stall_burst - 1;
       pix_ready <= 1'b0;
@@ -409,7 +439,7 @@ module vdec_back_tb;
       pix_ready <= 1'b1;
     end else begin
       pix_ready <= 1'b0;
-      if ($urandom_range(99, 0) < 3) begin
+      if ($urandom_range(99, 0) < burst_percent) begin
         stall_burst = $urandom_range(300, 20);
       end
     end
@@ -445,6 +475,19 @@ module vdec_back_tb;
   int idle_in_run = 0;
   int mb_done_count = 0;
 
+  // Measure rates after a stall and over the run
+  localparam int RESUME_MB = 30;
+  localparam int RESUME_LIMIT = 3980;
+  localparam int RANDOM_LIMIT = 3920;
+
+  int before_stall_cycle = -1;
+  int window_start_cycle = -1;
+  int window_start_beats = 0;
+  int window_end_cycle = -1;
+  int window_mark_cycle = 0;
+  int window_longest_mb = 0;
+  int ready_cycles = 0;
+
   bit in_reset = 1'b0;
   int shared_writes = 0;
   int deferred_reads = 0;
@@ -470,6 +513,21 @@ module vdec_back_tb;
     if (!rst && evt_mb_done) begin
       mb_done_count++;
     end
+
+    // Open the window at the first ready cycle after the stall
+    if (!rst && resume_pending && pix_ready) begin
+      resume_pending = 1'b0;
+      window_start_cycle = cycle;
+      window_start_beats = beats_seen;
+      window_mark_cycle = cycle;
+      $display("%s: pix_ready high again at cycle %0d, measuring the next %0d macroblocks", test_name, cycle, RESUME_MB);
+    end
+
+    // Count ready cycles from the first beat to the last
+    if (!rst && pix_ready && (first_beat_cycle >= 0 || pix_valid) && beats_seen < block_count * 16) begin
+      ready_cycles++;
+    end
+
     if (!rst && pix_valid && pix_ready) begin
       int mb;
       int block;
@@ -495,6 +553,22 @@ module vdec_back_tb;
       end
       last_beat_cycle = cycle;
       beats_seen++;
+
+      // Time the run before the stall and each macroblock after it
+      if (beats_seen == stall_after_beats) begin
+        before_stall_cycle = cycle;
+        stall_request = 1'b1;
+      end
+      if (window_start_cycle >= 0 && window_end_cycle < 0 && (beats_seen - window_start_beats) % BEATS_PER_MB == 0) begin
+        if (cycle + 1 - window_mark_cycle > window_longest_mb) begin
+          window_longest_mb = cycle + 1 - window_mark_cycle;
+        end
+        window_mark_cycle = cycle + 1;
+        if (beats_seen - window_start_beats == RESUME_MB * BEATS_PER_MB) begin
+          window_end_cycle = cycle;
+          $display("%s: %0d macroblocks after the stall done at cycle %0d", test_name, RESUME_MB, cycle);
+        end
+      end
     end else if (!rst && first_beat_cycle >= 0 && beats_seen < block_count * 16) begin
       idle_in_run++;
     end
@@ -668,6 +742,24 @@ module vdec_back_tb;
         ready_percent = 60;
         gap_percent = 10;
       end
+      "resume_1", "resume_5", "resume_100", "resume_2000": begin
+        macroblocks = MAX_MB;
+        for (int mb = 0; mb < macroblocks; mb++) begin
+          make_macroblock(mb, 0, 4);
+        end
+        ready_percent = 100;
+        stall_length = test_name.substr(7, test_name.len() - 1).atoi();
+        stall_after_beats = 6 * BEATS_PER_MB;
+      end
+      "ready_99": begin
+        macroblocks = MAX_MB;
+        for (int mb = 0; mb < macroblocks; mb++) begin
+          make_macroblock(mb, 0, 4);
+        end
+        ready_percent = 99;
+        burst_percent = 0;
+        ready_seed = seed;
+      end
       default: begin
         $fatal(1, "UNIT FAIL: unknown test %s", test_name);
       end
@@ -698,6 +790,56 @@ module vdec_back_tb;
     end
 
     run_blocks(test_name, test_name == "transform" || test_name == "dpcm");
+
+    // Check the rate after the stall
+    // The window starts when pix_ready returns, so the stall itself is not
+    // counted. 3,980 leaves 29 cycles over the window's 5,760, which holds one
+    // lost 16-cycle slot at the next buffer hand-over.
+    if (stall_length > 0) begin
+      int rate;
+      int window_beats;
+
+      // Measure an unfinished window up to the end of the run
+      if (window_start_cycle < 0) begin
+        window_start_cycle = cycle;
+        window_start_beats = beats_seen;
+      end
+      if (window_end_cycle < 0) begin
+        window_end_cycle = cycle;
+      end
+      window_beats = beats_seen - window_start_beats;
+      if (window_beats > RESUME_MB * BEATS_PER_MB) begin
+        window_beats = RESUME_MB * BEATS_PER_MB;
+      end
+      rate = (4 * window_beats * 1000) / (window_end_cycle - window_start_cycle + 1);
+
+      if (before_stall_cycle >= 0) begin
+        $display("%s: %0d samples per 1000 cycles before the stall", test_name, (4 * stall_after_beats * 1000) / (before_stall_cycle - first_beat_cycle + 1));
+      end
+      $display("%s: %0d beats in %0d cycles after the stall, the slowest macroblock in %0d", test_name, window_beats, window_end_cycle - window_start_cycle + 1, window_longest_mb);
+      $display("FIGURE resume_samples_per_kcycle %0d", rate);
+      if (rate < RESUME_LIMIT) begin
+        $display("FAIL %s: %0d samples per 1000 cycles over the %0d macroblocks after a %0d-cycle stall, below %0d, so the back end has not returned to one block per 16 cycles once pix_ready is high again", test_name, rate, RESUME_MB, stall_length, RESUME_LIMIT);
+        errors++;
+      end
+    end
+
+    // Check the rate under random back-pressure
+    // With pix_ready high in 99% of cycles the port can take 3,960 samples per
+    // 1,000 cycles. The limit lets each low cycle cost one more cycle, such as
+    // a read that waits for a write.
+    if (test_name == "ready_99") begin
+      int rate;
+      int span;
+      span = last_beat_cycle - first_beat_cycle + 1;
+      rate = (4 * beats_seen * 1000) / span;
+      $display("%s: pix_ready high in %0d of %0d cycles from the first beat to the last", test_name, ready_cycles, span);
+      $display("FIGURE random_samples_per_kcycle %0d", rate);
+      if (rate < RANDOM_LIMIT) begin
+        $display("FAIL %s: %0d samples per 1000 cycles with pix_ready high in %0d of %0d cycles, below %0d, so the pixel port loses far more than the cycles in which pix_ready is low", test_name, rate, ready_cycles, span, RANDOM_LIMIT);
+        errors++;
+      end
+    end
 
     if (errors == 0) begin
       $display("UNIT PASS");
