@@ -633,13 +633,20 @@ module vdec_tb;
   // stream driver, AXI4-Stream master
   task automatic drive_stream();
     bit fire;
+    int valid_percent;
     stream_done = 1'b0;
+    if (!$value$plusargs("valid_percent=%d", valid_percent)) begin
+      valid_percent = 100;
+    end
     clk_drive_point();
     while (stream_pos < stream_beats) begin
       int idle;
 
       // pick a gap before the beat
       idle = 0;
+      while (valid_percent < 100 && int'(next_random(RANDOM_STREAM) % 100) >= valid_percent) begin
+        idle++;
+      end
       if (gap_mode != 0) begin
         int roll;
         roll = int'(next_random(RANDOM_STREAM) % 1000);
