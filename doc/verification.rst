@@ -185,15 +185,17 @@ the residuals are random values up to 4095.
 
 .. table:: Cases of the DPCM rate script
 
-   ============================== ===================
-   content                        slice length, beats
-   ============================== ===================
-   every fourth block DPCM        179 to 193
-   every second block DPCM        256
-   all DPCM                       136
-   all DPCM                       192
-   all DPCM                       256
-   ============================== ===================
+   ==================================================================== =================== ==================== =====================
+   content                                                              slice length, beats ``s_axis_tvalid``    timed span
+   ==================================================================== =================== ==================== =====================
+   every fourth block DPCM                                              179 to 193          always               whole run
+   every second block DPCM                                              256                 always               whole run
+   all DPCM                                                             136                 always               whole run
+   all DPCM                                                             192                 always               whole run
+   all DPCM                                                             256                 always               whole run
+   a quarter of blocks DPCM at random, residuals -3 to 3, levels 1 to 3 224 to 242          always               whole run
+   no DPCM, 48 coded coefficients a block, levels 1 to 3                186 to 188          50% or 40% of cycles macroblocks 64 to 320
+   ==================================================================== =================== ==================== =====================
 
 Four cases run at a time. The script prints one line for each case as it
 ends and then ``dpcm_rate: PASS`` or ``dpcm_rate: FAIL``. A case fails when

@@ -14,13 +14,14 @@ sys.path.insert(0, os.path.join(HERE, "..", "model"))
 
 from gen_cases import FILES, Case, dpcm_block, encode, filled_slice, flat_matrix, natural_matrix  # noqa: E402
 from run_bench import judge  # noqa: E402
-from vdec_encoder import ContentSource, beats_needed  # noqa: E402
+from vdec_encoder import AcCode, ContentSource, DpcmBlock, beats_needed  # noqa: E402
 from vdec_model import SLICE_BEATS_MAX  # noqa: E402
 
 FLOOR = 3980
 SLICES = 48
 EXTREME_SHARE = 0.002
 PROCESSES = 4
+MB_SAMPLES = 768
 
 # content, seed, DPCM every n-th block, filled length in beats (None: as drawn); spreads in sixteenths
 CASES = (
@@ -31,6 +32,21 @@ CASES = (
     ("all DPCM, 256 beats", 2005, 1, SLICE_BEATS_MAX),
 )
 
+# Low-level content, slices as drawn: content, seed, share of DPCM blocks in percent, coded
+# coefficients of a transform block, percent of cycles with s_axis_tvalid, macroblocks that
+# bound the timed span (None: first to last output beat). A stream at random fills and drains
+# the lanes slowly, so its cases are timed from the end of macroblock 64 to the end of 320.
+LOW_LEVEL_CASES = (
+    ("a quarter of the blocks DPCM at random, low levels", 3003, 25, 64, 100, None),
+    ("a quarter of the blocks DPCM at random, low levels", 3007, 25, 64, 100, None),
+    ("a quarter of the blocks DPCM at random, low levels", 3008, 25, 64, 100, None),
+    ("48 codes a block, input valid in 50% of cycles", 3103, 0, 48, 50, (64, 320)),
+    ("48 codes a block, input valid in 50% of cycles", 3110, 0, 48, 50, (64, 320)),
+    ("48 codes a block, input valid in 40% of cycles", 3105, 0, 48, 40, (64, 320)),
+    ("48 codes a block, input valid in 40% of cycles", 3106, 0, 48, 40, (64, 320)),
+)
+FULL_RATE_REASON = "though four lanes can decode this content at full rate"
+
 
 def slice_blocks(rng, every, spread, growth):
     source = ContentSource(rng)
@@ -38,12 +54,8 @@ def slice_blocks(rng, every, spread, growth):
             for block in range(96)]
 
 
-def write_case(seed, every, beats, folder):
-    # Name the case "workload", because the bench's workload run times its own case with no gaps.
-    case = Case("workload", seed, 32, 12, [natural_matrix(), flat_matrix()])
-    rng = case.rng
+def dense_slices(rng, every, beats):
     spread = 16 if beats is None else 4 * 16
-    lengths = []
     for _ in range(SLICES):
         if beats is None:
             # Spread the dense blocks' levels so that slices run from about 178 to 193 beats.
@@ -51,6 +63,32 @@ def write_case(seed, every, beats, folder):
             assert beats_needed(writer.bits) <= SLICE_BEATS_MAX
         else:
             writer, spread = filled_slice(rng, lambda spread: slice_blocks(rng, every, spread, 0.2), beats, spread)
+        yield writer
+
+
+def low_level_slices(rng, share, codes):
+    for _ in range(SLICES):
+        source = ContentSource(rng)
+        blocks = []
+        for _ in range(96):
+            # Draw residuals of -3 to 3, and levels of 1 to 3 in the first scan positions.
+            if rng.randrange(100) < share:
+                blocks.append(DpcmBlock([rng.randint(-3, 3) for _ in range(64)]))
+            else:
+                levels = [rng.choice((-3, -2, -1, 1, 2, 3)) for _ in range(codes - 1)]
+                blocks.append(source.transform(source.prediction + rng.randint(-3, 3),
+                                               [AcCode(0, level) for level in levels]))
+        writer = encode(blocks)
+        assert beats_needed(writer.bits) <= SLICE_BEATS_MAX
+        yield writer
+
+
+def write_case(seed, folder, slices, *content):
+    # Name the case "workload", because the bench's workload run times its own case.
+    case = Case("workload", seed, 32, 12, [natural_matrix(), flat_matrix()])
+    rng = case.rng
+    lengths = []
+    for writer in slices(rng, *content):
         lengths.append(beats_needed(writer.bits))
         case.emit(writer, 8, rng.randint(1, 63), rng.randrange(2), 5)
 
@@ -63,11 +101,24 @@ def write_case(seed, every, beats, folder):
     return min(lengths), max(lengths)
 
 
-def run_case(binary, period, folder, seed, every, beats):
-    low, high = write_case(seed, every, beats, folder)
+def window_rate(output, period, window):
+    # Take the span from the bench's progress notes, printed at every 64th macroblock.
+    times = {int(count): float(time) for time, count in
+             re.findall(r"^\[([0-9.]+) ns\] workload: (\d+) of \d+ macroblocks checked$", output, re.M)}
+    first, last = window
+    if first not in times or last not in times:
+        return None
+    cycles = round((times[last] - times[first]) / period)
+    return (last - first) * MB_SAMPLES * 1000 // cycles
+
+
+def run_case(binary, period, folder, seed, slices, content, valid=100, window=None):
+    low, high = write_case(seed, folder, slices, *content)
+    command = [binary, "+test=workload", f"+period_ns={period}"]
+    if valid < 100:
+        command += [f"+valid_percent={valid}", f"+seed={seed}"]
     try:
-        result = subprocess.run([binary, "+test=workload", f"+period_ns={period}"], cwd=folder,
-                                capture_output=True, text=True, timeout=900)
+        result = subprocess.run(command, cwd=folder, capture_output=True, text=True, timeout=900)
         output = result.stdout + result.stderr
         fault = judge(output, result.returncode)
     except subprocess.TimeoutExpired as error:
@@ -77,8 +128,11 @@ def run_case(binary, period, folder, seed, every, beats):
     with open(os.path.join(folder, "run.log"), "w") as handle:
         handle.write(output)
 
-    figures = re.findall(r"^FIGURE samples_per_kcycle (\d+)$", output, re.M)
-    rate = int(figures[-1]) if figures else None
+    if window is None:
+        figures = re.findall(r"^FIGURE samples_per_kcycle (\d+)$", output, re.M)
+        rate = int(figures[-1]) if figures else None
+    else:
+        rate = window_rate(output, period, window)
     return low, high, rate, fault
 
 
@@ -91,7 +145,8 @@ def main():
 
     binary = os.path.abspath(args.binary)
     period = json.load(open(args.design))["clocks"][0]["period_ns"]
-    print(f"dpcm_rate: {len(CASES)} cases of {SLICES} slices, floor {FLOOR} samples per 1,000 cycles, "
+    total = len(CASES) + len(LOW_LEVEL_CASES)
+    print(f"dpcm_rate: {total} cases of {SLICES} slices, floor {FLOOR} samples per 1,000 cycles, "
           f"into {args.out}", flush=True)
 
     # Generate and time the cases side by side, reporting each as it ends.
@@ -100,9 +155,14 @@ def main():
         jobs = {}
         for number, (content, seed, every, beats) in enumerate(CASES):
             folder = os.path.abspath(os.path.join(args.out, f"case{number}"))
-            jobs[pool.submit(run_case, binary, period, folder, seed, every, beats)] = content
+            job = pool.submit(run_case, binary, period, folder, seed, dense_slices, (every, beats))
+            jobs[job] = (content, None, None)
+        for number, (content, seed, share, codes, valid, window) in enumerate(LOW_LEVEL_CASES, len(CASES)):
+            folder = os.path.abspath(os.path.join(args.out, f"case{number}"))
+            job = pool.submit(run_case, binary, period, folder, seed, low_level_slices, (share, codes), valid, window)
+            jobs[job] = (f"{content}, seed {seed}", window, FULL_RATE_REASON)
         for job in as_completed(jobs):
-            content = jobs[job]
+            content, window, reason = jobs[job]
             try:
                 low, high, rate, fault = job.result()
             except Exception as error:
@@ -114,11 +174,13 @@ def main():
             elif rate is None:
                 verdict = "FAIL, the run gave no figure"
             elif rate < FLOOR:
-                verdict = f"FAIL, under {FLOOR}"
+                verdict = f"FAIL, under {FLOOR}" + (f" {reason}" if reason else "")
             else:
                 verdict = "PASS"
             failed |= verdict != "PASS"
             figure = "no figure" if rate is None else f"{rate} samples per 1,000 cycles"
+            if window is not None:
+                figure += f" from macroblock {window[0]} to {window[1]}"
             print(f"dpcm_rate: {content}, slices of {low} to {high} beats: {figure}, {verdict}", flush=True)
 
     print("dpcm_rate: FAIL" if failed else "dpcm_rate: PASS")
