@@ -15,7 +15,7 @@ if [ -z "$offset" ]; then
   exit 1
 fi
 models=${MODELS:-"4:$offset:32 4:17:32 4:100:32 3:$offset:32 5:$offset:32"}
-tests=${TESTS:-"rate staggered dpcm idle tail random backpressure reset dpcm_rate dpcm_mix reset_store stall"}
+tests=${TESTS:-"rate staggered dpcm idle tail random backpressure reset dpcm_rate dpcm_mix reset_store stall staged"}
 small_models=${SMALL_MODELS:-"4:$offset:3"}
 small_tests=${SMALL_TESTS:-"fallback dpcm_mix random reset_store"}
 seeds=${SEEDS:-"1 2 3"}

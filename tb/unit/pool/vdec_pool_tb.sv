@@ -21,6 +21,7 @@ module vdec_pool_tb;
   localparam int RELEASE_LIMIT = 2;
   localparam int TAG_QUEUE = 2;
   localparam int CLAIM_CYCLES = DPCM_DELAY + WORDS_PER_BLOCK - 1;
+  localparam int STAGED_MARGIN = 8;
 
   // generate clock and reset
   logic clk = 1'b0;
@@ -212,6 +213,7 @@ module vdec_pool_tb;
   int read_run [N_LANES];
   int read_run_word [N_LANES];
   int read_run_cycle [N_LANES];
+  int finished_at [N_LANES][MAX_BLOCKS];
 
   function automatic bit slice_open(input int lane, input int block);
     return block < mb_total[lane] * BLOCKS_PER_MB
@@ -286,6 +288,7 @@ module vdec_pool_tb;
           if (decode_left[lane] == 0) begin
             decode_busy[lane] = 1'b0;
             finished[lane]++;
+            finished_at[lane][(decode_next[lane] - 1) % MAX_BLOCKS] = cycle;
           end
         end
         if (!decode_busy[lane] && finished[lane] < 2 && slice_open(lane, decode_next[lane])
@@ -365,6 +368,8 @@ module vdec_pool_tb;
   int last_index = 11;
   int blocks_out = 0;
   int first_beat = -1;
+  int block_start = -1;
+  int staged_empty = 0;
   int last_beat = -1;
   int steady_start = -1;
   int turns = 0;
@@ -391,7 +396,21 @@ module vdec_pool_tb;
       for (int lane = 0; lane < N_LANES; lane++) begin
         next_out[lane] = 0;
       end
+      block_start = -1;
     end else begin
+      // A block finished this long before a slot starts has passed the slot's decision.
+      if (test_name == "staged" && !be_valid && be_ready && block_start >= 0 && last_lane >= 0
+          && last_index < BLOCKS_PER_MB - 1 && (cycle - block_start) % WORDS_PER_BLOCK == 0) begin
+        int waiting;
+        waiting = next_out[last_lane];
+        if (waiting < head[last_lane] + finished[last_lane]
+            && finished_at[last_lane][waiting % MAX_BLOCKS] <= cycle - STAGED_MARGIN) begin
+          report($sformatf("staged: the slot at cycle %0d passed without a block, though lane %0d's next block %0d had been finished since cycle %0d",
+                           cycle, last_lane, waiting, finished_at[last_lane][waiting % MAX_BLOCKS]));
+          staged_empty++;
+        end
+      end
+
       if (be_valid) begin
         last_progress = cycle;
         if (steady_start >= 0) begin
@@ -441,6 +460,7 @@ module vdec_pool_tb;
           last_index = int'(be_index);
           in_block = 1'b1;
           block_word_count = 0;
+          block_start = cycle;
           blocks_out++;
           note_accept(block_lane, block_sequence);
           if (first_beat < 0) begin
@@ -556,6 +576,7 @@ module vdec_pool_tb;
   int passes = 0;
   int pass_cancels = 0;
   int through_releases = 0;
+  int staged_pairs = 0;
   int fallback_accept [$];
   int fallback_lane = -1;
   int fallback_block;
@@ -719,6 +740,9 @@ module vdec_pool_tb;
 
   // a head that passed through leaves staging after its 16 reads
   task automatic note_release(input int lane, input int block);
+    if (block_copied[lane][block % MAX_BLOCKS] < 0 && finished[lane] > 1) begin
+      staged_pairs++;
+    end
     for (int entry = 0; entry < probe_entries; entry++) begin
       if (entry_passing[entry] && entry_lane[entry] == lane && entry_block[entry] == block) begin
         through_releases++;
@@ -1404,6 +1428,12 @@ module vdec_pool_tb;
       for (int lane = 2; lane < N_LANES; lane++) begin
         plan_lane(lane, 0, 64, 64, 0, 1, 0, 0);
       end
+    end else if (test_name == "staged") begin
+      // Decode one lane at the back end's rate, so that each head is issued from staging.
+      plan_lane(0, 8, WORDS_PER_BLOCK, WORDS_PER_BLOCK, 0, 8, 100, 0);
+      for (int lane = 1; lane < N_LANES; lane++) begin
+        plan_lane(lane, 0, WORDS_PER_BLOCK, WORDS_PER_BLOCK, 0, 1, 0, 0);
+      end
     end else if (test_name == "backpressure") begin
       ready_mode = 1;
       for (int lane = 0; lane < N_LANES; lane++) begin
@@ -1556,6 +1586,14 @@ module vdec_pool_tb;
           || covered < CLAIM_CYCLES + 1 - first + int'(fault == "coverage")) begin
         report($sformatf("coverage: free entries in %0d of %0d claim cycles from cycle %0d, %0d blocks from staging",
                          covered, CLAIM_CYCLES + 1 - first, first, fallbacks));
+      end
+    end
+    if (test_name == "staged") begin
+      $display("unit pool: %0d heads read from staging with the next block finished behind them", staged_pairs);
+      $display("unit pool: %0d slots of the served macroblock passed without a block while its next block was finished",
+               staged_empty);
+      if (staged_pairs == 0) begin
+        report("coverage: no head read from staging with the next block finished behind it");
       end
     end
     if (test_name == "reset_store" && (resets_in_copy == 0 || resets_in_read == 0)) begin
