@@ -69,7 +69,8 @@
       "+test=reset_core +seed=3",
       "+test=reset_ahb +seed=4",
       "+test=reset_handshake",
-      "+test=reset_random +seed=5"
+      "+test=reset_random +seed=5",
+      "+test=enable_clear +case=random_a +seed=6"
     ]
   },
   "spec": "doc/specification.rst",

@@ -115,7 +115,7 @@ The sign-off command runs each line below once, with ``+period_ns=1.176``
 added. It notes when the runs take over 40 s of processor time in all,
 because the gate-level simulation and the mutants repeat them many times.
 Verilator simulates 15 to 25 us of this design per second. On the release
-1.0 RTL the twelve runs below simulate 884 us and took 39 s on an idle
+1.0 RTL the first twelve runs below simulate 884 us and took 39 s on an idle
 machine and 47 to 53 s beside other jobs. The DPCM run is the longest there
 (17 to 23 s), because that RTL decodes ``dpcm_heavy`` at a quarter of the
 full rate. At the full rate the case takes about 87 us and the runs about
@@ -140,7 +140,12 @@ gaps on ``s_axis_tvalid`` with random back-pressure and short gaps alone.
    ``+test=reset_ahb +seed=4``                               frames                           short gaps, random ready               40 us
    ``+test=reset_handshake``                                 none                             AHB only                               25 us
    ``+test=reset_random +seed=5``                            random_b                         short gaps, stalls                     35 us
+   ``+test=enable_clear +case=random_a +seed=6``             random_a                         see `Enable run`_                      134 us
    ========================================================= ================================ ====================================== =========
+
+The ``enable_clear`` run fails on the release 1.2 RTL, which holds a slice
+taken just before enable falls, and stops after 20 failures. Its figure is
+that of the failing run, so its length on a passing RTL is not yet measured.
 
 Throughput
 ~~~~~~~~~~
@@ -228,6 +233,30 @@ bus:
 - ``short_slices`` decoded with random back-pressure while about 200 refused
   geometry and matrix writes hit the bus, followed by a read-back of the
   matrices and the geometry.
+
+Enable run
+~~~~~~~~~~
+
+The ``enable_clear`` run clears ``CTRL.enable`` while a slice start reaches
+the stream port. It loads the case's matrices and a geometry of 256 x 256
+macroblocks, sets enable and holds the stream at the first beat of a slice of
+3 to 12 beats, taking the four such slices of ``random_a`` in turn. The bench
+then writes 0 to ``CTRL`` and offers the slice with no gaps, its first beat
+from 0 to 14 ``clk`` cycles after the write's address phase (cycle A), twice
+at each offset. ``pix_ready`` stays at 1.
+
+When the port takes the header, the slice must be taken to its TLAST beat and
+leave the pixel port whole within 20,000 cycles with enable still 0, and its
+pixels must match the reference. Every ``STATUS`` read that starts after the
+header was taken and ends before the slice's last macroblock has left must
+read busy 1, and ``SLICE_COUNT`` must count the slice once it has left. When
+busy reads 0, the bench does what software does before a new sequence: it
+loads other matrices, which must be answered OKAY, and sets enable again. A
+slice that comes out only then is decoded with the wrong matrices and fails.
+When the port does not take the header, the slice waits at its start and is
+decoded once enable is set again. The counters at the end must count every
+slice. Pixel mismatches in this run are reported once for each macroblock,
+with the number of beats that differ.
 
 Lane run
 ~~~~~~~~
@@ -412,6 +441,19 @@ high, because the entries then hold scan data, and it cannot see which
 flip-flops a gate drives: a gate that clocked another bit's stages of its
 own entry would pass it. ``make check-store-gates`` checks that on the final
 layout.
+
+The stream input bench also clears ``enable`` in each cycle around the one
+in which the port is offered a slice's first beat, for a good header, a
+qscale of 0 and a slice outside the geometry. It does so from two cycles
+before to four after with every lane ready, and from one before to 14 after
+while the header waits behind a one-beat slice whose lane takes no beat until
+cycle 12. A third group clears enable and then moves the geometry, in the same
+cycle or up to six cycles later, so that the slice crosses the edge of the
+width or the height. A header that the port takes must land in its lane or be
+dropped through its TLAST beat by the rules of its header and the geometry of
+the cycle in which it was taken. The rest of its slice must be taken within
+40 cycles with enable 0, and the next slice's header must not be taken later
+than the cycle after enable falls.
 
 The pool bench follows every word that enters the store through either write
 port. A DPCM head issued from staging must take a free entry at its issue,
