@@ -140,12 +140,13 @@ gaps on ``s_axis_tvalid`` with random back-pressure and short gaps alone.
    ``+test=reset_ahb +seed=4``                               frames                           short gaps, random ready               40 us
    ``+test=reset_handshake``                                 none                             AHB only                               25 us
    ``+test=reset_random +seed=5``                            random_b                         short gaps, stalls                     35 us
-   ``+test=enable_clear +case=random_a +seed=6``             random_a                         see `Enable run`_                      134 us
+   ``+test=enable_clear +case=random_a +seed=6``             random_a                         see `Enable run`_                      51 us
    ========================================================= ================================ ====================================== =========
 
-The ``enable_clear`` run fails on the release 1.2 RTL, which holds a slice
-taken just before enable falls, and stops after 20 failures. Its figure is
-that of the failing run, so its length on a passing RTL is not yet measured.
+The ``enable_clear`` figure is that of the RTL whose stream input decides
+each header from the cycle in which the port took it. The release 1.2 RTL
+holds a slice taken just before enable falls, so the run fails there and
+stops after 20 failures, 134 us into the run.
 
 Throughput
 ~~~~~~~~~~
