@@ -384,6 +384,21 @@ ready. Slots for the rest of the macroblock being served are always kept free,
 so the lane being served can never be blocked by the others. Pool slots are
 shared between lanes.
 
+The last staging read of a block falls in the cycle of the next slot
+decision. The lane's head is released one cycle after the lane answers that
+read, and it is hidden from the copy and slot decisions for two more cycles,
+so the lane cannot show its next block in time for that decision. If the
+served lane has no block in the pool at the decision, the slot is held for
+the lane's next block (a follow-on issue). The head being read is then
+released one cycle early, with the answer to its last read, and the scheduler
+checks the lane two cycles after the decision and issues the block if the
+lane shows it. The block's staging reads run one cycle behind the slot, and
+the pool takes each word straight from the lane's read port instead of its
+capture register, so the block still reaches the back end in its slot. If the
+lane shows no block, the slot passes empty. A follow-on block cannot be
+followed in turn, because its own last read comes one cycle after the next
+decision.
+
 A DPCM block is copied like a transform block, but into the DPCM store
 instead of the coefficient buffers (below), and takes its 16-cycle slot in the
 back end like any block. Its residual rows reach the DPCM rebuild only when
@@ -506,10 +521,10 @@ The reserve is the number of blocks of the served macroblock that are not yet
 in the pool. Two rules of the pool also limit room. The pool keeps the tags of
 two macroblocks a lane, so a block-0 head waits while two of its lane's
 macroblocks have tags queued. The copy decision that follows the close of a
-turn copies only for the new turn's lane, because the reserve of that turn is
-not yet known. A head that gets no room stays in staging. Its lane decodes the
-next block into its other staging buffer and then waits, and no block is lost,
-because a head leaves staging only once it is copied or read. The served lane
+turn does not yet know the new turn's reserve, so it takes the largest, 12,
+for the other lanes. A head that gets no room stays in staging. Its lane
+decodes the next block into its other staging buffer and then waits, and no
+block is lost, because a head leaves staging only once it is copied or read. The served lane
 never waits for the store. A DPCM head of the served lane that is not yet
 copied, typically one finished after the last copy decision, is issued
 straight from staging in its turn. If a store entry is free, the head passes
@@ -604,10 +619,13 @@ because the lanes settle into a phase that depends on the store's size:
    32      4,000         4,000         3,987
    ======= ============= ============= =============
 
-At 28 entries and 104-beat slices the served lane's last two blocks leave
-staging in consecutive slots, and the second waits for the first's 16 staging
-reads, so one slot is lost in every round. At 30 and 32 entries every row of
-the rate table and slices of 138 to 142 and 208 to 214 beats meet the goal.
+At 28 entries and 104-beat slices the lanes settle into a phase in which each
+lane waits 16 cycles for a staging buffer twice in every 800 cycles, because
+the one copy decision in every 16 cycles cannot take all the waiting heads in
+time. The served lane then finishes the last block of its turn after that
+block's slot, and two slots in every 800 cycles pass empty. A follow-on issue
+cannot fill them, because the block is not yet decoded. At 30 and 32 entries
+every row of the rate table and slices of 138 to 142 and 208 to 214 beats meet the goal.
 The store keeps 32 entries, one for each pool slot, which leaves margin over
 30 at about 1,000 um2. The figures come from bench builds with the count set
 by hand, on 48-slice all-DPCM cases written like those of ``make dpcm-rate``.
@@ -681,11 +699,25 @@ at least 3,980, which allows 0.5% for the run's drain.
 DPCM content runs at the rate of transform content with the same number of
 codes. A DPCM block of 64 residual codes takes its lane 64 cycles, like a
 transform block with 64 coded coefficients, and leaves staging through the
-same copy decision, so the lanes keep the lookahead that full rate needs
-whatever the share of DPCM blocks and the slice length. The rate falls when
-the store is full and a served lane's DPCM head is read from staging, and it
-depends on the phase that the lanes settle into (section DPCM store), so the
-figures below hold for the content measured.
+same copy decision or the same staging read, so the lanes keep the lookahead
+that full rate needs whatever the share of DPCM blocks and the slice length.
+Two consecutive blocks of the served lane can both come from staging, the
+second as a follow-on issue (section Coefficient pool and scheduler), and the
+copy decision after the close of a turn still copies for the other lanes
+while more than 12 slots are free (and, for a DPCM head, more than 12
+entries). The rate falls when the store
+is full and a served lane's DPCM head is read from staging at the offset,
+because that head stays in staging for 56 cycles, and it depends on the phase
+that the lanes settle into (section DPCM store), so the figures below hold
+for the content measured.
+
+The figures assume stream input that delivers each slice's bits at least as
+fast as its lane decodes them, on average. Input with gaps reaches the same
+rate once every lane has a slice: with ``s_axis_tvalid`` high in 40% of the
+cycles, transform blocks of 48 coded coefficients run at 4,000 samples per
+1,000 cycles between macroblocks 64 and 320, as with back-to-back input. Only
+the first macroblocks, whose slices are still landing, take longer, so a run
+timed from its first beat shows less.
 
 .. table:: Rate by content, samples per 1,000 cycles
 

@@ -241,9 +241,9 @@ module vdec_coef_pool
   );
 
   // Register the slot limits a cycle ahead of the copy decision. They miss a
-  // slot freed in that cycle, which only delays a copy. No lane other than the
-  // served one copies in the cycle after a turn ends, because the reserve of
-  // the next turn is not yet known.
+  // slot freed in that cycle, which only delays a copy. In the cycle after a
+  // turn ends the reserve of the next turn is not yet known, so the other lanes
+  // copy then only while more are free than a whole macroblock needs.
   logic room_served;
   logic room_other;
   logic store_room_served;
@@ -257,9 +257,9 @@ module vdec_coef_pool
       store_room_other <= 1'b0;
     end else begin
       room_served <= free_count != 6'd0;
-      room_other <= !turn_closing && free_count > reserve;
+      room_other <= free_count > (turn_closing ? 6'(BLOCKS_PER_MB) : reserve);
       store_room_served <= entry_free_count != 6'd0;
-      store_room_other <= !turn_closing && entry_free_count > reserve;
+      store_room_other <= entry_free_count > (turn_closing ? 6'(BLOCKS_PER_MB) : reserve);
     end
   end
 
@@ -437,6 +437,71 @@ module vdec_coef_pool
     end
   end
 
+  // A staging read of the served lane ends at the next decision, before the
+  // lane can show its next block. With no block of that lane in the pool the
+  // slot is then given to the next block anyway: the head is released a cycle
+  // early, the lane is checked two cycles later, when it shows that block, and
+  // the block is read from staging one cycle behind the usual schedule. The
+  // capture stage takes its words straight from the lane, which makes up that
+  // cycle. The check also needs the release of the block before, so a late
+  // release never reads that block twice. A follow-on read cannot itself be
+  // followed, because its own last read comes a cycle late.
+  logic follow_start;
+  logic follow_wait;
+  logic follow_check;
+  logic follow_go;
+  logic [LANE_W-1:0] follow_lane;
+  logic follow_run;
+  logic [3:0] follow_word;
+  logic follow_now;
+  logic [3:0] follow_word_now;
+  logic follow_dpcm;
+  logic follow_through;
+  logic follow_dpcm_now;
+  logic follow_through_now;
+  logic follow_staging;
+  logic [ENTRY_W-1:0] follow_entry;
+
+  assign follow_start = read_decide && !issue && read_staging && read_word == 4'd15 && served[read_lane];
+  assign follow_go = follow_check && done_mask[follow_lane] && blk_valid[follow_lane] && served[follow_lane];
+  assign follow_now = follow_go || follow_run;
+  assign follow_word_now = follow_go ? 4'd0 : follow_word;
+  assign follow_dpcm_now = follow_go ? blk_dpcm[follow_lane] : follow_dpcm;
+  assign follow_through_now = follow_go ? blk_dpcm[follow_lane] && store_room_served : follow_through;
+  assign follow_staging = follow_now && (!follow_dpcm_now || follow_through_now);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      follow_wait <= 1'b0;
+      follow_check <= 1'b0;
+      follow_run <= 1'b0;
+      follow_word <= 4'd0;
+    end else begin
+      follow_wait <= follow_start;
+      follow_check <= follow_wait;
+      if (follow_go) begin
+        follow_run <= 1'b1;
+        follow_word <= 4'd1;
+      end else begin
+        if (cancel || follow_word == 4'd15) begin
+          follow_run <= 1'b0;
+        end
+        follow_word <= follow_word + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (follow_start) begin
+      follow_lane <= read_lane;
+    end
+    if (follow_go) begin
+      follow_dpcm <= follow_dpcm_now;
+      follow_through <= follow_through_now;
+      follow_entry <= free_entry;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (read_decide && issue) begin
       read_from_pool <= issue_from_pool;
@@ -445,6 +510,15 @@ module vdec_coef_pool
       read_lane <= issue_lane;
       read_slot <= list_first[issue_lane];
       read_entry <= issue_from_pool ? slot_entry[list_first[issue_lane]] : free_entry;
+      read_index <= issue_index;
+      read_tag <= issue_tag;
+    end else if (follow_go) begin
+      read_from_pool <= 1'b0;
+      read_dpcm <= follow_dpcm_now;
+      read_through <= follow_through_now;
+      read_lane <= follow_lane;
+      read_slot <= list_first[follow_lane];
+      read_entry <= free_entry;
       read_index <= issue_index;
       read_tag <= issue_tag;
     end
@@ -524,7 +598,7 @@ module vdec_coef_pool
   logic entry_give_cancel;
 
   assign entry_take = copy_start && copy_dpcm;
-  assign entry_take_through = read_decide && issue && issue_through;
+  assign entry_take_through = (read_decide && issue && issue_through) || (follow_go && follow_through_now);
   assign entry_give = dpcm_last && job_from_store[job_head];
   assign entry_give_cancel = cancel && out_through;
 
@@ -552,21 +626,29 @@ module vdec_coef_pool
 
   // drive the lane read ports
   logic [N_LANES-1:0] port_copy;
+  logic [N_LANES-1:0] port_main;
+  logic [N_LANES-1:0] port_follow;
   logic [N_LANES-1:0] port_read;
   logic [N_LANES-1:0] port_enable;
   logic [N_LANES-1:0][3:0] port_address;
   logic [N_LANES-1:0] port_last;
   logic [N_LANES-1:0] done_delay;
+  logic [N_LANES-1:0] done_early;
+  logic [N_LANES-1:0] done_late;
 
   always_comb begin
     for (int lane = 0; lane < N_LANES; lane++) begin
       port_copy[lane] = copy_run && copy_lane == LANE_W'(lane);
-      port_read[lane] = read_staging && read_lane == LANE_W'(lane);
+      port_main[lane] = read_staging && read_lane == LANE_W'(lane);
+      port_follow[lane] = follow_staging && follow_lane == LANE_W'(lane);
+      port_read[lane] = port_main[lane] || port_follow[lane];
       port_enable[lane] = port_copy[lane] || port_read[lane] || dpcm_read[lane];
       if (port_copy[lane]) begin
         port_address[lane] = copy_word;
-      end else if (port_read[lane]) begin
+      end else if (port_main[lane]) begin
         port_address[lane] = read_word;
+      end else if (port_follow[lane]) begin
+        port_address[lane] = follow_word_now;
       end else begin
         port_address[lane] = dpcm_word_now;
       end
@@ -579,18 +661,30 @@ module vdec_coef_pool
       blk_rd_en <= '0;
       blk_rd_addr <= '0;
       done_delay <= '0;
-      blk_done <= '0;
+      done_late <= '0;
       done_mask <= '0;
       done_mask_late <= '0;
     end else begin
       blk_rd_en <= port_enable;
       blk_rd_addr <= port_address;
       done_delay <= port_last;
-      blk_done <= done_delay;
+      done_late <= done_delay & ~done_early;
       done_mask <= blk_done;
       done_mask_late <= done_mask;
     end
   end
+
+  // Release a head awaiting a follow-on read with its last read, a cycle
+  // early, so the lane shows its next block at the follow-on check. The lane
+  // answers that read from the released buffer. Every other head is released
+  // a cycle later.
+  always_comb begin
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      done_early[lane] = done_delay[lane] && follow_wait && follow_lane == LANE_W'(lane);
+    end
+  end
+
+  assign blk_done = done_early | done_late;
 
   // claim a head from its copy or read decision until its release
   always_ff @(posedge clk) begin
@@ -600,6 +694,8 @@ module vdec_coef_pool
       end else if (copy_go && copy_lane_pick == LANE_W'(lane)) begin
         claim[lane] <= 1'b1;
       end else if (read_decide && issue && !issue_from_pool && issue_lane == LANE_W'(lane)) begin
+        claim[lane] <= 1'b1;
+      end else if (follow_go && follow_lane == LANE_W'(lane)) begin
         claim[lane] <= 1'b1;
       end else if (cancel && !out_from_pool && out_lane == LANE_W'(lane)) begin
         claim[lane] <= 1'b0;
@@ -731,18 +827,29 @@ module vdec_coef_pool
   logic main_capture_valid;
   logic [3:0] main_capture_word;
   logic main_capture_from_pool;
+  logic main_capture_follow;
   logic [63:0] staging_data;
+  logic [63:0] staging_word;
+  logic follow_port_valid;
+  logic [3:0] follow_port_word;
+  logic follow_port_pass;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       main_port_valid <= 1'b0;
       main_data_valid <= 1'b0;
       main_capture_valid <= 1'b0;
+      main_capture_follow <= 1'b0;
+      follow_port_valid <= 1'b0;
+      follow_port_pass <= 1'b0;
       out_valid <= 1'b0;
     end else begin
       main_port_valid <= read_run;
       main_data_valid <= main_port_valid;
-      main_capture_valid <= main_data_valid;
+      main_capture_valid <= main_data_valid || follow_port_valid;
+      main_capture_follow <= follow_port_valid;
+      follow_port_valid <= follow_now;
+      follow_port_pass <= follow_now && follow_through_now;
       out_valid <= main_capture_valid;
     end
   end
@@ -758,19 +865,23 @@ module vdec_coef_pool
     main_data_through <= main_port_through;
     main_data_entry <= main_port_entry;
     main_data_lane <= main_port_lane;
-    main_capture_word <= main_data_word;
-    main_capture_from_pool <= main_data_from_pool;
+    follow_port_word <= follow_word_now;
+    main_capture_word <= follow_port_valid ? follow_port_word : main_data_word;
+    main_capture_from_pool <= main_data_from_pool && !follow_port_valid;
     if (main_data_valid && !main_data_from_pool) begin
       staging_data <= blk_rd_data[main_data_lane];
     end
   end
+
+  // take a follow-on word from the lane, a cycle after the usual capture
+  assign staging_word = main_capture_follow ? blk_rd_data[follow_lane] : staging_data;
 
   always_ff @(posedge clk) begin
     out_word <= main_capture_word;
     if (main_capture_from_pool) begin
       out_data <= mem_rdata_q[main_capture_word[3]];
     end else begin
-      out_data <= staging_data;
+      out_data <= staging_word;
     end
   end
 
@@ -836,14 +947,14 @@ module vdec_coef_pool
       store_rd_en <= 1'b0;
     end else begin
       store_wr_en <= copy_data_valid && copy_data_dpcm;
-      store_pass_en <= main_data_valid && main_data_through;
+      store_pass_en <= (main_data_valid && main_data_through) || follow_port_pass;
       store_rd_en <= dpcm_store_read;
     end
   end
 
   always_ff @(posedge clk) begin
     store_wr_entry <= copy_data_entry;
-    store_pass_entry <= main_data_entry;
+    store_pass_entry <= follow_port_pass ? follow_entry : main_data_entry;
     store_rd_entry <= job_entry[job_head];
   end
 
@@ -858,7 +969,7 @@ module vdec_coef_pool
     .wr_data(write_data),
     .pass_en(store_pass_en),
     .pass_entry(store_pass_entry),
-    .pass_data(staging_data),
+    .pass_data(staging_word),
     .rd_en(store_rd_en),
     .rd_entry(store_rd_entry),
     .rd_data(store_rd_data)
@@ -924,10 +1035,16 @@ module vdec_coef_pool
     entry_take_through |-> entry_free[free_entry]);
   assert property (@(posedge clk) disable iff (rst)
     !(copy_start && commit && out_from_pool));
+  assert property (@(posedge clk) disable iff (rst)
+    follow_go |-> blk_index[follow_lane] == issue_index);
+  assert property (@(posedge clk) disable iff (rst)
+    !(follow_port_valid && main_data_valid));
 
   for (genvar lane = 0; lane < N_LANES; lane++) begin : g_port_check
     assert property (@(posedge clk) disable iff (rst)
       $onehot0({port_copy[lane], port_read[lane], dpcm_read[lane]}));
+    assert property (@(posedge clk) disable iff (rst)
+      !(port_main[lane] && port_follow[lane]));
     assert property (@(posedge clk) disable iff (rst)
       port_enable[lane] |-> blk_valid[lane]);
   end
