@@ -143,11 +143,6 @@ gaps on ``s_axis_tvalid`` with random back-pressure and short gaps alone.
    ``+test=enable_clear +case=random_a +seed=6``             random_a                         see `Enable run`_                      51 us
    ========================================================= ================================ ====================================== =========
 
-The ``enable_clear`` figure is that of the RTL whose stream input decides
-each header from the cycle in which the port took it. The release 1.2 RTL
-holds a slice taken just before enable falls, so the run fails there and
-stops after 20 failures, 134 us into the run.
-
 Throughput
 ~~~~~~~~~~
 
@@ -181,13 +176,18 @@ under the bench's floor of 900, and the sign-off command judges the goal of
 DPCM rate script
 ~~~~~~~~~~~~~~~~
 
-``make dpcm-rate`` times five more kinds of DPCM content against the same
-goal of 3,980 samples per 1,000 cycles. It builds the bench binary, writes
-each case into its own folder under ``build/dpcm_rate`` as the case
-``workload``, and runs the binary there with ``+test=workload``, which times
-its case with no gaps and ``pix_ready`` high. Every case has 48 slices of
-eight macroblocks. Transform blocks carry 64 coded coefficients, and 0.2% of
-the residuals are random values up to 4095.
+``make dpcm-rate`` times twelve more cases against the same goal of 3,980
+samples per 1,000 cycles. It builds the bench binary, writes each case into
+its own folder under ``build/dpcm_rate`` as the case ``workload``, and runs
+the binary there with ``+test=workload``, which times its case with
+``pix_ready`` high. Every case has 48 slices of eight macroblocks. In the
+first five cases the input has no gaps, transform blocks carry 64 coded
+coefficients, and 0.2% of the residuals are random values up to 4095. The
+other seven draw low levels (residuals of -3 to 3, levels of 1 to 3): three
+drawings with a quarter of the blocks DPCM and no gaps, and four with 48 coded
+coefficients a block and ``s_axis_tvalid`` high at random in 50% or 40% of the
+cycles (``+valid_percent``), timed from macroblock 64 to 320 because such a
+stream fills the lanes slowly.
 
 .. table:: Cases of the DPCM rate script
 
@@ -457,6 +457,20 @@ dropped through its TLAST beat by the rules of its header and the geometry of
 the cycle in which it was taken. The rest of its slice must be taken within
 40 cycles with enable 0, and the next slice's header must not be taken later
 than the cycle after enable falls.
+
+The back-end bench also times the pixel port after back-pressure. A block is
+offered in every slot that the back end takes, eight coded coefficients a
+block, and 64 macroblocks leave the port. In ``resume_1``, ``resume_5``,
+``resume_100`` and ``resume_2000`` ``pix_ready`` is low for that many cycles
+after the sixth macroblock, and the 30 macroblocks after the stall must reach
+3,980 samples per 1,000 cycles. In ``ready_99`` ``pix_ready`` is high in 99% of
+the cycles at random, and the run must reach 3,920, against the 3,960 that
+the port can take.
+
+The pool bench's ``staged`` test lets one lane decode a block every 16 cycles,
+so every head is issued from staging while the lane's next block finishes in
+its other staging buffer. A slot of the served macroblock that passes without
+a block while that block has been finished for 8 cycles or more fails it.
 
 The pool bench follows every word that enters the store through either write
 port. A DPCM head issued from staging must take a free entry at its issue,
