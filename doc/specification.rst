@@ -754,21 +754,25 @@ timed from its first beat shows less.
 
 .. table:: Rate by content, samples per 1,000 cycles
 
-   ================================================ =========== ========
-   content                                          slice beats measured
-   ================================================ =========== ========
-   dense transform blocks (throughput workload)     about 235   3,990
-   all DPCM (``dpcm`` run, 48 slices)               256         3,987
-   all DPCM                                         136         4,000
-   all DPCM                                         192         3,998
-   every second block DPCM                          256         3,987
-   every fourth block DPCM, dense transform blocks  179 to 193  3,999
-   ================================================ =========== ========
+   ===================================================== =========== ========
+   content                                               slice beats measured
+   ===================================================== =========== ========
+   dense transform blocks (throughput workload)          about 235   3,990
+   all DPCM (``dpcm`` run, 48 slices)                    256         3,987
+   all DPCM                                              136         4,000
+   all DPCM                                              192         3,998
+   every second block DPCM                               256         3,987
+   every fourth block DPCM, dense transform blocks       179 to 193  3,999
+   a quarter of the blocks DPCM at random, low levels    224 to 242  3,991
+   48 codes a block, ``s_axis_tvalid`` in 50% of cycles  186 to 188  4,000
+   48 codes a block, ``s_axis_tvalid`` in 40% of cycles  186 to 188  4,000
+   ===================================================== =========== ========
 
 The DPCM run of the bench times 48 back-to-back slices of eight all-DPCM
 macroblocks, each slice 256 beats long, and prints ``FIGURE
-dpcm_samples_per_kcycle N``. ``make dpcm-rate`` times the other rows. Both
-are held to the goal of 3,980.
+dpcm_samples_per_kcycle N``. ``make dpcm-rate`` times the other rows, the
+last two from macroblock 64 to 320 and the quarter-DPCM row on three
+drawings. Both are held to the goal of 3,980.
 
 Floorplan
 ---------
