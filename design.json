@@ -59,7 +59,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=random +case=random_a +seed=11",
+      "+test=random,enable_clear +case=random_a +seed=11",
       "+test=random +case=random_b +seed=12 +pressure=random",
       "+test=dpcm",
       "+test=errors",
@@ -69,8 +69,7 @@
       "+test=reset_core +seed=3",
       "+test=reset_ahb +seed=4",
       "+test=reset_handshake",
-      "+test=reset_random +seed=5",
-      "+test=enable_clear +case=random_a +seed=6"
+      "+test=reset_random +seed=5"
     ]
   },
   "spec": "doc/specification.rst",

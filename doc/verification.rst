@@ -120,6 +120,8 @@ machine and 47 to 53 s beside other jobs. The DPCM run is the longest there
 (17 to 23 s), because that RTL decodes ``dpcm_heavy`` at a quarter of the
 full rate. At the full rate the case takes about 87 us and the runs about
 610 us, so the case keeps its 48 slices.
+A comma-separated ``+test`` list runs its tests one after the other in one
+run, because the sign-off command takes at most twelve runs.
 ``+pressure=random`` replaces the long stalls on ``pix_ready`` and the long
 gaps on ``s_axis_tvalid`` with random back-pressure and short gaps alone.
 
@@ -129,7 +131,8 @@ gaps on ``s_axis_tvalid`` with random back-pressure and short gaps alone.
    plusargs                                                  cases                            traffic                                simulated
    ========================================================= ================================ ====================================== =========
    ``+test=workload``                                        workload                         no gaps, ``pix_ready`` 1               89 us 
-   ``+test=random +case=random_a +seed=11``                  random_a                         all gaps, stalls                       121 us
+   ``+test=random,enable_clear +case=random_a +seed=11``     random_a, twice                  all gaps and stalls, then see          136 us
+                                                                                              `Enable run`_
    ``+test=random +case=random_b +seed=12 +pressure=random`` random_b                         short gaps, random ready               74 us
    ``+test=dpcm``                                            dpcm_patterns, dpcm_heavy        short gaps and random ready, then none 390 us
    ``+test=errors``                                          errors                           short gaps                             26 us
@@ -140,7 +143,6 @@ gaps on ``s_axis_tvalid`` with random back-pressure and short gaps alone.
    ``+test=reset_ahb +seed=4``                               frames                           short gaps, random ready               40 us
    ``+test=reset_handshake``                                 none                             AHB only                               25 us
    ``+test=reset_random +seed=5``                            random_b                         short gaps, stalls                     35 us
-   ``+test=enable_clear +case=random_a +seed=6``             random_a                         see `Enable run`_                      51 us
    ========================================================= ================================ ====================================== =========
 
 Throughput

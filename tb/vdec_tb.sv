@@ -2219,21 +2219,41 @@ module vdec_tb;
       end
     end
     $display("test %s, clk period %0.3f ns", test_name, period_ns);
-    case (test_name)
-      "workload": test_workload();
-      "random": test_random();
-      "dpcm": test_dpcm();
-      "errors": test_errors();
-      "slices": test_slices();
-      "lanes": test_lanes();
-      "ahb": test_ahb();
-      "reset_core": test_reset_core();
-      "reset_ahb": test_reset_ahb();
-      "reset_handshake": test_reset_handshake();
-      "reset_random": test_reset_random();
-      "enable_clear": test_enable_clear();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+
+    // Run the tests of a comma-separated list one after the other, because
+    // the sign-off command takes at most twelve runs.
+    begin
+      string names [$];
+      int first;
+      first = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          names.push_back(test_name.substr(first, i - 1));
+          first = i + 1;
+        end
+      end
+      foreach (names[n]) begin
+        monitor_on = 1'b0;
+        if (names.size() > 1) begin
+          $display("test %s of %s", names[n], test_name);
+        end
+        case (names[n])
+          "workload": test_workload();
+          "random": test_random();
+          "dpcm": test_dpcm();
+          "errors": test_errors();
+          "slices": test_slices();
+          "lanes": test_lanes();
+          "ahb": test_ahb();
+          "reset_core": test_reset_core();
+          "reset_ahb": test_reset_ahb();
+          "reset_handshake": test_reset_handshake();
+          "reset_random": test_reset_random();
+          "enable_clear": test_enable_clear();
+          default: fail($sformatf("unknown test %s", names[n]));
+        endcase
+      end
+    end
     finish_run();
   end
 
