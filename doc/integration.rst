@@ -7,13 +7,60 @@ place it, connect it and time it at the top. The ports and registers are
 described in the *VDEC interface*, and the function in the *VDEC
 specification*.
 
+Changes from release 1.2
+------------------------
+
+Release 1.2.1 is the release to take: the design and flow of commit
+``654f8ae``, signed off on both databases in one record run (README,
+Status), recorded in the commit titled *Release 1.2.1* (tag ``v1.2.1``). It
+mends three faults of release 1.2 that legal input reaches:
+
+- A slice header that the port takes just before ``CTRL.enable`` falls is
+  now accepted or dropped by its own checks, against the geometry of the
+  cycle in which it was taken, and counts in ``STATUS.busy`` from the second
+  cycle after its beat (*VDEC interface*, section *Registers*). Release 1.2
+  could hold such a slice in mid-slice with ``STATUS.busy`` 0. If your
+  software clears enable and then polls ``STATUS.busy`` before loading
+  matrices, release 1.2.1 is the one for which that procedure holds.
+- After back-pressure on ``pix_ready`` the block returns to one block per 16
+  cycles. Release 1.2 fell to about 2,300 samples per 1,000 cycles after a
+  single cycle of ``pix_ready`` low. The pixel output now queues up to 24 read
+  words, and the back end enters the tile buffer being read only when the
+  reader can leave it in time (*VDEC specification*, section *Back end and
+  tile buffers*).
+- A lane whose block is read from staging no longer loses the following
+  back-end slot, so content with a quarter of its blocks DPCM and input
+  with gaps run at 3,991 and 4,000 samples per 1,000 cycles (section
+  *Rates*).
+
+The ports, the register map and every decoded sample are unchanged. The
+boundary is release 1.1.1's, as in release 1.2: the die (516.24 x 129.06
+um), the signal pins and their shapes, and the macros and their placement,
+which ``make check-boundary`` found equal to the database unit in the record
+run.
+
+Take again the netlist, the GDS, the Liberty timing models and the SPEF of
+both databases, and the LEF abstract (new routing obstructions, unchanged
+pins), because the synthesized netlist, the clock tree and the routing are
+new. The mean clock arrival at the port registers moves from 419.9 to 416.1
+ps at SS, with a port skew of 10.2 ps. The scan chains keep their ports
+(eight on ``clk``, one of 92 flip-flops on ``ahb_clk``), but their lengths
+and order are new (seven of 6,208 and one of 6,207 flip-flops on ``clk``),
+so scan patterns must be generated again. The sign-off configurations now
+hold the scan ports to their budgets in each mode: in ``func`` a fifth of
+the chain's clock (0.235 ns on chains 0 to 7, 0.5 ns on chain 8), in
+``shift`` a fifth of the 10 ns shift clock (2.0 ns), as section *Clocks and
+resets* gives them.
+
+Redo at the top: the GDS merge, the top's timing with the new Liberty and
+SPEF views of the database you take, and the scan patterns.
+
 Changes from release 1.1.1
 --------------------------
 
-Release 1.2 is the release to take: the design and flow of commit
-``e6c063f``, signed off on both databases in one record run (README,
-Status), recorded in the commit titled *Release 1.2* (tag ``v1.2``). It
-removes most of the hold buffers of release 1.1.1: each bit of a DPCM store
+Release 1.2 was the design and flow of commit ``e6c063f``, signed off on
+both databases in one record run, recorded in the commit titled *Release
+1.2* (tag ``v1.2``). It removes most of the hold buffers of release 1.1.1: each bit of a DPCM store
 entry has one clock gate for its 16 stages, the scan chains are ordered
 again by the clock tree's leaves once the tree is built, and scan
 flip-flops with setup to spare take the RVT flavour (*VDEC specification*,
@@ -160,15 +207,14 @@ scan test.
 
 The core clock enters at the west pin and runs as a trunk along the centre
 of the core, with the leaves and the SRAM clock pins on one register tree.
-In the release 1.2 record run (commit ``e6c063f``) the insertion delay of
-``clk`` is 390.2 to 435.5 ps at SS, a skew of 45.3 ps, with 48.6 ps of
+In the release 1.2.1 record run (commit ``654f8ae``) the insertion delay
+of ``clk`` is 389.2 to 425.2 ps at SS, a skew of 36.0 ps, with 47.9 ps of
 worst slew at a clock pin (``make check-clock-tree``, extracted parasitics),
-within the project's own limits of 450, 60 and 60 ps; at TT it is 302.1 to
-336.1 ps and at FF 251.5 to 279.6 ps. The sign-off command puts the mean
-arrival at the port registers at 419.9 ps at SS, with a port skew of
-25.3 ps. The worst hold path at FF enters at ``pix_ready`` (+10.5 ps): its
-flip-flop is clocked 28 ps after that mean arrival. Use the
-Liberty views below for the exact arcs.
+within the project's own limits of 450, 60 and 60 ps; at TT it is 299.9 to
+327.8 ps and at FF 249.0 to 274.7 ps. The sign-off command puts the mean
+arrival at the port registers at 416.1 ps at SS, with a port skew of
+10.2 ps. The worst hold path at FF enters at ``pix_ready`` (+15.1 ps, into
+``u_pixel_out.pix_valid``). Use the Liberty views below for the exact arcs.
 
 Port timing
 -----------
@@ -290,8 +336,8 @@ delays as numbers and need no file of any tool's installation. The file
 is not handed off.
 
 On the ECO database the clock tree is the frozen one. With the raised
-capacitance ``make eco-clock-check`` reads an insertion delay of 436.7 ps, a
-skew of 45.8 ps and a worst clock-pin slew of 50.7 ps at SS, within the
-project's own limits of 450, 60 and 60 ps, in the release 1.2 record run of
-commit ``e6c063f``. The figures before and after the kit update are in the
+capacitance ``make eco-clock-check`` reads an insertion delay of 426.3 ps, a
+skew of 36.2 ps and a worst clock-pin slew of 49.9 ps at SS, within the
+project's own limits of 450, 60 and 60 ps, in the release 1.2.1 record run
+of commit ``654f8ae``. The figures before and after the kit update are in the
 note *Kit update: before and after*.
