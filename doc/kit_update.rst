@@ -8,6 +8,40 @@ routed frozen database: it replaces each banned instance, times the result
 with the raised capacitance at SS and FF in both modes, and repairs only what
 misses the layout stage's aims of 15 ps of setup and hold slack.
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 applied the ECO to its frozen database in its record run,
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
+``654f8ae`` (run record *Release 1.2.1*, section Record run). 47 banned
+instances were replaced by 94 allowed cells, 7 cells were resized and 1
+moved, because with the new kit the layout tool read +8.4 ps of setup at SS
+before repair, under the stage's aim of 15 ps; after one round it read
++16.6 ps of setup at SS and +16.5 ps of hold at FF. ``make eco-check`` found
+no banned instance, the macros, die, rows and pins equal to the frozen
+database's, and all nine chains flushing; ``make eco-equiv`` proved the ECO
+netlist equal to the RTL, and ``make eco-clock-check`` read 426.3 ps of
+insertion, 36.2 ps of skew and 49.9 ps of slew at SS.
+
+.. table:: Before and after the kit update, release 1.2.1 (sign-off)
+
+   ============================== ================ ================
+   figure                         frozen, old kit  ECO, new kit
+   ============================== ================ ================
+   setup at SS, func              +28.2 ps         +26.3 ps
+   hold at SS                     +42.6 ps         +42.8 ps
+   hold at FF                     +15.1 ps         +15.8 ps
+   IR drop, VDD (estimate)        0.77% (5.37 mV)  0.77% (5.38 mV)
+   IR drop, VSS (estimate)        0.89% (6.21 mV)  0.89% (6.22 mV)
+   power at TT (estimate)         81.9 mW          82.2 mW
+   cells of the netlist           109,816          109,859
+   placed cells                   125,022          125,069
+   banned instances               47               0
+   clock tree insertion, SS       425.2 ps         426.3 ps
+   clock tree skew, SS            36.0 ps          36.2 ps
+   verdict                        SIGNOFF PASS     SIGNOFF PASS
+   ============================== ================ ================
+
 Release 1.2
 -----------
 

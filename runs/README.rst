@@ -472,6 +472,36 @@ report lines, the cause and the fix of each.
      - 0
      - 34,064
      - release_1_2.rst
+   * - release 1.2.1 first record run, stopped in sign-off (design check failed: 13 bench runs, at most 12)
+     - f0461a1
+     - sign-off (stopped)
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - --
+     - release_1_2_1.rst
+   * - release 1.2.1 record run, make signoff --record, frozen database (SIGNOFF PASS; 3,047 hold buffers)
+     - 654f8ae
+     - sign-off
+     - +28.2
+     - 0
+     - +15.1
+     - 3
+     - 0
+     - 34,651
+     - release_1_2_1.rst
+   * - release 1.2.1 record run, ECO database sign-off (SIGNOFF PASS)
+     - 654f8ae
+     - sign-off
+     - +26.3
+     - 0
+     - +15.8
+     - 0
+     - 0
+     - 34,652
+     - release_1_2_1.rst
 
 Synthesis slack is the synthesis tool's own estimate of the layout. Slack
 from the clock tree to the ECO is the layout tool's, with both corners loaded

@@ -14,8 +14,8 @@ as one level, `vdec`, with eight SRAM macros.
 
 ![Standard cells by unit group, SRAMs named](doc/layout_units.png)
 
-The picture shows the routed design of release 1.2 from its record run on
-commit `e6c063f` (`make layout-picture` in that run), its standard cells
+The picture shows the routed design of release 1.2.1 from its record run on
+commit `654f8ae` (`make layout-picture` in that run), its standard cells
 coloured by unit group: west to east the four slice buffers with their
 lanes, the staging buffers (south) and the back end (north), the pool and
 the stacked coefficient buffers, the DPCM store and the stacked tile
@@ -25,54 +25,52 @@ of that run).
 
 ## Targets and results
 
-The release to take is release 1.2: the design and flow of commit
-`e6c063f`, signed off in one record run; the commit titled *Release 1.2*
-(tag `v1.2`) adds that run's records and these documents. Release 1.2 has
-the die, pins and macro places of release 1.1.1, and a new netlist, layout
-and views (integration notes, section Changes from release 1.1.1).
+The release to take is release 1.2.1: the design and flow of commit
+`654f8ae`, signed off in one record run; the commit titled *Release 1.2.1*
+(tag `v1.2.1`) adds that run's records and these documents. Release 1.2.1
+has the die, pins and macro places of release 1.1.1, and a new netlist,
+layout and views (integration notes, section Changes from release 1.2).
 
 The block has two databases: the frozen one, built from the RTL by the flow,
 and the kit-update ECO database, which `make eco` derives from it for the
 kit release that bans xp33 cells and AOI/OAI cells with a three-input stack
 and raises the M1 to M4 capacitance by 10%. Both columns come from one run,
 `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=14` on a clean checkout of
-commit `e6c063f` (run record runs/release_1_2.rst, section Record run),
+commit `654f8ae` (run record runs/release_1_2_1.rst, section Record run),
 which rebuilt the frozen database, ran `signoff/vdec.toml` and the own
 scripts, applied the ECO, checked it and ran `signoff/vdec_eco.toml`; every
-step passed and `make` exited 0. The release bars (`signoff run ...
---release`) run on the same build afterwards, one configuration at a time
-(Status).
+step passed and `make` exited 0.
 
 | target | specification | frozen database | ECO database | source |
 |---|---|---|---|---|
-| core clock, setup | 1.176 ns at SS, 0.63 V, 100 C, 5% OCV, 35 ps | +59.0 ps, TNS 0 | +56.2 ps, TNS 0 | sign-off `slack` |
-| hold | SS and FF, 10 ps | +10.5 ps at FF, +42.3 ps at SS | +11.0 ps at FF, +42.3 ps at SS | sign-off `slack` |
-| AHB clock and scan shift | 2.5 ns; 10 ns in shift, `scan_en` timed | met (shift setup +5.43 ns at SS) | met (shift setup +5.38 ns at SS) | sign-off `slack` |
-| port budgets and port skew | 530, 470 and 1,250 ps | met, port skew 25.3 ps at SS | met, port skew 25.7 ps at SS | sign-off `sdc`, `clocks` |
+| core clock, setup | 1.176 ns at SS, 0.63 V, 100 C, 5% OCV, 35 ps | +28.2 ps, TNS 0 | +26.3 ps, TNS 0 | sign-off `slack` |
+| hold | SS and FF, 10 ps | +15.1 ps at FF, +42.6 ps at SS | +15.8 ps at FF, +42.8 ps at SS | sign-off `slack` |
+| AHB clock and scan shift | 2.5 ns; 10 ns in shift, `scan_en` timed | met (shift setup +5.63 ns at SS) | met (shift setup +5.58 ns at SS) | sign-off `slack` |
+| port budgets and port skew | 530, 470 and 1,250 ps; scan ports 235 ps (chains 0 to 7) and 500 ps (chain 8) in func, 2,000 ps in shift | met, port skew 10.2 ps at SS | met, port skew 10.7 ps at SS | sign-off `sdc`, `clocks` |
 | slew, capacitance, fanout | Liberty limits | met | met | sign-off `electrical` |
 | throughput workload | at least 3,980 samples per 1,000 cycles | 3,990 | 3,990 | bench `+test=workload` |
 | DPCM rate | at least 3,980 on the `dpcm` run | 3,987 | 3,987 | bench `+test=dpcm`, sign-off `goals` |
-| DPCM rate, other content | at least 3,980 (own) | 3,987 to 4,000 on five cases | same RTL | `make dpcm-rate` |
-| cells | ceiling 150,000 | 107,278 after synthesis, 122,559 placed | 107,321 after the patch, 122,605 placed: 46 replaced by 92, none resized or moved | sign-off `size`, `placement` |
-| SLVT share | at most 35% of instances | 5.03% of the routed netlist | -- | `make slvt-final` |
-| outline | 4:1 die, 50% at start, die at most 66,626 um2 | 516.24 x 129.06 um, 66,626 um2, release 1.1.1's die (routed 58.7%) | unchanged | floorplan, sign-off `goals` |
-| IR drop | 3% per rail | VDD 0.78% (5.49 mV), VSS 0.87% (6.08 mV) | VDD 0.79% (5.50 mV), VSS 0.87% (6.09 mV) | sign-off `ir` |
-| power, workload | (for IR drop) | 80.1 mW at TT | 80.4 mW at TT | sign-off `power` |
+| DPCM rate, other content | at least 3,980 (own) | 3,987 to 4,000 on twelve cases | same RTL | `make dpcm-rate` |
+| cells | ceiling 150,000 | 109,816 after synthesis, 125,022 placed | 109,859 after the patch, 125,069 placed: 47 replaced by 94, 7 resized, 1 moved | sign-off `size`, `placement` |
+| SLVT share | at most 35% of instances | 3.39% of the routed netlist | -- | `make slvt-final` |
+| outline | 4:1 die, 50% at start, die at most 66,626 um2 | 516.24 x 129.06 um, 66,626 um2, release 1.1.1's die (routed 59.7%) | unchanged | floorplan, sign-off `goals` |
+| IR drop | 3% per rail | VDD 0.77% (5.37 mV), VSS 0.89% (6.21 mV) | VDD 0.77% (5.38 mV), VSS 0.89% (6.22 mV) | sign-off `ir` |
+| power, workload | (for IR drop) | 81.9 mW at TT | 82.2 mW at TT | sign-off `power` |
 | DRC, LVS | no error class beyond a stock block's | pass | pass | sign-off `drc`, `lvs` |
-| coverage | 90% of lines and branches | 99.6% of lines, 99.7% of branches | 99.6% of lines, 99.7% of branches | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | sign-off `mutants` |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.7% of branches | 99.7% of lines, 99.7% of branches | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | sign-off `mutants` |
 | equivalence | final netlist equal to the RTL | proved | proved | sign-off `equiv`, `rtl`; `make equiv-final`, `make eco-equiv` |
 | gate-level simulation | the bench on the final netlist | pass, 24 of 24 | pass, 24 of 24 | sign-off `gatesim` |
-| banned cells | none after the kit update | 46 (before the update) | 0 | `make eco-check` |
+| banned cells | none after the kit update | 47 (before the update) | 0 | `make eco-check` |
 | outline, pins, macros | unchanged from release 1.1.1, and by the ECO | equal to release 1.1.1's | unchanged | `make check-boundary`, `make eco-check` |
-| clock tree | own limits: skew 60 ps, insertion 450 ps, slew 60 ps | skew 45.3 ps, insertion 435.5 ps, slew 48.6 ps at SS | skew 45.8 ps, insertion 436.7 ps, slew 50.7 ps at SS | `make check-clock-tree`, `eco-clock-check` |
-| scan | full scan, 9 chains | 8 chains of 6,073 on clk, 1 of 92 on ahb_clk, all flush | all flush | `make dft-check`, `make eco-check` |
+| clock tree | own limits: skew 60 ps, insertion 450 ps, slew 60 ps | skew 36.0 ps, insertion 425.2 ps, slew 47.9 ps at SS | skew 36.2 ps, insertion 426.3 ps, slew 49.9 ps at SS | `make check-clock-tree`, `eco-clock-check` |
+| scan | full scan, 9 chains | 7 chains of 6,208 and 1 of 6,207 on clk, 1 of 92 on ahb_clk, all flush | all flush | `make dft-check`, `make eco-check` |
 
 Flat timing across a hierarchy does not apply: VDEC is one level. Power and
 IR drop rest on the SRAMs' typical-only models and the specification's
 macro powers, so they are estimates. The worst hold path at FF is the input
-`pix_ready` into a flip-flop clocked 28 ps after the mean arrival that the
-port budgets count from (run record *Release 1.2*). The note *Kit update:
+`pix_ready` into `u_pixel_out.pix_valid`, at +15.1 ps (run record *Release
+1.2.1*). The note *Kit update:
 before and after* (doc/kit_update.rst) gives the ECO's figures of each
 release, and the integration notes say which database to take and what
 changed from each earlier release.
@@ -84,16 +82,63 @@ the die 4:1, timed `scan_en` in shift mode and flushed the ECO database's
 scan chains. Release 1.1.1 rebuilt its clock tree so that it meets the
 project's own limits, and took both databases through sign-off from one
 checkout. Release 1.2 takes the hold buffers out of the DPCM store and keeps
-release 1.1.1's die, pins and macro places.
+release 1.1.1's die, pins and macro places. Release 1.2.1 keeps that
+boundary and mends three faults of release 1.2's RTL.
 
-Signed off: release 1.2, both databases, in the record run named above.
+Signed off: release 1.2.1, both databases, in the record run named above.
 The frozen database gives SIGNOFF PASS for `vdec` (27 checks passed), with
 every own script passing, and the ECO database SIGNOFF PASS for `vdec_eco`
 (28 checks passed) after `make eco-check`, `make eco-equiv` and
-`make eco-clock-check` passed. On that build, one after the other,
-`--release` gave SIGNOFF PASS for `vdec_eco` (29 checks) and `vdec` (28
-checks), their figures equal to the record's (run record *Release 1.2*,
-section Release bars).
+`make eco-clock-check` passed. The release bars (`signoff run ...
+--release`) were not run on release 1.2.1's build.
+
+### Release 1.2.1
+
+The stream input decides each slice header once, from the `CTRL.enable`
+and the geometry of the cycle in which the port takes its beat, and a good
+header counts in `STATUS.busy` from the second cycle after that beat
+(interface, section Registers). A block enters the tile buffer that the
+pixel output is still reading only if the reader can leave it before the
+block's writes land, and the pixel output queues up to 24 read words, so
+the block returns to one block per 16 cycles after any back-pressure on
+`pix_ready` (specification, section Back end and tile buffers). When a slot
+decision finds the served lane's block still read from staging and no block
+of that lane in the pool, the slot waits for the lane's next block, and
+after a turn closes the other lanes copy while more than 12 slots are free
+(specification, section Coefficient pool and scheduler). Both sign-off
+configurations hold the scan ports to their budgets in each mode. The run
+record *Release 1.2.1* gives the faults, the tests that show them and the
+figures before and after.
+
+Against release 1.2, frozen database, each from its record run (release
+1.2: commit `e6c063f`; release 1.2.1: commit `654f8ae`):
+
+| item | release 1.2 | release 1.2.1 | target of 1.2 |
+|---|---|---|---|
+| hold buffers | 2,889 | 3,047 | at most 5,000 |
+| placed instances | 122,559 | 125,022 | at most 125,000 (missed by 22) |
+| standard-cell area (`cell_area_um2`) | 25,636 um2 | 26,224 um2 | at most 27,000 um2 |
+| power on the workload at TT (`power_mw`) | 80.1 mW | 81.9 mW | below 81.5 mW (missed) |
+| setup at SS | +59.0 ps | +28.2 ps | met |
+| hold at FF, TT, SS | +10.5, +26.2, +42.3 ps | +15.1, +27.3, +42.6 ps | met |
+| IR drop, VDD and VSS | 0.78%, 0.87% | 0.77%, 0.89% | 3% |
+| clock tree at SS: insertion, skew, slew | 435.5, 45.3, 48.6 ps | 425.2, 36.0, 47.9 ps | 450, 60, 60 ps |
+| workload, `dpcm` run | 3,990, 3,987 | 3,990, 3,987 | 3,980 or more |
+| `make dpcm-rate` | 3,987 to 4,000 (five cases) | 3,987 to 4,000 (twelve cases) | 3,980 or more |
+| rate after a stall of `pix_ready` (back-end bench) | 2,278 to 2,285 | 4,000 | -- |
+| rate with `pix_ready` high in 99% of cycles (back-end bench) | 2,298 to 2,302 | 3,924 to 3,951 | -- |
+| die, pins, macros | release 1.1.1's | equal to release 1.1.1's | unchanged |
+
+The targets of release 1.2 on placed instances and power are missed by
+release 1.2.1. The repairs add 1,079 registers (49,755 against 48,676), most
+of them in the read queue of 24 words, 2,463 placed instances and 1.8 mW;
+how these split between the repairs was not measured. Neither figure is a
+limit of the specification (a ceiling of 150,000 cells; the power serves the
+IR-drop analysis, which passes).
+
+No ECO or metal patch was written for release 1.2's layout, so none is kept
+for it: the flow's timing ECO stage and the kit-update ECO run on every
+layout that the flow builds.
 
 ### Release 1.2
 
@@ -149,23 +194,26 @@ Nothing is listed in `signoff/pending`.
 
 Listed weaknesses: the lanes' rate depends on the phase they settle into, so
 the rate figures hold for the content measured (run record *DPCM store*);
+a block issued to a held slot cannot itself be followed, so a served lane
+whose pool is empty for three blocks in a row loses a slot; under random
+back-pressure the pixel port loses a little more than the cycles in which
+`pix_ready` is low (3,924 to 3,951 against 3,960 with 99%);
 the mutant that breaks the lane of a DPCM block read from staging survives
 the top-level bench, because with 32 entries the store is practically never
 full there, and is caught by the pool unit bench's fallback test with 3
 entries; two sign-off runs of this design do not fit the machine's 47 GB
 side by side, so they run one after the other; the store unit bench cannot
 see which flip-flops a gate drives, which `make check-store-gates` checks on
-the layout instead; the worst hold path at FF, from the input `pix_ready`,
-has 10.5 ps in sign-off where the layout tool's final report read no path
-under the flow's 15 ps margin, which was not traced; the SLVT share rose
-from the candidate's 3.12% to 5.03% for a cause not traced; re-timed from
-its saved database, release 1.1.1's tree reads 3.7 ps less hold slack
-before repair than in the clock-tree stage's own session, which was not
-traced.
+the layout instead; release 1.2.1 misses release 1.2's targets on placed
+instances (125,022 against 125,000) and power (81.9 against 81.5 mW);
+setup at SS fell from +59.0 to +28.2 ps, on a lane's code-loop path that the
+repairs did not touch, and the cause was not traced; re-timed from its saved
+database, release 1.1.1's tree reads 3.7 ps less hold slack before repair
+than in the clock-tree stage's own session, which was not traced.
 
-Releases by commit (a clone of main carries no tags): release 1.2 is the
-design of commit `e6c063f`, recorded in the commit titled *Release 1.2*
-(tag `v1.2`); release 1.1.1 is commit `fa8387d` (tag `v1.1.1`), release 1.1
+Releases by commit (a clone of main carries no tags): release 1.2.1 is the
+design of commit `654f8ae`, recorded in the commit titled *Release 1.2.1*
+(tag `v1.2.1`); release 1.2 is commit `e6c063f` (tag `v1.2`); release 1.1.1 is commit `fa8387d` (tag `v1.1.1`), release 1.1
 commit `397bd3a` (tag `v1.1`, clock tree over its own limits, ECO database
 not signed off) and release 1.0 commit `37c9c2b` (tag `v1.0`); each stays
 buildable from its commit.
