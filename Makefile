@@ -12,6 +12,10 @@ DESIGN := design.json
 LANES ?= 4
 FUNC_SDC := constraints/vdec_func.sdc
 SIGNOFF_CONFIG := signoff/vdec.toml
+# Extended top-level bench, generated from the top-level bench and a patch
+MORE_DIR := $(BUILD)/bench/more
+MORE_SOURCE := $(MORE_DIR)/vdec_tb_more.sv
+MORE_PATCH := tb/more/vdec_tb_more.patch
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 RTL_FILES = $(shell scripts/design_info.py $(DESIGN) files)
@@ -32,7 +36,7 @@ EQUIV_NETLIST ?= $(PLACED_NETLIST)
 
 include scripts/checks.mk
 
-.PHONY: all model cases bench dpcm-rate unit signoff-frozen dft-check-final slvt-final equiv-final unit-build unit-run-options synth sizing equiv equiv-selftest early check check-selftest \
+.PHONY: all model cases bench bench-more-source dpcm-rate unit signoff-frozen dft-check-final slvt-final equiv-final unit-build unit-run-options synth sizing equiv equiv-selftest early check check-selftest \
   flow-check flow-check-selftest signoff-quick ci signoff clean FORCE
 
 all: synth
@@ -65,6 +69,28 @@ $(BENCH_DIR)/bench.bin: $(BENCH_DIR)/inputs.hash
 bench: $(BENCH_DIR)/bench.bin
 	scripts/run_bench.py $< --design $(DESIGN) --logs $(BENCH_DIR)/logs
 
+# Extended top-level bench vdec_tb_more: the top-level bench with the patch in
+# tb/more, which adds the enable-clear test and the +valid_percent option. The
+# source is generated, not committed; the patch must apply exactly.
+
+$(MORE_DIR)/source.hash: FORCE
+	@scripts/input_hash.sh $@ tb/vdec_tb.sv $(MORE_PATCH)
+
+$(MORE_SOURCE): $(MORE_DIR)/source.hash
+	@mkdir -p $(@D)
+	patch --fuzz=0 --reject-file=- -o - tb/vdec_tb.sv $(MORE_PATCH) > $@.tmp
+	mv $@.tmp $@
+
+$(MORE_DIR)/inputs.hash: FORCE | $(DESIGN)
+	@scripts/input_hash.sh $@ $(TOOL_VERSIONS) tools/tools.mk $(DESIGN) $(RTL_FILES) $(BENCH_MODELS) tb/vdec_tb.sv $(MORE_PATCH)
+
+$(MORE_DIR)/bench.bin: $(MORE_DIR)/inputs.hash $(MORE_SOURCE)
+	rm -rf $(MORE_DIR)/obj
+	$(call bench_build,$(MORE_DIR)/obj,vdec_tb_more,$(BENCH_MODELS) $(RTL_FILES) $(MORE_SOURCE),$(BENCH_INC),$(BENCH_TIMESCALE))
+	cp $(MORE_DIR)/obj/vdec_tb_more $@
+
+bench-more-source: $(MORE_SOURCE)
+
 # Unit benches, each run.sh builds through unit-build
 UNIT_BENCHES := $(sort $(wildcard tb/unit/*/run.sh))
 
@@ -85,7 +111,7 @@ unit-run-options:
 	@$(foreach seed,$(UNIT_SEEDS),echo '$(seed) $(call unit_run_options,$(seed))';)
 
 # Rate of mixed and all-DPCM cases against the workload's goal
-dpcm-rate: $(BENCH_DIR)/bench.bin
+dpcm-rate: $(MORE_DIR)/bench.bin
 	scripts/dpcm_rate.py $< --design $(DESIGN) --out $(BUILD)/dpcm_rate
 
 # Synthesis at the slow corner
@@ -181,7 +207,7 @@ check-selftest:
 # Sign-off groups that need only the sources
 CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 
-signoff-quick:
+signoff-quick: $(MORE_SOURCE)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(CI_SIGNOFF_ONLY) --out $(BUILD)/signoff/quick
 
 # Continuous integration
@@ -230,7 +256,7 @@ signoff:
 	echo "signoff: every step passed"
 
 # The sign-off command on the frozen database
-signoff-frozen:
+signoff-frozen: $(MORE_SOURCE)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # dft-check on the routed netlist

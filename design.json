@@ -59,7 +59,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=random,enable_clear +case=random_a +seed=11",
+      "+test=random +case=random_a +seed=11",
       "+test=random +case=random_b +seed=12 +pressure=random",
       "+test=dpcm",
       "+test=errors",

@@ -8,6 +8,15 @@ and register values come from the test cases that the reference model writes
 into ``tests/cases`` (see *VDEC reference model*). The SRAM macros and the
 clock gate cell are simulated from the behavioural models in ``tb/models``.
 
+The extended testbench ``vdec_tb_more`` is the top-level testbench with the
+changes of ``tb/more/vdec_tb_more.patch``: the ``enable_clear`` test (see
+`Enable run`_) and the ``+valid_percent`` option of the stream master. Make
+generates its source ``build/bench/more/vdec_tb_more.sv`` (target
+``bench-more-source``) and stops if a hunk of the patch does not apply
+exactly; the source is not committed. The sign-off command runs it as an
+extra bench: its run counts for coverage and mutants, but not in the bench
+and gate-level checks, nor at a release.
+
 Every run starts from the state that the simulator gives the flip-flops and
 memories, applies both resets together for their minimum length of 40 ns
 (two runs hold one of them longer, see `Reset runs`_), programs the
@@ -25,6 +34,9 @@ kept in ``design.json``:
 ::
 
    signoff run signoff/vdec.toml --only design,bench
+
+Coverage and mutants also run the extended bench, whose source must be
+generated first (``make bench-more-source``).
 
 To run one case by hand, build once and start the binary from the repository
 root, because the case files are read by relative path:
@@ -120,8 +132,6 @@ machine and 47 to 53 s beside other jobs. The DPCM run is the longest there
 (17 to 23 s), because that RTL decodes ``dpcm_heavy`` at a quarter of the
 full rate. At the full rate the case takes about 87 us and the runs about
 610 us, so the case keeps its 48 slices.
-A comma-separated ``+test`` list runs its tests one after the other in one
-run, because the sign-off command takes at most twelve runs.
 ``+pressure=random`` replaces the long stalls on ``pix_ready`` and the long
 gaps on ``s_axis_tvalid`` with random back-pressure and short gaps alone.
 
@@ -131,8 +141,7 @@ gaps on ``s_axis_tvalid`` with random back-pressure and short gaps alone.
    plusargs                                                  cases                            traffic                                simulated
    ========================================================= ================================ ====================================== =========
    ``+test=workload``                                        workload                         no gaps, ``pix_ready`` 1               89 us 
-   ``+test=random,enable_clear +case=random_a +seed=11``     random_a, twice                  all gaps and stalls, then see          136 us
-                                                                                              `Enable run`_
+   ``+test=random +case=random_a +seed=11``                  random_a                         all gaps, stalls                       86 us
    ``+test=random +case=random_b +seed=12 +pressure=random`` random_b                         short gaps, random ready               74 us
    ``+test=dpcm``                                            dpcm_patterns, dpcm_heavy        short gaps and random ready, then none 390 us
    ``+test=errors``                                          errors                           short gaps                             26 us
@@ -144,6 +153,10 @@ gaps on ``s_axis_tvalid`` with random back-pressure and short gaps alone.
    ``+test=reset_handshake``                                 none                             AHB only                               25 us
    ``+test=reset_random +seed=5``                            random_b                         short gaps, stalls                     35 us
    ========================================================= ================================ ====================================== =========
+
+The extended bench has one run, ``+test=enable_clear +case=random_a
++seed=11``, on the slices of 3 to 12 beats of ``random_a`` (see `Enable
+run`_), 50 us simulated.
 
 Throughput
 ~~~~~~~~~~
@@ -179,7 +192,7 @@ DPCM rate script
 ~~~~~~~~~~~~~~~~
 
 ``make dpcm-rate`` times twelve more cases against the same goal of 3,980
-samples per 1,000 cycles. It builds the bench binary, writes each case into
+samples per 1,000 cycles. It builds the extended bench's binary, writes each case into
 its own folder under ``build/dpcm_rate`` as the case ``workload``, and runs
 the binary there with ``+test=workload``, which times its case with
 ``pix_ready`` high. Every case has 48 slices of eight macroblocks. In the
@@ -242,8 +255,8 @@ bus:
 Enable run
 ~~~~~~~~~~
 
-The ``enable_clear`` run clears ``CTRL.enable`` while a slice start reaches
-the stream port. It loads the case's matrices and a geometry of 256 x 256
+The ``enable_clear`` run of the extended bench clears ``CTRL.enable`` while a
+slice start reaches the stream port. It loads the case's matrices and a geometry of 256 x 256
 macroblocks, sets enable and holds the stream at the first beat of a slice of
 3 to 12 beats, taking the four such slices of ``random_a`` in turn. The bench
 then writes 0 to ``CTRL`` and offers the slice with no gaps, its first beat

@@ -138,5 +138,5 @@ eco-check-selftest: $(ECO_LAYOUT)/5_final.def $(FROZEN_LAYOUT)/5_final.def $(KIT
 	$(MAKE) --no-print-directory eco-scan-flush-selftest
 
 # Whole sign-off of the ECO database
-eco-signoff: eco eco-gds
+eco-signoff: eco eco-gds $(MORE_SOURCE)
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS)

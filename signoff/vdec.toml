@@ -137,3 +137,11 @@ reason = "read data and the error flag are held stable while the acknowledge is 
 [power]
 sources.VDD = [["M9", 28.120, 39.530], ["M9", 23.120, 39.530], ["M9", 18.120, 39.530], ["M9", 13.120, 39.530], ["M9", 78.120, 39.530], ["M9", 73.120, 39.530], ["M9", 68.120, 39.530], ["M9", 63.120, 39.530], ["M9", 128.120, 39.530], ["M9", 123.120, 39.530], ["M9", 118.120, 39.530], ["M9", 113.120, 39.530], ["M9", 178.120, 39.530], ["M9", 173.120, 39.530], ["M9", 168.120, 39.530], ["M9", 163.120, 39.530], ["M9", 228.120, 39.530], ["M9", 223.120, 39.530], ["M9", 218.120, 39.530], ["M9", 213.120, 39.530], ["M9", 278.120, 39.530], ["M9", 273.120, 39.530], ["M9", 268.120, 39.530], ["M9", 263.120, 39.530], ["M9", 328.120, 39.530], ["M9", 323.120, 39.530], ["M9", 318.120, 39.530], ["M9", 313.120, 39.530], ["M9", 378.120, 39.530], ["M9", 373.120, 39.530], ["M9", 368.120, 39.530], ["M9", 363.120, 39.530], ["M9", 428.120, 39.530], ["M9", 423.120, 39.530], ["M9", 418.120, 39.530], ["M9", 413.120, 39.530], ["M9", 478.120, 39.530], ["M9", 473.120, 39.530], ["M9", 468.120, 39.530], ["M9", 463.120, 39.530], ["M9", 28.120, 89.530], ["M9", 23.120, 89.530], ["M9", 18.120, 89.530], ["M9", 13.120, 89.530], ["M9", 78.120, 89.530], ["M9", 73.120, 89.530], ["M9", 68.120, 89.530], ["M9", 63.120, 89.530], ["M9", 128.120, 89.530], ["M9", 123.120, 89.530], ["M9", 118.120, 89.530], ["M9", 113.120, 89.530], ["M9", 178.120, 89.530], ["M9", 173.120, 89.530], ["M9", 168.120, 89.530], ["M9", 163.120, 89.530], ["M9", 228.120, 89.530], ["M9", 223.120, 89.530], ["M9", 218.120, 89.530], ["M9", 213.120, 89.530], ["M9", 278.120, 89.530], ["M9", 273.120, 89.530], ["M9", 268.120, 89.530], ["M9", 263.120, 89.530], ["M9", 328.120, 89.530], ["M9", 323.120, 89.530], ["M9", 318.120, 89.530], ["M9", 313.120, 89.530], ["M9", 378.120, 89.530], ["M9", 373.120, 89.530], ["M9", 368.120, 89.530], ["M9", 363.120, 89.530], ["M9", 428.120, 89.530], ["M9", 423.120, 89.530], ["M9", 418.120, 89.530], ["M9", 413.120, 89.530], ["M9", 478.120, 89.530], ["M9", 473.120, 89.530], ["M9", 468.120, 89.530], ["M9", 463.120, 89.530]]
 sources.VSS = [["M9", 50.620, 39.530], ["M9", 45.620, 39.530], ["M9", 40.620, 39.530], ["M9", 100.620, 39.530], ["M9", 95.620, 39.530], ["M9", 90.620, 39.530], ["M9", 150.620, 39.530], ["M9", 145.620, 39.530], ["M9", 140.620, 39.530], ["M9", 200.620, 39.530], ["M9", 195.620, 39.530], ["M9", 190.620, 39.530], ["M9", 250.620, 39.530], ["M9", 245.620, 39.530], ["M9", 240.620, 39.530], ["M9", 300.620, 39.530], ["M9", 295.620, 39.530], ["M9", 290.620, 39.530], ["M9", 350.620, 39.530], ["M9", 345.620, 39.530], ["M9", 340.620, 39.530], ["M9", 400.620, 39.530], ["M9", 395.620, 39.530], ["M9", 390.620, 39.530], ["M9", 450.620, 39.530], ["M9", 445.620, 39.530], ["M9", 440.620, 39.530], ["M9", 500.620, 39.530], ["M9", 495.620, 39.530], ["M9", 490.620, 39.530], ["M9", 50.620, 89.530], ["M9", 45.620, 89.530], ["M9", 40.620, 89.530], ["M9", 100.620, 89.530], ["M9", 95.620, 89.530], ["M9", 90.620, 89.530], ["M9", 150.620, 89.530], ["M9", 145.620, 89.530], ["M9", 140.620, 89.530], ["M9", 200.620, 89.530], ["M9", 195.620, 89.530], ["M9", 190.620, 89.530], ["M9", 250.620, 89.530], ["M9", 245.620, 89.530], ["M9", 240.620, 89.530], ["M9", 300.620, 89.530], ["M9", 295.620, 89.530], ["M9", 290.620, 89.530], ["M9", 350.620, 89.530], ["M9", 345.620, 89.530], ["M9", 340.620, 89.530], ["M9", 400.620, 89.530], ["M9", 395.620, 89.530], ["M9", 390.620, 89.530], ["M9", 450.620, 89.530], ["M9", 445.620, 89.530], ["M9", 440.620, 89.530], ["M9", 500.620, 89.530], ["M9", 495.620, 89.530], ["M9", 490.620, 89.530]]
+
+# The extended top-level bench (make bench-more-source builds its source from
+# the top-level bench and tb/more/vdec_tb_more.patch): CTRL.enable cleared at a
+# slice start, 30 trials on the slices of 3 to 12 beats of case random_a.
+[[extra_bench]]
+top = "vdec_tb_more"
+files = ["build/bench/more/vdec_tb_more.sv"]
+plusargs = ["+test=enable_clear +case=random_a +seed=11"]

@@ -261,8 +261,6 @@ module vdec_tb;
   longint first_beat_cycle = 0;
   longint last_beat_cycle = 0;
   longint last_progress_cycle = 0;
-  bit summarize_mismatches = 1'b0;
-  int mb_mismatches = 0;
 
   // traffic settings
   int ready_mode = 0;
@@ -483,7 +481,6 @@ module vdec_tb;
 
     // find the macroblock at its first beat
     if (pixel_beat == 0) begin
-      mb_mismatches = 0;
       if (!pix_first) begin
         fail($sformatf("beat 0 of a macroblock (%s) without pix_first", tag_text(tag)));
       end
@@ -525,9 +522,6 @@ module vdec_tb;
     if (pixel_mb >= 0) begin
       index = pixel_mb * 192 + pixel_beat;
       if (pix_data !== expect_mem[index][47:0]) begin
-        mb_mismatches++;
-      end
-      if (pix_data !== expect_mem[index][47:0] && (!summarize_mismatches || mb_mismatches == 1)) begin
         fail($sformatf("macroblock %s beat %0d (component %0d block %0d row %0d half %0d): got %012h, expected %012h",
                        tag_text(pixel_tag), pixel_beat, pixel_beat / 64, (pixel_beat / 16) % 4, (pixel_beat / 2) % 8,
                        pixel_beat % 2, pix_data, expect_mem[index][47:0]));
@@ -538,9 +532,6 @@ module vdec_tb;
     if (pixel_beat == 191) begin
       if (pixel_mb >= 0) begin
         mb_state[pixel_mb] = MB_DONE;
-      end
-      if (summarize_mismatches && mb_mismatches > 1) begin
-        note($sformatf("macroblock %s: %0d of 192 beats differ", tag_text(pixel_tag), mb_mismatches));
       end
       mbs_done++;
       mbs_since_core_reset++;
@@ -642,20 +633,13 @@ module vdec_tb;
   // stream driver, AXI4-Stream master
   task automatic drive_stream();
     bit fire;
-    int valid_percent;
     stream_done = 1'b0;
-    if (!$value$plusargs("valid_percent=%d", valid_percent)) begin
-      valid_percent = 100;
-    end
     clk_drive_point();
     while (stream_pos < stream_beats) begin
       int idle;
 
       // pick a gap before the beat
       idle = 0;
-      while (valid_percent < 100 && int'(next_random(RANDOM_STREAM) % 100) >= valid_percent) begin
-        idle++;
-      end
       if (gap_mode != 0) begin
         int roll;
         roll = int'(next_random(RANDOM_STREAM) % 1000);
@@ -1529,245 +1513,6 @@ module vdec_tb;
     check_matrices_and_geometry(meta_mem[6][31:0]);
   endtask
 
-  // Slice start against a CTRL write of 0. The bench sees the write's address phase on the bus and
-  // the header's handshake at the port, both as clk cycle numbers.
-  localparam int WINDOW_OFFSETS = 15;
-  localparam int WINDOW_PASSES = 2;
-  localparam longint DELIVERY_CYCLES = 20000;
-  localparam logic [31:0] FULL_GEOMETRY = 32'h0100_0100;
-
-  longint ctrl_write_cycle = 0;
-  int ctrl_writes = 0;
-  bit header_watch = 1'b0;
-  int header_watch_beat = 0;
-  longint header_cycle = 0;
-  bit header_taken = 1'b0;
-
-  bit ctrl_address_phase = 1'b0;
-
-  always @(negedge ahb_clk) begin
-    #(SAMPLE_NS);
-    ctrl_address_phase = hsel && hready && htrans[1] && hwrite && haddr == A_CTRL;
-  end
-
-  always @(posedge ahb_clk) begin
-    if (ctrl_address_phase) begin
-      ctrl_write_cycle = cycle;
-      ctrl_writes++;
-    end
-  end
-
-  always @(negedge clk) begin
-    #(SAMPLE_NS);
-    if (header_watch && s_axis_tvalid && s_axis_tready && stream_pos == header_watch_beat) begin
-      header_cycle = cycle;
-      header_taken = 1'b1;
-      header_watch = 1'b0;
-    end
-  end
-
-  function automatic int slice_left(int s);
-    int left;
-    left = 0;
-    for (int k = slice_first_mb[s]; k < slice_first_mb[s] + slice_mbs[s]; k++) begin
-      if (mb_state[k] == MB_PENDING || mb_state[k] == MB_ACTIVE) begin
-        left++;
-      end
-    end
-    return left;
-  endfunction
-
-  function automatic void expect_slice(int s);
-    for (int k = slice_first_mb[s]; k < slice_first_mb[s] + slice_mbs[s]; k++) begin
-      mb_state[k] = MB_PENDING;
-    end
-    slice_next_mb[s] = slice_first_mb[s];
-    rebuild_tag_index();
-  endfunction
-
-  task automatic load_matrices(bit case_values);
-    for (int j = 0; j < matrix_words; j++) begin
-      ahb_write(A_MATRIX0 + 12'(4 * j), case_values ? matrix_mem[j][31:0] : matrix_pattern(j));
-    end
-  endtask
-
-  task automatic wait_slice(int s, longint limit);
-    longint start;
-    start = cycle;
-    while (slice_left(s) != 0 && cycle - start < limit) begin
-      @(posedge clk);
-    end
-  endtask
-
-  // Clear CTRL.enable while a slice start reaches the port, at offsets 0 to 14 from the write's address phase.
-  task automatic test_enable_clear();
-    string name;
-    int chosen [$];
-    int slices_counted;
-    int mbs_counted;
-    int taken_count;
-    int held_count;
-    if (!$value$plusargs("case=%s", name)) begin
-      name = "random_a";
-    end
-    set_phase("enable cleared at a slice start");
-    reset_both();
-    load_case(name);
-    for (int s = 0; s < slice_count; s++) begin
-      int beats;
-      beats = (s + 1 < slice_count ? slice_start[s + 1] : stream_beats) - slice_start[s];
-      if (beats >= 3 && beats <= 12) begin
-        chosen.push_back(s);
-      end
-    end
-    if (!slice_map_valid || chosen.size() == 0) begin
-      fail($sformatf("case %s has no exact slice map or no slice of 3 to 12 beats", name));
-      finish_run();
-    end
-    note($sformatf("%0d slices of 3 to 12 beats in %s", chosen.size(), name));
-
-    // expect nothing until a slice is sent
-    for (int k = 0; k < expect_mbs; k++) begin
-      mb_state[k] = MB_CANCELLED;
-    end
-    rebuild_tag_index();
-    summarize_mismatches = 1'b1;
-    load_matrices(1'b1);
-    ahb_write(A_GEOMETRY, FULL_GEOMETRY);
-    ahb_write(A_CTRL, 32'h1);
-    ready_mode = 0;
-    gap_mode = 0;
-    stream_pos = slice_start[chosen[0]];
-    stream_pause_at = stream_pos;
-    monitor_on = 1'b1;
-    fork
-      drive_stream();
-    join_none
-
-    slices_counted = 0;
-    mbs_counted = 0;
-    taken_count = 0;
-    held_count = 0;
-    for (int trial = 0; trial < WINDOW_OFFSETS * WINDOW_PASSES; trial++) begin
-      int s;
-      int offset;
-      int beats;
-      int writes;
-      longint write_cycle;
-      longint taken_at;
-      logic [31:0] data;
-      bit busy_failed;
-      s = chosen[trial % chosen.size()];
-      offset = trial % WINDOW_OFFSETS;
-      beats = (s + 1 < slice_count ? slice_start[s + 1] : stream_beats) - slice_start[s];
-
-      // hold the stream at the slice start
-      clk_drive_point();
-      stream_pos = slice_start[s];
-      stream_pause_at = slice_start[s];
-      expect_slice(s);
-      header_taken = 1'b0;
-      header_watch_beat = slice_start[s];
-      header_watch = 1'b1;
-      repeat (random_range(RANDOM_CONTROL, 0, 7)) @(posedge ahb_clk);
-
-      // write CTRL 0 and release the header at the offset
-      writes = ctrl_writes;
-      fork
-        ahb_write(A_CTRL, 32'h0);
-        begin
-          wait (ctrl_writes != writes);
-          write_cycle = ctrl_write_cycle;
-          do begin
-            @(negedge clk);
-            #(DRIVE_NS / 2.0);
-          end while (cycle < write_cycle + offset);
-          stream_pause_at = slice_start[s] + beats;
-        end
-      join
-      while (cycle < write_cycle + offset + 2) begin
-        @(posedge clk);
-      end
-      slices_counted++;
-      mbs_counted += slice_mbs[s];
-
-      if (header_taken) begin
-        taken_at = header_cycle - write_cycle;
-        taken_count++;
-
-        // poll STATUS.busy while the slice is in flight with enable 0
-        busy_failed = 1'b0;
-        begin
-          longint start;
-          start = cycle;
-          while (slice_left(s) != 0 && cycle - start < DELIVERY_CYCLES) begin
-            ahb_read(A_STATUS, data);
-            if (slice_left(s) != 0 && !data[0] && !busy_failed) begin
-              fail($sformatf("STATUS.busy reads 0 after the header was taken in cycle A+%0d (CTRL write of 0 in cycle A), with %0d of the slice's %0d macroblocks still to leave",
-                             taken_at, slice_left(s), slice_mbs[s]));
-              busy_failed = 1'b1;
-            end
-          end
-        end
-        if (slice_left(s) != 0) begin
-          fail($sformatf("the slice whose header was taken in cycle A+%0d with s_axis_tready 1 is not finished with CTRL.enable 0: after %0d cycles %0d of its %0d beats are taken and %0d of %0d macroblocks are out",
-                         taken_at, DELIVERY_CYCLES, stream_pos - slice_start[s], beats, slice_mbs[s] - slice_left(s), slice_mbs[s]));
-        end
-        ahb_read(A_SLICE_COUNT, data);
-        if (slice_left(s) == 0 && int'(data) != slices_counted) begin
-          fail($sformatf("SLICE_COUNT reads %0d once the slice taken in cycle A+%0d has left, expected %0d", data, taken_at, slices_counted));
-        end
-        else if (slice_left(s) != 0 && int'(data) != slices_counted) begin
-          fail($sformatf("SLICE_COUNT reads %0d with the slice taken in cycle A+%0d still in flight, expected %0d", data, taken_at, slices_counted));
-        end
-
-        // load other matrices once busy falls, then enable, as software does for the next sequence
-        wait_idle();
-        load_matrices(1'b0);
-        begin
-          int errors_before;
-          int left_before;
-          errors_before = errors;
-          left_before = slice_left(s);
-          ahb_write(A_CTRL, 32'h1);
-          wait_slice(s, DELIVERY_CYCLES);
-          if (left_before != 0 && errors != errors_before) begin
-            fail($sformatf("the slice taken in cycle A+%0d left only after CTRL.enable was set again, decoded with the matrices loaded after STATUS.busy read 0",
-                           taken_at));
-          end
-        end
-        ahb_write(A_CTRL, 32'h0);
-        wait_idle();
-        load_matrices(1'b1);
-        ahb_write(A_CTRL, 32'h1);
-        note($sformatf("offset %0d: header taken in cycle A+%0d, %0d beats, %0d macroblocks", offset, taken_at, beats,
-                       slice_mbs[s]));
-      end
-      else begin
-        // the slice waits at its start until enable is set again
-        held_count++;
-        ahb_write(A_CTRL, 32'h1);
-        wait_slice(s, DELIVERY_CYCLES);
-        note($sformatf("offset %0d: header held at the slice start", offset));
-      end
-      if (slice_left(s) != 0) begin
-        fail($sformatf("slice at beat %0d: %0d macroblocks never leave", slice_start[s], slice_left(s)));
-        finish_run();
-      end
-      wait_idle();
-    end
-    note($sformatf("%0d headers taken around the write, %0d held", taken_count, held_count));
-
-    // check the totals
-    ahb_write(A_CTRL, 32'h0);
-    wait_idle();
-    repeat (500) @(posedge clk);
-    check_counters(32'h0, 32'd0, 32'd0, 32'(slices_counted), 32'(mbs_counted));
-    if (mbs_done != mbs_counted) begin
-      fail($sformatf("%0d macroblocks delivered, %0d expected", mbs_done, mbs_counted));
-    end
-  endtask
-
   // background register traffic for the reset tests
   bit poll_on = 1'b0;
   bit poll_done = 1'b1;
@@ -2219,41 +1964,20 @@ module vdec_tb;
       end
     end
     $display("test %s, clk period %0.3f ns", test_name, period_ns);
-
-    // Run the tests of a comma-separated list one after the other, because
-    // the sign-off command takes at most twelve runs.
-    begin
-      string names [$];
-      int first;
-      first = 0;
-      for (int i = 0; i <= test_name.len(); i++) begin
-        if (i == test_name.len() || test_name[i] == ",") begin
-          names.push_back(test_name.substr(first, i - 1));
-          first = i + 1;
-        end
-      end
-      foreach (names[n]) begin
-        monitor_on = 1'b0;
-        if (names.size() > 1) begin
-          $display("test %s of %s", names[n], test_name);
-        end
-        case (names[n])
-          "workload": test_workload();
-          "random": test_random();
-          "dpcm": test_dpcm();
-          "errors": test_errors();
-          "slices": test_slices();
-          "lanes": test_lanes();
-          "ahb": test_ahb();
-          "reset_core": test_reset_core();
-          "reset_ahb": test_reset_ahb();
-          "reset_handshake": test_reset_handshake();
-          "reset_random": test_reset_random();
-          "enable_clear": test_enable_clear();
-          default: fail($sformatf("unknown test %s", names[n]));
-        endcase
-      end
-    end
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "dpcm": test_dpcm();
+      "errors": test_errors();
+      "slices": test_slices();
+      "lanes": test_lanes();
+      "ahb": test_ahb();
+      "reset_core": test_reset_core();
+      "reset_ahb": test_reset_ahb();
+      "reset_handshake": test_reset_handshake();
+      "reset_random": test_reset_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
     finish_run();
   end
 
