@@ -344,24 +344,27 @@ counters must count only what followed the last core reset.
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
-The sign-off command measures the runs above on the RTL. The one line and
-branch left uncovered is the default arm of the AHB slave's state machine,
-which no input reaches.
+The sign-off command measures the runs above, and the extended bench's run,
+on the RTL. The one line and branch left uncovered is the default arm of the
+AHB slave's state machine, which no input reaches. The figures below are
+those of the sign-off command's ``lock``, ``design``, ``bench``, ``coverage``
+and ``mutants`` groups on the RTL of release 1.2.1 (``make signoff-quick``,
+12 jobs); the top-level bench alone, which is what binds at a release, gives
+the same coverage and 28 of 30 and 18 of 20 mutants.
 
 .. table:: Sign-off results on the RTL
 
    ============================== ============== ==========
    check                          result         bar
    ============================== ============== ==========
-   line coverage                  99.6%          90%
-   branch coverage                99.8%          90%
-   mutants caught, all modules    29 of 30       26 of 30
-   mutants caught, control logic  19 of 20       14 of 20
+   line coverage                  99.7%          90%
+   branch coverage                99.7%          90%
+   mutants caught, all modules    28 of 30       26 of 30
+   mutants caught, control logic  18 of 20       14 of 20
    ============================== ============== ==========
 
-The coverage figures were measured before the ``lanes`` run was added and
-have not been measured again. Four mutants of the draw were caught only once
-the bench gained the stimulus below.
+Four mutants of an earlier draw were caught only once the bench gained the
+stimulus below.
 
 .. table:: Mutants caught by targeted stimulus
 
@@ -380,8 +383,27 @@ the bench gained the stimulus below.
    code error                                                                not in the last block of its slice
    ==================================================== ==================== ===========================================
 
-Two survivors remain. Both are in the scheduler and change no output in any
-state that the block can reach from reset, so no test can catch them.
+Four survivors remain. Two are caught by unit benches, which the sign-off
+command does not run:
+
+- ``job_lane`` bit 0 stuck at 0 in the pool (``vdec_coef_pool``), which
+  gives a DPCM block read from staging the wrong lane's store entry. With 32
+  entries the store is practically never full in the top-level runs, so that
+  path is not taken there. The pool bench's fallback test, with 3 entries,
+  catches it.
+- ``push`` inverted in the write of ``skid_start`` in the stream input, so
+  that a beat's slice-start flag is written in the cycles when the port takes
+  no beat. A header taken in the cycle right after a TLAST beat then inherits
+  the flag of the beat two places before it, and ``header_pending`` stays 0.
+  At the ports ``STATUS.busy`` then reads 0 in one cycle where it should
+  read 1, and only for a header right after a dropped slice while no accepted
+  slice is in the block. The specification gives no cycle at which a register
+  read samples ``STATUS``, so no port-level test can aim at that cycle. The
+  stream input bench's ``header_pending`` check catches it (519 errors, run
+  on a copy of the RTL with the mutant written in by hand).
+
+The other two are in the scheduler and change no output in any state that the
+block can reach from reset, so no test can catch them.
 
 - ``turn_tag`` loaded when any block of the turn is accepted instead of only
   block 0. A block of a turn after block 0 is issued with ``turn_tag`` as its
@@ -403,7 +425,8 @@ state that the block can reach from reset, so no test can catch them.
 
 Both rest on invariants that span several cycles. The sign-off command's
 proof did not settle either of them within its time limit, so both stay
-listed as survivors.
+listed as survivors. All four are survivor numbers 6, 30, 98 and 107 of the
+sign-off command's draw.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
@@ -471,7 +494,10 @@ width or the height. A header that the port takes must land in its lane or be
 dropped through its TLAST beat by the rules of its header and the geometry of
 the cycle in which it was taken. The rest of its slice must be taken within
 40 cycles with enable 0, and the next slice's header must not be taken later
-than the cycle after enable falls.
+than the cycle after enable falls. In every phase, ``header_pending`` must be 1
+from the second cycle after the edge that takes a good header until the cycle
+after its accept event, so that ``STATUS.busy`` covers the header before the
+register block counts its macroblocks.
 
 The back-end bench also times the pixel port after back-pressure. A block is
 offered in every slot that the back end takes, eight coded coefficients a

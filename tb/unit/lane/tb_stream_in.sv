@@ -31,6 +31,7 @@ module tb_stream_in;
   logic               evt_accept;
   logic [3:0]         evt_accept_mbs;
   logic               evt_drop;
+  logic               header_pending;
 
   vdec_stream_in #(.N_LANES(N_LANES)) dut (
     .clk(clk),
@@ -55,13 +56,15 @@ module tb_stream_in;
     .evt_length(evt_length),
     .evt_accept(evt_accept),
     .evt_accept_mbs(evt_accept_mbs),
-    .evt_drop(evt_drop)
+    .evt_drop(evt_drop),
+    .header_pending(header_pending)
   );
 
   typedef struct packed {
     logic [127:0] data;
     logic [31:0]  user;
     logic         last;
+    logic         good_header;
   } port_beat_t;
 
   typedef struct packed {
@@ -126,6 +129,7 @@ module tb_stream_in;
       beat.data = {$urandom(), $urandom(), 16'(beat_serial), 16'(j), $urandom()};
       beat.user = (j == 0) ? user : {$urandom() & 32'hfffffffe};
       beat.last = (j == nbeats - 1);
+      beat.good_header = (j == 0) && (kind == 0) && !late;
       beat_serial++;
       stream.push_back(beat);
       if (late)
@@ -210,6 +214,38 @@ module tb_stream_in;
   always @(posedge clk)
     tick <= tick + 1;
 
+  // Good headers taken and not yet counted by an accept event, by the tick of
+  // the edge that took them. From the second cycle after that edge until the
+  // cycle after its evt_accept, header_pending must be 1, so that STATUS.busy
+  // (pending macroblocks or header_pending) covers the header.
+  int pending_take[$];
+  bit accept_before = 1'b0;
+  int pending_misses = 0;
+
+  always @(negedge clk) begin
+    if (rst) begin
+      pending_take.delete();
+      accept_before = 1'b0;
+    end else begin
+      if (accept_before) begin
+        if (pending_take.size() == 0) begin
+          $display("ERROR: an accept event with no good header taken");
+          errors++;
+        end else begin
+          void'(pending_take.pop_front());
+        end
+      end
+      if (pending_take.size() != 0 && tick >= pending_take[0] + 1 && header_pending !== 1'b1) begin
+        pending_misses++;
+        if (pending_misses <= 10)
+          $display("ERROR: header_pending is 0 in cycle %0d, %0d cycles after the edge that took a good header, before its accept event",
+                   tick, tick - pending_take[0]);
+        errors++;
+      end
+      accept_before = evt_accept;
+    end
+  end
+
   // drive the port, holding each beat until it is taken
   int gap = 0;
   int port_taken = 0;
@@ -236,8 +272,15 @@ module tb_stream_in;
         s_axis_tlast = stream[0].last;
       end
       taken = s_axis_tvalid && s_axis_tready;
-      if (taken && late_first.size() != 0 && late_first[0] == port_taken)
-        judge_slice(late_first.pop_front());
+      if (taken && late_first.size() != 0 && late_first[0] == port_taken) begin
+        int first;
+        first = late_first.pop_front();
+        judge_slice(first);
+        if (!take_dropped[first])
+          pending_take.push_back(tick + 1);
+      end else if (taken && stream[0].good_header) begin
+        pending_take.push_back(tick + 1);
+      end
     end
   end
 
