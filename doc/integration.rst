@@ -10,10 +10,13 @@ specification*.
 Changes from release 1.2
 ------------------------
 
-Release 1.2.1 is the release to take: the design and flow of commit
-``654f8ae``, signed off on both databases in one record run (README,
-Status), recorded in the commit titled *Release 1.2.1* (tag ``v1.2.1``). It
-mends three faults of release 1.2 that legal input reaches:
+Release 1.2.2 is the release to take: the design and flow of commit
+``5bb2947``, signed off on both databases in one record run (README,
+Status), recorded in the commit titled *Release 1.2.2* (tag ``v1.2.2``).
+Its RTL, constraints, flow and databases are those of release 1.2.1 (commit
+``654f8ae``, tag ``v1.2.1``): its record run built the same DEF byte for byte
+and gave the same figures, and only the verification changed. Against
+release 1.2, it mends three faults that legal input reaches:
 
 - A slice header that the port takes just before ``CTRL.enable`` falls is
   now accepted or dropped by its own checks, against the geometry of the
@@ -21,7 +24,8 @@ mends three faults of release 1.2 that legal input reaches:
   cycle after its beat (*VDEC interface*, section *Registers*). Release 1.2
   could hold such a slice in mid-slice with ``STATUS.busy`` 0. If your
   software clears enable and then polls ``STATUS.busy`` before loading
-  matrices, release 1.2.1 is the one for which that procedure holds.
+  matrices, releases 1.2.1 and 1.2.2 are the ones for which that procedure
+  holds.
 - After back-pressure on ``pix_ready`` the block returns to one block per 16
   cycles. Release 1.2 fell to about 2,300 samples per 1,000 cycles after a
   single cycle of ``pix_ready`` low. The pixel output now queues up to 24 read

@@ -8,6 +8,17 @@ routed frozen database: it replaces each banned instance, times the result
 with the raised capacitance at SS and FF in both modes, and repairs only what
 misses the layout stage's aims of 15 ps of setup and hold slack.
 
+Release 1.2.2
+-------------
+
+Release 1.2.2 applied the ECO to its frozen database in its record run,
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
+``5bb2947`` (run record *Release 1.2.2*). Its frozen database is release
+1.2.1's, and the ECO made the same changes with the same results: 47 banned
+instances replaced by 94 allowed cells, 7 cells resized and 1 moved, and
+every figure of the table below the same, with SIGNOFF PASS on both
+databases.
+
 Release 1.2.1
 -------------
 

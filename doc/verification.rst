@@ -347,10 +347,10 @@ Coverage and mutants
 The sign-off command measures the runs above, and the extended bench's run,
 on the RTL. The one line and branch left uncovered is the default arm of the
 AHB slave's state machine, which no input reaches. The figures below are
-those of the sign-off command's ``lock``, ``design``, ``bench``, ``coverage``
-and ``mutants`` groups on the RTL of release 1.2.1 (``make signoff-quick``,
-12 jobs); the top-level bench alone, which is what binds at a release, gives
-the same coverage and 28 of 30 and 18 of 20 mutants.
+those of the frozen database's sign-off in the record run of release 1.2.2
+(run record *Release 1.2.2*); ``make signoff-quick`` on the same RTL gave the
+same. The top-level bench alone, which is what binds at a release, gives the
+same coverage and 28 of 30 and 18 of 20 mutants.
 
 .. table:: Sign-off results on the RTL
 

@@ -502,6 +502,36 @@ report lines, the cause and the fix of each.
      - 0
      - 34,652
      - release_1_2_1.rst
+   * - release 1.2.2 record run, make signoff --record, frozen database (SIGNOFF PASS, lock judged; DEF equal to release 1.2.1's)
+     - 5bb2947
+     - sign-off
+     - +28.2
+     - 0
+     - +15.1
+     - 3
+     - 0
+     - 34,651
+     - release_1_2_2.rst
+   * - release 1.2.2 release bars, signoff --release on the frozen database of the record run (SIGNOFF PASS)
+     - 5bb2947
+     - sign-off
+     - +28.2
+     - 0
+     - +15.1
+     - --
+     - 0
+     - 34,651
+     - release_1_2_2.rst
+   * - release 1.2.2 record run, ECO database sign-off (SIGNOFF PASS)
+     - 5bb2947
+     - sign-off
+     - +26.3
+     - 0
+     - +15.8
+     - 0
+     - 0
+     - 34,652
+     - release_1_2_2.rst
 
 Synthesis slack is the synthesis tool's own estimate of the layout. Slack
 from the clock tree to the ECO is the layout tool's, with both corners loaded

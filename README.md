@@ -15,7 +15,8 @@ as one level, `vdec`, with eight SRAM macros.
 ![Standard cells by unit group, SRAMs named](doc/layout_units.png)
 
 The picture shows the routed design of release 1.2.1 from its record run on
-commit `654f8ae` (`make layout-picture` in that run), its standard cells
+commit `654f8ae` (`make layout-picture` in that run); release 1.2.2's record
+run built the same DEF byte for byte. Its standard cells are
 coloured by unit group: west to east the four slice buffers with their
 lanes, the staging buffers (south) and the back end (north), the pool and
 the stacked coefficient buffers, the DPCM store and the stacked tile
@@ -25,18 +26,21 @@ of that run).
 
 ## Targets and results
 
-The release to take is release 1.2.1: the design and flow of commit
-`654f8ae`, signed off in one record run; the commit titled *Release 1.2.1*
-(tag `v1.2.1`) adds that run's records and these documents. Release 1.2.1
-has the die, pins and macro places of release 1.1.1, and a new netlist,
-layout and views (integration notes, section Changes from release 1.2).
+The release to take is release 1.2.2: the design and flow of commit
+`5bb2947`, signed off in one record run; the commit titled *Release 1.2.2*
+(tag `v1.2.2`) adds that run's records and these documents. Release 1.2.2
+has the RTL, constraints, flow and layout of release 1.2.1, which has the
+die, pins and macro places of release 1.1.1 and a new netlist, layout and
+views (integration notes, section Changes from release 1.2). Release 1.2.2
+changes only the verification: the top-level testbench is again its locked
+copy.
 
 The block has two databases: the frozen one, built from the RTL by the flow,
 and the kit-update ECO database, which `make eco` derives from it for the
 kit release that bans xp33 cells and AOI/OAI cells with a three-input stack
 and raises the M1 to M4 capacitance by 10%. Both columns come from one run,
 `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=14` on a clean checkout of
-commit `654f8ae` (run record runs/release_1_2_1.rst, section Record run),
+commit `5bb2947` (run record runs/release_1_2_2.rst, section Record run),
 which rebuilt the frozen database, ran `signoff/vdec.toml` and the own
 scripts, applied the ECO, checked it and ran `signoff/vdec_eco.toml`; every
 step passed and `make` exited 0.
@@ -70,7 +74,7 @@ Flat timing across a hierarchy does not apply: VDEC is one level. Power and
 IR drop rest on the SRAMs' typical-only models and the specification's
 macro powers, so they are estimates. The worst hold path at FF is the input
 `pix_ready` into `u_pixel_out.pix_valid`, at +15.1 ps (run record *Release
-1.2.1*). The note *Kit update:
+1.2.1*; the same in *Release 1.2.2*). The note *Kit update:
 before and after* (doc/kit_update.rst) gives the ECO's figures of each
 release, and the integration notes say which database to take and what
 changed from each earlier release.
@@ -83,14 +87,31 @@ scan chains. Release 1.1.1 rebuilt its clock tree so that it meets the
 project's own limits, and took both databases through sign-off from one
 checkout. Release 1.2 takes the hold buffers out of the DPCM store and keeps
 release 1.1.1's die, pins and macro places. Release 1.2.1 keeps that
-boundary and mends three faults of release 1.2's RTL.
+boundary and mends three faults of release 1.2's RTL. Release 1.2.2 keeps
+release 1.2.1's design and holds the top-level testbench to its locked copy.
 
-Signed off: release 1.2.1, both databases, in the record run named above.
-The frozen database gives SIGNOFF PASS for `vdec` (27 checks passed), with
-every own script passing, and the ECO database SIGNOFF PASS for `vdec_eco`
-(28 checks passed) after `make eco-check`, `make eco-equiv` and
-`make eco-clock-check` passed. The release bars (`signoff run ...
---release`) were not run on release 1.2.1's build.
+Signed off: release 1.2.2, both databases, in the record run named above.
+The frozen database gives SIGNOFF PASS for `vdec` (28 checks passed, `lock`
+among them), with every own script passing, and the ECO database SIGNOFF
+PASS for `vdec_eco` (29 checks passed, `lock` among them) after `make eco-check`, `make
+eco-equiv` and `make eco-clock-check` passed. The release bars (`signoff run ...
+--release`) passed on the frozen database of that run (SIGNOFF PASS, 29
+checks passed); they were not run on the ECO database.
+
+### Release 1.2.2
+
+The top-level testbench `tb/vdec_tb.sv` is a locked file, and release
+1.2.1 had changed it; the sign-off command's `lock` check failed on that in
+continuous integration, although release 1.2.1's record run, in a clone with
+no locked files beside it, reported `lock` as not applicable. The testbench
+is again its locked copy. The enable test and the `+valid_percent` option
+now live in the extended bench `vdec_tb_more`, which make generates from the
+locked bench and `tb/more/vdec_tb_more.patch`, and which both sign-off
+configurations run as an extra bench (counted for coverage and mutants, not
+for the gate-level runs or at a release). The stream input unit bench now
+checks `header_pending`, which catches a mutant that survives the top-level
+benches (verification plan, section Coverage and mutants). Every figure of
+the record run equals release 1.2.1's (run record *Release 1.2.2*).
 
 ### Release 1.2.1
 
@@ -192,28 +213,31 @@ within their groups and three macros by up to 1.3 um; it is not a release.
 
 Nothing is listed in `signoff/pending`.
 
-Listed weaknesses: the lanes' rate depends on the phase they settle into, so
+Listed weaknesses: the enable test runs only in the extended bench, so the
+gate-level simulation does not run it and a release counts it neither for
+coverage nor for mutants; two of the four surviving mutants of the sign-off
+draw are caught only by unit benches, which the sign-off command does not
+run (verification plan, section Coverage and mutants); the lanes' rate depends on the phase they settle into, so
 the rate figures hold for the content measured (run record *DPCM store*);
 a block issued to a held slot cannot itself be followed, so a served lane
 whose pool is empty for three blocks in a row loses a slot; under random
 back-pressure the pixel port loses a little more than the cycles in which
 `pix_ready` is low (3,924 to 3,951 against 3,960 with 99%);
-the mutant that breaks the lane of a DPCM block read from staging survives
-the top-level bench, because with 32 entries the store is practically never
-full there, and is caught by the pool unit bench's fallback test with 3
-entries; two sign-off runs of this design do not fit the machine's 47 GB
+two sign-off runs of this design do not fit the machine's 47 GB
 side by side, so they run one after the other; the store unit bench cannot
 see which flip-flops a gate drives, which `make check-store-gates` checks on
-the layout instead; release 1.2.1 misses release 1.2's targets on placed
+the layout instead; releases 1.2.1 and 1.2.2 miss release 1.2's targets on placed
 instances (125,022 against 125,000) and power (81.9 against 81.5 mW);
 setup at SS fell from +59.0 to +28.2 ps, on a lane's code-loop path that the
 repairs did not touch, and the cause was not traced; re-timed from its saved
 database, release 1.1.1's tree reads 3.7 ps less hold slack before repair
 than in the clock-tree stage's own session, which was not traced.
 
-Releases by commit (a clone of main carries no tags): release 1.2.1 is the
-design of commit `654f8ae`, recorded in the commit titled *Release 1.2.1*
-(tag `v1.2.1`); release 1.2 is commit `e6c063f` (tag `v1.2`); release 1.1.1 is commit `fa8387d` (tag `v1.1.1`), release 1.1
+Releases by commit (a clone of main carries no tags): release 1.2.2 is the
+design of commit `5bb2947`, recorded in the commit titled *Release 1.2.2*
+(tag `v1.2.2`); release 1.2.1 is the design of commit `654f8ae`, recorded in
+the commit titled *Release 1.2.1* (tag `v1.2.1`), whose top-level testbench
+is not the locked copy; release 1.2 is commit `e6c063f` (tag `v1.2`); release 1.1.1 is commit `fa8387d` (tag `v1.1.1`), release 1.1
 commit `397bd3a` (tag `v1.1`, clock tree over its own limits, ECO database
 not signed off) and release 1.0 commit `37c9c2b` (tag `v1.0`); each stays
 buildable from its commit.
@@ -257,7 +281,7 @@ with their versions and the steps each one runs, are described in
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file |
-| tb/ | top-level testbench, unit benches, behavioural macro and clock-gate models |
+| tb/ | top-level testbench (locked), the patch of the extended bench (tb/more), unit benches, behavioural macro and clock-gate models |
 | model/ | reference decoder, stream encoder, case generator and self-check |
 | tests/ | generated test streams and expected output, scan and reset check benches |
 | constraints/ | SDC of the `func` and `shift` modes |
