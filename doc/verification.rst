@@ -363,24 +363,25 @@ same coverage and 28 of 30 and 18 of 20 mutants.
    mutants caught, control logic  18 of 20       14 of 20
    ============================== ============== ==========
 
-Four mutants of an earlier draw were caught only once the bench gained the
-stimulus below.
+Four mutants of the sign-off draw are caught by the targeted runs below; the
+run named is the one that the sign-off command's mutant report gives for
+each, in the frozen database's sign-off of the release 1.2.2 record run.
 
 .. table:: Mutants caught by targeted stimulus
 
    ==================================================== ==================== ===========================================
-   mutant                                               run that catches it  how it shows at the ports
+   mutant (number in the draw)                          run that catches it  how it shows at the ports
    ==================================================== ==================== ===========================================
    AHB slave takes ``hwdata`` in its wait state as well reset_handshake      an AHB reset during a write, with the
-                                                                             master's ``hwdata`` changed, leaves a
+   (5)                                                                       master's ``hwdata`` changed, leaves a
                                                                              value that is neither the old nor the new
    scheduler finds no lane when only the served lane    lanes                the lane alone never gets its second
-   (lane 1) holds a slice                                                    macroblock, and the run stops for lack of
+   (lane 1) holds a slice (104)                                              macroblock, and the run stops for lack of
                                                                              progress
    lane 3 ring limit with bit 4 of a slice end lost     lanes                a 17-beat slice that ends at a position
-                                                                             with bit 4 set never starts
+   (19)                                                                      with bit 4 set never starts
    lane 2 code loop enters an unused state after a      lanes                the lane stops after a code error that is
-   code error                                                                not in the last block of its slice
+   code error (91)                                                           not in the last block of its slice
    ==================================================== ==================== ===========================================
 
 Four survivors remain. Two are caught by unit benches, which the sign-off
@@ -399,8 +400,7 @@ command does not run:
   read 1, and only for a header right after a dropped slice while no accepted
   slice is in the block. The specification gives no cycle at which a register
   read samples ``STATUS``, so no port-level test can aim at that cycle. The
-  stream input bench's ``header_pending`` check catches it (519 errors, run
-  on a copy of the RTL with the mutant written in by hand).
+  stream input bench's ``header_pending`` check catches it.
 
 The other two are in the scheduler and change no output in any state that the
 block can reach from reset, so no test can catch them.

@@ -541,3 +541,46 @@ area plus the macros. The first global route
 started with 69,633 tracks of overflow and cleared it in its own congestion
 rounds; the figure in the table is the overflow at the end of global
 routing.
+
+Releases
+--------
+
+Each release stays buildable from its commit. The tags name the same
+commits; a clone of main carries no tags.
+
+.. list-table:: Releases
+   :header-rows: 1
+
+   * - release
+     - design and flow
+     - tag
+     - record
+   * - 1.2.2
+     - ``5bb2947``, recorded in the commit titled *Release 1.2.2*
+     - ``v1.2.2``
+     - release_1_2_2.rst
+   * - 1.2.1 (top-level testbench not the locked copy)
+     - ``654f8ae``, recorded in the commit titled *Release 1.2.1*
+     - ``v1.2.1``
+     - release_1_2_1.rst
+   * - 1.2
+     - ``e6c063f``
+     - ``v1.2``
+     - release_1_2.rst
+   * - 1.1.1
+     - ``fa8387d``
+     - ``v1.1.1``
+     - release_1_1_1.rst
+   * - 1.1 (clock tree over the project's own limits, ECO database not
+       signed off)
+     - ``397bd3a``
+     - ``v1.1``
+     - release_1_1.rst
+   * - 1.0
+     - ``37c9c2b``
+     - ``v1.0``
+     - signoff_third.rst, kit_update_eco.rst
+
+No ECO or metal patch was written for release 1.2's layout, so none is kept
+for it: the flow's timing ECO stage and the kit-update ECO run on every
+layout that the flow builds.

@@ -26,24 +26,13 @@ of that run).
 
 ## Targets and results
 
-The release to take is release 1.2.2: the design and flow of commit
-`5bb2947`, signed off in one record run; the commit titled *Release 1.2.2*
-(tag `v1.2.2`) adds that run's records and these documents. Release 1.2.2
-has the RTL, constraints, flow and layout of release 1.2.1, which has the
-die, pins and macro places of release 1.1.1 and a new netlist, layout and
-views (integration notes, section Changes from release 1.2). Release 1.2.2
-changes only the verification: the top-level testbench is again its locked
-copy.
-
 The block has two databases: the frozen one, built from the RTL by the flow,
 and the kit-update ECO database, which `make eco` derives from it for the
 kit release that bans xp33 cells and AOI/OAI cells with a three-input stack
-and raises the M1 to M4 capacitance by 10%. Both columns come from one run,
-`make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=14` on a clean checkout of
-commit `5bb2947` (run record runs/release_1_2_2.rst, section Record run),
-which rebuilt the frozen database, ran `signoff/vdec.toml` and the own
-scripts, applied the ECO, checked it and ran `signoff/vdec_eco.toml`; every
-step passed and `make` exited 0.
+and raises the M1 to M4 capacitance by 10%. Both columns are the figures of
+release 1.2.2 from its record run (section Status), which rebuilt the frozen
+database, ran `signoff/vdec.toml` and the own scripts, applied the ECO,
+checked it and ran `signoff/vdec_eco.toml`.
 
 | target | specification | frozen database | ECO database | source |
 |---|---|---|---|---|
@@ -72,144 +61,32 @@ step passed and `make` exited 0.
 
 Flat timing across a hierarchy does not apply: VDEC is one level. Power and
 IR drop rest on the SRAMs' typical-only models and the specification's
-macro powers, so they are estimates. The worst hold path at FF is the input
-`pix_ready` into `u_pixel_out.pix_valid`, at +15.1 ps (run record *Release
-1.2.1*; the same in *Release 1.2.2*). The note *Kit update:
-before and after* (doc/kit_update.rst) gives the ECO's figures of each
-release, and the integration notes say which database to take and what
-changed from each earlier release.
+macro powers, so they are estimates. The worst hold path at FF of the frozen
+database is the input `pix_ready` into `u_pixel_out.pix_valid`, at +15.1 ps.
+The note *Kit update: before and after* (doc/kit_update.rst) gives the
+ECO's figures, and the integration notes say which database to take and
+what changed from each earlier release.
 
 ## Status
 
-Release 1.1 added the DPCM store (specification, section DPCM store), made
-the die 4:1, timed `scan_en` in shift mode and flushed the ECO database's
-scan chains. Release 1.1.1 rebuilt its clock tree so that it meets the
-project's own limits, and took both databases through sign-off from one
-checkout. Release 1.2 takes the hold buffers out of the DPCM store and keeps
-release 1.1.1's die, pins and macro places. Release 1.2.1 keeps that
-boundary and mends three faults of release 1.2's RTL. Release 1.2.2 keeps
-release 1.2.1's design and holds the top-level testbench to its locked copy.
+The release to take is release 1.2.2, the design and flow of commit
+`5bb2947`; the commit titled *Release 1.2.2* (tag `v1.2.2`; a clone of
+main carries no tags) adds its run records. Both
+databases were signed off in one run, `make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_JOBS=14` on a clean clone of commit `5bb2947` (run record
+runs/release_1_2_2.rst, section Record run), in which every step passed and
+`make` exited 0. The frozen database gives SIGNOFF PASS for `vdec` (28
+checks passed, `lock` among them) with every own script passing, and the
+ECO database SIGNOFF PASS for `vdec_eco` (29 checks passed, `lock` among
+them) after `make eco-check`, `make eco-equiv` and `make eco-clock-check`
+passed. The release bars (`signoff run ... --release`) passed on the frozen
+database of that run (SIGNOFF PASS, 29 checks passed); they were not run on
+the ECO database.
 
-Signed off: release 1.2.2, both databases, in the record run named above.
-The frozen database gives SIGNOFF PASS for `vdec` (28 checks passed, `lock`
-among them), with every own script passing, and the ECO database SIGNOFF
-PASS for `vdec_eco` (29 checks passed, `lock` among them) after `make eco-check`, `make
-eco-equiv` and `make eco-clock-check` passed. The release bars (`signoff run ...
---release`) passed on the frozen database of that run (SIGNOFF PASS, 29
-checks passed); they were not run on the ECO database.
-
-### Release 1.2.2
-
-The top-level testbench `tb/vdec_tb.sv` is a locked file, and release
-1.2.1 had changed it; the sign-off command's `lock` check failed on that in
-continuous integration, although release 1.2.1's record run, in a clone with
-no locked files beside it, reported `lock` as not applicable. The testbench
-is again its locked copy. The enable test and the `+valid_percent` option
-now live in the extended bench `vdec_tb_more`, which make generates from the
-locked bench and `tb/more/vdec_tb_more.patch`, and which both sign-off
-configurations run as an extra bench (counted for coverage and mutants, not
-for the gate-level runs or at a release). The stream input unit bench now
-checks `header_pending`, which catches a mutant that survives the top-level
-benches (verification plan, section Coverage and mutants). Every figure of
-the record run equals release 1.2.1's (run record *Release 1.2.2*).
-
-### Release 1.2.1
-
-The stream input decides each slice header once, from the `CTRL.enable`
-and the geometry of the cycle in which the port takes its beat, and a good
-header counts in `STATUS.busy` from the second cycle after that beat
-(interface, section Registers). A block enters the tile buffer that the
-pixel output is still reading only if the reader can leave it before the
-block's writes land, and the pixel output queues up to 24 read words, so
-the block returns to one block per 16 cycles after any back-pressure on
-`pix_ready` (specification, section Back end and tile buffers). When a slot
-decision finds the served lane's block still read from staging and no block
-of that lane in the pool, the slot waits for the lane's next block, and
-after a turn closes the other lanes copy while more than 12 slots are free
-(specification, section Coefficient pool and scheduler). Both sign-off
-configurations hold the scan ports to their budgets in each mode. The run
-record *Release 1.2.1* gives the faults, the tests that show them and the
-figures before and after.
-
-Against release 1.2, frozen database, each from its record run (release
-1.2: commit `e6c063f`; release 1.2.1: commit `654f8ae`):
-
-| item | release 1.2 | release 1.2.1 | target of 1.2 |
-|---|---|---|---|
-| hold buffers | 2,889 | 3,047 | at most 5,000 |
-| placed instances | 122,559 | 125,022 | at most 125,000 (missed by 22) |
-| standard-cell area (`cell_area_um2`) | 25,636 um2 | 26,224 um2 | at most 27,000 um2 |
-| power on the workload at TT (`power_mw`) | 80.1 mW | 81.9 mW | below 81.5 mW (missed) |
-| setup at SS | +59.0 ps | +28.2 ps | met |
-| hold at FF, TT, SS | +10.5, +26.2, +42.3 ps | +15.1, +27.3, +42.6 ps | met |
-| IR drop, VDD and VSS | 0.78%, 0.87% | 0.77%, 0.89% | 3% |
-| clock tree at SS: insertion, skew, slew | 435.5, 45.3, 48.6 ps | 425.2, 36.0, 47.9 ps | 450, 60, 60 ps |
-| workload, `dpcm` run | 3,990, 3,987 | 3,990, 3,987 | 3,980 or more |
-| `make dpcm-rate` | 3,987 to 4,000 (five cases) | 3,987 to 4,000 (twelve cases) | 3,980 or more |
-| rate after a stall of `pix_ready` (back-end bench) | 2,278 to 2,285 | 4,000 | -- |
-| rate with `pix_ready` high in 99% of cycles (back-end bench) | 2,298 to 2,302 | 3,924 to 3,951 | -- |
-| die, pins, macros | release 1.1.1's | equal to release 1.1.1's | unchanged |
-
-The targets of release 1.2 on placed instances and power are missed by
-release 1.2.1. The repairs add 1,079 registers (49,755 against 48,676), most
-of them in the read queue of 24 words, 2,463 placed instances and 1.8 mW;
-how these split between the repairs was not measured. Neither figure is a
-limit of the specification (a ceiling of 150,000 cells; the power serves the
-IR-drop analysis, which passes).
-
-No ECO or metal patch was written for release 1.2's layout, so none is kept
-for it: the flow's timing ECO stage and the kit-update ECO run on every
-layout that the flow builds.
-
-### Release 1.2
-
-Release 1.1.1's layout holds 52,967 hold buffers, a third of them outside
-the store on scan links, and even behind one clock gate a direct link
-between two LVT scan flip-flops has 12.6 ps of hold slack at FF, short of
-the flow's 15 ps margin (run record *Hold buffers of the store*). In
-release 1.2 each bit of a store entry has one clock gate for its 16 stages,
-the scan chains run through each bit in shift order and are ordered again
-by the clock tree's leaves once the tree is built, and scan flip-flops with
-more than 60 ps of setup slack at SS take the RVT flavour (specification,
-sections DPCM store and Clocks and modes). The constraints, the hold
-uncertainty and the flow's 15 ps hold margin are release 1.1.1's. The die,
-the macro places and the pin shapes are taken from release 1.1.1's final
-layout (`flow/boundary.tcl`), and `make check-boundary` holds the final
-layout to them to the database unit. A reviewer with no part in the change
-worked its cases through the specification, the store's RTL and the trial
-databases before it was merged (design review, section Hold-buffer
-recovery).
-
-Against release 1.1.1, frozen database, each from its record run (release
-1.1.1: commit `fa8387d`; release 1.2: commit `e6c063f`):
-
-| item | release 1.1.1 | release 1.2 | target of 1.2 |
-|---|---|---|---|
-| hold buffers | 52,967 | 2,889 | at most 5,000 |
-| placed instances | 172,028 | 122,559 | at most 125,000 |
-| standard-cell area (`cell_area_um2`) | 29,460 um2 | 25,636 um2 | at most 27,000 um2 |
-| power on the workload at TT (`power_mw`) | 81.5 mW | 80.1 mW | below 81.5 mW |
-| setup at SS | +31.0 ps | +59.0 ps | met |
-| hold at FF, TT, SS | +14.3, +23.4, +38.7 ps | +10.5, +26.2, +42.3 ps | met |
-| IR drop, VDD and VSS | 0.70%, 0.92% | 0.78%, 0.87% | 3% |
-| clock tree at SS: insertion, skew, slew | 427.4, 46.8, 55.1 ps | 435.5, 45.3, 48.6 ps | 450, 60, 60 ps |
-| clock tree power (buffers and gates, layout tool, TT) | 13.79 mW | 12.87 mW | -- |
-| store power (gates and flip-flops, layout tool, TT) | 1.22 mW | 0.98 mW | -- |
-| workload, `dpcm` run, `make dpcm-rate` | 3,990, 3,987, 3,987 to 4,000 | 3,990, 3,987, 3,987 to 4,000 | 3,980 or more |
-| die, pins, macros | 516.24 x 129.06 um | equal to release 1.1.1's | unchanged |
-
-Hold buffers by place and endpoint pin, release 1.1.1 against 1.2: the
-store's stage-to-stage paths 29,412 (D 6,736, D and SI on one net 22,676)
-against 0; the store's scan links 6,504 (SI 6,493) against 1,124 (SI); SRAM
-inputs 553 against 330; the rest of the block 16,498 (15,518 on SI) against
-1,435 (D 85, SI 724, logic 612, ports 14). The ECO database of release 1.2
-reads +56.2 ps of setup at SS, +11.0 ps of hold at FF and 80.4 mW with the
-updated kit, after 46 banned instances were replaced by 92 cells.
-
-The first candidate of release 1.2, commit `ef45e28`, passed the sign-off
-command on both databases too, but its floorplan still derived the macro
-places and the pin order from the netlist, and it moved 317 signal pins
-within their groups and three macros by up to 1.3 um; it is not a release.
+Release 1.2.2 misses two targets of release 1.2: 125,022 placed instances
+against at most 125,000, and 81.9 mW against below 81.5 mW on the workload
+at TT. Neither is a limit of the specification, which sets a ceiling of
+150,000 cells and uses the power for the IR-drop analysis, which passes.
 
 Nothing is listed in `signoff/pending`.
 
@@ -217,30 +94,22 @@ Listed weaknesses: the enable test runs only in the extended bench, so the
 gate-level simulation does not run it and a release counts it neither for
 coverage nor for mutants; two of the four surviving mutants of the sign-off
 draw are caught only by unit benches, which the sign-off command does not
-run (verification plan, section Coverage and mutants); the lanes' rate depends on the phase they settle into, so
-the rate figures hold for the content measured (run record *DPCM store*);
-a block issued to a held slot cannot itself be followed, so a served lane
-whose pool is empty for three blocks in a row loses a slot; under random
-back-pressure the pixel port loses a little more than the cycles in which
-`pix_ready` is low (3,924 to 3,951 against 3,960 with 99%);
-two sign-off runs of this design do not fit the machine's 47 GB
-side by side, so they run one after the other; the store unit bench cannot
-see which flip-flops a gate drives, which `make check-store-gates` checks on
-the layout instead; releases 1.2.1 and 1.2.2 miss release 1.2's targets on placed
-instances (125,022 against 125,000) and power (81.9 against 81.5 mW);
-setup at SS fell from +59.0 to +28.2 ps, on a lane's code-loop path that the
-repairs did not touch, and the cause was not traced; re-timed from its saved
-database, release 1.1.1's tree reads 3.7 ps less hold slack before repair
-than in the clock-tree stage's own session, which was not traced.
+run (verification plan, section Coverage and mutants); the lanes' rate
+depends on the phase they settle into, so the rate figures hold for the
+content measured (run record *DPCM store*); a block issued to a held slot
+cannot itself be followed, so a served lane whose pool is empty for three
+blocks in a row loses a slot; under random back-pressure the pixel port
+loses a little more than the cycles in which `pix_ready` is low (3,924 to
+3,951 against 3,960 samples per 1,000 cycles with `pix_ready` high in 99%
+of cycles, back-end bench); two sign-off runs of this design do not fit the
+machine's 47 GB side by side, so they run one after the other; the store
+unit bench cannot see which flip-flops a gate drives, which `make
+check-store-gates` checks on the layout instead; the worst setup path at SS
+lies on a lane's code-loop path, and the cause of its lower slack than in
+release 1.2 was not traced (run record *Release 1.2.1*).
 
-Releases by commit (a clone of main carries no tags): release 1.2.2 is the
-design of commit `5bb2947`, recorded in the commit titled *Release 1.2.2*
-(tag `v1.2.2`); release 1.2.1 is the design of commit `654f8ae`, recorded in
-the commit titled *Release 1.2.1* (tag `v1.2.1`), whose top-level testbench
-is not the locked copy; release 1.2 is commit `e6c063f` (tag `v1.2`); release 1.1.1 is commit `fa8387d` (tag `v1.1.1`), release 1.1
-commit `397bd3a` (tag `v1.1`, clock tree over its own limits, ECO database
-not signed off) and release 1.0 commit `37c9c2b` (tag `v1.0`); each stays
-buildable from its commit.
+The history of the releases, their runs and their commits is in `runs/`
+(runs/README.rst, section Releases).
 
 ## Building and testing
 
